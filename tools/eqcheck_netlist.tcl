@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------
+# eqcheck_netlist.tcl   Placed netlist without scan outputs, for eqcheck
+# ----------------------------------------------------------------------
+
+# The scan outputs carry data only in layout, and the RTL ties them low.
+# They leave this copy, and the flops that drove them keep their other
+# loads.
+read_db $::env(FLOW_IN)
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out*} [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog [file join $::env(FLOW_OUT) gunsan_fec.v]
