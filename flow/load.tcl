@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------
+# load.tcl   Opening, constraining and saving a stage
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set flow_in      $::env(FLOW_IN)
+set flow_out     $::env(FLOW_OUT)
+set project_root [file normalize [file join [file dirname [info script]] ..]]
+file mkdir $flow_out
+
+# ----------------------------------------------------------------------
+# Open
+# ----------------------------------------------------------------------
+
+# The input is the synthesized netlist for the first stage and the
+# previous stage's database after that.  The checks also take a DEF.
+proc open_stage {} {
+  global flow_in design_top tech_lef cell_lefs macro_lefs slow_libs macro_libs
+  global dont_use_layout platform_dir
+
+  set_thread_count $::env(THREADS)
+
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty $lib
+  }
+
+  switch [file extension $flow_in] {
+    .v      { read_verilog $flow_in; link_design $design_top }
+    .def    { read_def $flow_in }
+    default { read_db $flow_in }
+  }
+
+  set_dont_use $dont_use_layout
+  source $platform_dir/setRC.tcl
+}
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+
+# Stages after the clock tree pass 1, so that port budgets count from the
+# mean arrival of the built tree.
+proc read_constraints {mode {tree_built 0}} {
+  global project_root
+  set ::clock_tree_built $tree_built
+  read_sdc [file join $project_root constraints $mode.sdc]
+}
+
+# ----------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------
+
+# A macro is found by the instance name of its RAM wrapper.
+proc find_macro {role} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "$role\[./\]*" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no macro under $role"
+}
+
+proc um {value} {
+  return [expr {double($value) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+}
+
+# The notch is the hard placement blockage that reaches the die's
+# northeast corner, as {x0 y0 x1 y1} in um, or {} without one.
+proc notch_keepout {} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  return {}
+}
+
+# Core area less the notch, in um2.
+proc l_core_area {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set notch [notch_keepout]
+  if {[llength $notch]} {
+    lassign $notch x0 y0
+    set area [expr {$area - max(0.0, [um [$core xMax]] - $x0) * max(0.0, [um [$core yMax]] - $y0)}]
+  }
+  return $area
+}
+
+# Area of the standard cells (taps and fill aside) and of the macros.
+proc cell_areas {} {
+  set cells  0.0
+  set macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
+
+# ----------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------
+
+proc save_stage {} {
+  global flow_out design_top
+  write_db  [file join $flow_out $design_top.odb]
+  write_def [file join $flow_out $design_top.def]
+}
+
+proc report_file {name} {
+  global flow_out
+  return [file join $flow_out $name]
+}
