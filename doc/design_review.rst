@@ -1,0 +1,101 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst   Gunsan-FEC plan review findings and their fixes
+.. ----------------------------------------------------------------------
+
+========================
+Gunsan-FEC Design Review
+========================
+
+The plan was reviewed against the block requirements before design work
+began. Concrete cases were worked through it and its budgets recomputed, and
+every fault listed was shown by a failing case. The plan was changed as
+listed and the changed plan was reviewed again in the same way, which gave
+rows SR-1 to SR-3. Rows NR-1 to NR-3 are areas that the review did not
+reach, and the specifications settle them. The last column names the bench
+runs and checks that cover each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - A 33-symbol last codeword ending 24 cycles after a full codeword at line rate was dropped by a fixed 160-cycle decode slot. Its drop report could not reach the output either, because the full codeword's 108 beats held it. Blocks without FEC met the same collision.
+     - Serious
+     - Codewords queue for the lane in arrival order, L = 256 is derived from the worst sequence of the PCS contract, a due codeword is inserted into the running stream with a tag, and input beyond the contract leaves not decoded at latency L (Block Specification, sections 4 to 7).
+     - ``short_after_full`` (33, 34, 149, 150 and 221 symbols after 248, at line rate and at two symbols per cycle), ``nofec``, ``overrun``
+   * - DR-2
+     - Four errors exactly on the four least reliable symbols made T_4 to T_31 zero. The trial with four erasures then found Λ = 1 with a zero evaluator, won with score 0, and the errors left marked corrected.
+     - Serious
+     - The errata evaluator is formed from Λ and the whole product Γ·S, and the Chien and Forney units use Ψ = Λ·Γ (Block Specification, section 3.5).
+     - Model self-test, ``dr2`` (errors on erased symbols, erasures with zero value, 2ν + e = 32 in each trial)
+   * - DR-3
+     - A 1,000-byte burst without FEC with one codeword start overran a data slot.
+     - Moderate
+     - The input stage cuts bursts without FEC into blocks of 248 symbols itself.
+     - ``nofec``
+   * - DR-4
+     - A counter read waiting when core_rst_n fell completed with OKAY and data 0, and writes during the core reset were lost with OKAY. An access in the first fab cycle after fab reset met a slave still held in reset.
+     - Serious
+     - The fab-side state machine runs through a core reset and ends the pending access and every access while the core is not ready with a two-cycle ERROR. The first accepted transfer after each reset is specified (Interface Specification, section 6.3).
+     - ``resets`` (each reset alone in each phase of a read and a write, both together, at the minimum length, an access at the first accepted cycle)
+   * - DR-5
+     - With traffic stopped the counters' clock gate was closed, so a core reset got no gated edge. The sweep never started and a read returned the old count.
+     - Serious
+     - Each domain's reset forces every clock gate of that domain open, and the minimum reset length counts the latch cycle and one gated edge.
+     - ``resets`` (reset while idle, then a counter read), four-state reset simulation
+   * - DR-6
+     - A 33-symbol codeword ending just after a core reset was counted and then zeroed by the sweep, and an early AHB read returned a pre-reset count with OKAY.
+     - Moderate
+     - Every access gets ERROR until the sweep ends, and updates due during the sweep wait in a four-entry queue. With L = 256 no update falls due during the sweep.
+     - ``resets`` (a codeword right after core reset, counter reads at the first cycle and during the sweep), ``ahb``
+   * - DR-7
+     - Soft decision switched on while a codeword was in the lane after its first trial, so the trials with 8 to 16 erasures ran on erasure registers of an older codeword.
+     - Moderate
+     - The setting is latched for each codeword at its codeword start and drives its trial sequence and the erasure unit's gate.
+     - ``soft_toggle``, ``soft_off``
+   * - DR-8
+     - A block grid at 2.5% when fed at its own M7 pins lets the cells see up to 5.2%, because the chip's M8 and M9 grid adds 1.3% to 2.7%. The 1R1W SRAMs draw 4 mW in 281 µm² through the straps above them only.
+     - Moderate
+     - The 3% limit stays and is measured with sources at the via points of an assumed chip M8 strap pitch. The block grid is designed for about 1.5%, with straps sized over the west SRAMs, and the SRAM power is added to their Liberty power.
+     - Sign-off IR-drop check with those sources, IR picture of the SRAM column in the run record
+   * - NR-1
+     - Skew of the ungated port registers against gated flops.
+     - Not rated
+     - The port registers stay on the ungated clock. Their skew against the gated flops is a clock skew check like any other.
+     - Sign-off timing check of clocks and port skew
+   * - NR-2
+     - Unmapped and sub-word AHB accesses, where a byte read must not clear a whole counter.
+     - Not rated
+     - Two-cycle ERROR without side effect (Interface Specification, section 5.2).
+     - ``ahb``
+   * - NR-3
+     - Codewords over 248 symbols.
+     - Not rated
+     - A codeword ends at its 248th symbol and the next symbol starts a new one (Interface Specification, section 3.2).
+     - ``random`` (FEC bursts that omit codeword starts)
+   * - SR-1
+     - A word whose only nonzero syndrome is S_0 (a codeword plus the coefficients of (x+α)(x+α^2)…(x+α^31)) passed the root-count rule and left marked corrected.
+     - Serious
+     - Register-length rule. The degree of Λ must equal the lane's register length Lreg, and Lreg ≤ (32−e)/2 (Block Specification, section 3.6).
+     - Model self-test, case1 vector set (run ``dr2``)
+   * - SR-2
+     - Short bursts overload the single lane. One-codeword bursts at the minimum gap end 49 cycles apart while the lane needs 125 cycles per codeword, and a wider Chien unit does not help.
+     - Serious
+     - Settled by the decode-spacing rule of the PCS contract, a lane wait of at most 102 cycles for codewords of up to 40 symbols and less for longer ones (Block Specification, section 5). One-codeword bursts 125 cycles apart decode, and faster ones leave not decoded at latency L.
+     - ``short_after_full``, ``overrun``
+   * - SR-3
+     - A reset of one domain could forge a bridge request or acknowledge. A fab reset with the request toggle at 1 returned it to 0, which the core took as a new read that cleared a counter.
+     - Serious
+     - Each reset is synchronized on both edges into each domain, both sides of the bridge have masks, and a sending toggle is cleared only after the far side's mask is seen (Block Specification, section 13).
+     - ``resets``, unit testbench of the register block
+
+The review also recomputed, and left unchanged, the key-equation loop at SS
+(about 745 ps of 1,111 ps), the port budgets, the pin pitches, the area at
+54% utilization, the macro orientation, the hold buffers at the SRAM pins, the
+scan chain length, counter read-and-clear against updates, and odd-length
+framing.

@@ -1,0 +1,744 @@
+.. ----------------------------------------------------------------------
+.. specification.rst   Gunsan-FEC block specification and plan
+.. ----------------------------------------------------------------------
+
+==============================
+Gunsan-FEC Block Specification
+==============================
+
+1 Function
+==========
+
+Gunsan-FEC (``gunsan_fec``) decodes the upstream bursts of one XGS-PON port of
+the OLT line card. It corrects the shortened RS(248,216) code with soft
+decision and is hardened as one flat block on ASAP7 at 900 MHz. The chip
+places it eight times, once per PON port.
+
+The burst-mode PCS delivers descrambled bursts at up to two symbols per
+cycle, each symbol with a 4-bit reliability. For every FEC codeword the block
+computes the syndromes and ranks the 16 least reliable symbols. One
+key-equation lane then solves five trials that erase the 0, 4, 8, 12 and 16
+least reliable symbols, and the Chien unit checks and scores each trial as the
+lane hands it over. The best valid trial corrects the data as it streams out
+toward the XGEM deframer, 16 bits per cycle. The first data symbol of every
+codeword leaves exactly L = 256 core_clk cycles after its last symbol
+arrived, whatever its length, its error count or the outcome. Per-ONU
+counters are read and cleared over a 32-bit AHB-Lite port on its own clock.
+
+The following table lists the units in data-flow order. The cell figures are
+estimates at CHIEN_WIDTH = 8 until synthesis replaces them.
+
+=================  ===================  ==========================================  ======
+Unit               Module               Function                                    Cells
+=================  ===================  ==========================================  ======
+Input stage        fec_input            pcs\_ registers, framing, slot allocation,  1,500
+                                        SRAM word packing
+Syndromes          fec_syndrome         32 syndromes, two symbols per cycle         2,500
+Ranker             fec_ranker           16 least reliable positions, sorted         1,500
+Erasure unit       fec_erasure          Γ and Γ·S for 0, 4, 8, 12, 16 erasures      8,000
+Key-equation lane  fec_kes, fec_kes_pe  RiBM lane of 49 processing elements         15,500
+Chien unit         fec_chien            errata evaluator, roots, validity, score,   15,500
+                                        best trial
+Forney unit        fec_forney           winner store per slot, error values         7,000
+Output stage       fec_output           dfr\_ registers, framing and status         800
+Scheduler          fec_sched            decode queue, due times, output order       1,200
+Counters           fec_stats            per-ONU counters, registers, sweep          1,200
+AHB slave          fec_ahb              AHB-Lite decode, bridge to core_clk         700
+Wrappers           ``fec_ram_*``,       SRAMs, clock gates, synchronizers
+                   fec_clock_gate,
+                   fec_sync,
+                   fec_reset_sync
+=================  ===================  ==========================================  ======
+
+The ports, beat formats, registers and counters are specified in the
+Gunsan-FEC Interface Specification.
+
+2 Code
+======
+
+The code is RS(255,223) over GF(2^8) with the field polynomial
+x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and primitive element α = 0x02, shortened
+to n symbols (33 ≤ n ≤ 248). Its generator has the roots α^0 to α^31, so
+2t = 32 and t = 16.
+
+Symbols arrive first symbol first. The symbol with arrival index i
+(0 to n−1) has the position j = n−1−i. It is the coefficient of x^j and its
+locator is X = α^j. Data symbols hold positions n−1 down to 32 (arrival
+indices 0 to n−33) and parity symbols positions 31 to 0. Reliability 0 marks
+the least reliable symbol and 15 the most reliable.
+
+3 Decoding Algorithm
+====================
+
+The RTL and the reference model follow this section bit for bit.
+
+3.1 Syndromes
+-------------
+
+The syndromes S_m = r(α^m), m = 0 to 31, are accumulated in arrival order by
+Horner's rule. A beat with symbols a and b updates each syndrome once, and a
+lone last symbol of an odd-length codeword uses the second form::
+
+    S_m <- S_m * α^(2m) + a * α^m + b
+    S_m <- S_m * α^m + a
+
+The syndromes are final one cycle after the codeword's last beat.
+
+3.2 Ranker
+----------
+
+The ranker sorts the symbols by the key (reliability, arrival index) in
+ascending order and keeps the first 16 entries. Rank 0 is the least reliable
+symbol, and of two equal reliabilities the earlier arrival ranks first. Since
+every codeword has at least 33 symbols, the list is always full. It is final
+together with the syndromes.
+
+3.3 Erasure Locator and Modified Syndromes
+------------------------------------------
+
+Trial k (0 to 4) erases the e = 4k symbols of ranks 0 to e−1. The erasure
+unit builds the erasure locator Γ(x) = Π(1 + X·x) over the erased symbols and
+the modified syndromes T(x) = Γ(x)·S(x) mod x^32, with S(x) = Σ S_m·x^m. It
+takes one erasure per cycle in rank order and keeps a copy after 0, 4, 8, 12
+and 16 erasures::
+
+    Γ <- Γ * (1 + X x)
+    T <- T * (1 + X x)  mod x^32
+
+With soft decision off only trial 0 runs. The setting is latched for each
+codeword at its codeword start and also gates the erasure unit.
+
+3.4 Key-Equation Lane
+---------------------
+
+The lane is a reformulated inversionless Berlekamp-Massey solver (RiBM) with
+3t+1 = 49 processing elements, p = 0 to 48, and completes one iteration per
+cycle. A trial with e erasures loads the modified syndromes from T_e upward
+and runs 32−e iterations (r = 0 to 31−e), with δ_49 taken as 0::
+
+    load      δ_p = θ_p = T_(e+p)          p = 0 .. 31-e
+              δ_p = θ_p = 0                p = 32-e .. 47
+              δ_48 = θ_48 = 1,  γ = 1,  kreg = 0  (signed)
+
+    iterate   δ_p' = γ·δ_(p+1) + δ_0·θ_p   p = 0 .. 48
+              if δ_0 != 0 and kreg >= 0:
+                  θ_p' = δ_(p+1),  γ' = δ_0,  kreg' = -kreg - 1
+              else:
+                  θ_p' = θ_p,      γ' = γ,    kreg' = kreg + 1
+
+    result    Λ_m = δ_(16+e+m)             m = 0 .. 16
+              Lreg = (32 - e - kreg) / 2
+
+Λ is the error locator of the trial (degree at most 16) and Lreg the length
+of the shift register that the solver built. The following table gives the
+lane time of each trial, one load cycle plus the iterations.
+
+=====  ==  ==========  ===========  ===================
+Trial  e   Iterations  Lane cycles  Record ready at
+=====  ==  ==========  ===========  ===================
+0      0   32          33           s + 33
+1      4   28          29           s + 62
+2      8   24          25           s + 87
+3      12  20          21           s + 108
+4      16  16          17           s + 125
+=====  ==  ==========  ===========  ===================
+
+Here s is the cycle in which the lane loads trial 0. The lane hands each
+trial to the Chien unit as a record holding Λ, Lreg, Γ and T of that trial.
+
+The iteration loop sets the clock. It runs from a register through the
+broadcast of δ_0 and the update control to 49 elements, one GF(2^8) multiply,
+an add and a select. The estimate at SS is about 745 ps of the 1,111 ps
+period with RVT cells and a four-level multiplier tree. The update control is
+computed from registered values, and the load multiplexer sits after the
+arithmetic so that no select precedes the multipliers.
+
+3.5 Errata Locator and Evaluator
+--------------------------------
+
+The Chien setup stage forms the errata locator Ψ = Λ·Γ and the errata
+evaluator Ω = (Λ·T) mod x^32. Because T is the whole product Γ·S, Ω covers
+errors and erasures together. An erased symbol therefore gets its true error
+value, an error placed exactly on an erased symbol is corrected, and an
+erasure whose error value is zero is left as received.
+
+Setup is serial, one coefficient of Λ per cycle for m = 0 to
+Mmax = (32−e)/2. This gives 17, 15, 13, 11 and 9 cycles for trials 0 to 4.
+Coefficients of Λ above Mmax enter only the degree check of section 3.6. Ψ
+has degree at most 32, but only its terms up to degree 24 matter for a valid
+trial.
+
+3.6 Chien Scan, Validity and Score
+----------------------------------
+
+The scan evaluates CHIEN_WIDTH positions per cycle, from j = 0 upward to
+j = n−1, in ceil(n/CHIEN_WIDTH) cycles. Lanes with j ≥ n are masked. For each
+position, with β = α^(−j), it forms::
+
+    ψ_even = Σ (m even) Ψ_m β^m
+    ψ_odd  = Σ (m odd)  Ψ_m β^m
+    ω      = Σ (m < 32) Ω_m β^m
+
+Position j is a root when ψ_even + ψ_odd = 0, and a changed symbol when it is
+a root and ω ≠ 0. When the scan ends, the trial gets its result:
+
+* degL is the highest m (0 to 16) with Λ_m ≠ 0, over all 17 coefficients.
+* The trial is valid when Lreg ≤ (32−e)/2, degL = Lreg and the number of
+  roots among positions 0 to n−1 equals e + degL.
+* The score is the sum of the reliabilities of the changed symbols (9 bits).
+* The change count is the number of changed symbols. A trial that changes
+  more than 24 symbols cannot be valid.
+
+The register-length condition (degL = Lreg, Lreg ≤ (32−e)/2) rejects a
+locator that is shorter than the register the solver needed. Without it a
+received word whose only nonzero syndrome is S_0, for example a codeword
+plus the 32 coefficients of (x+α)(x+α^2)…(x+α^31), passes the root count and
+leaves marked as corrected. A degenerate result with Λ_0 = 0 takes degL as
+defined above, and the root count decides.
+
+3.7 Selection
+-------------
+
+The winner is the valid trial with the lowest score. Of two trials with equal
+scores the one with fewer erasures (lower k) wins. If no trial is valid the
+codeword is uncorrectable. Its data passes unchanged with the status
+uncorrectable, zero changes and trial 0.
+
+During the scan the Chien unit keeps the best valid trial so far with its
+list of changed symbols (position j, ω and ψ_odd, in ascending j, at most 24
+entries). After the codeword's last trial it writes the winner into the
+Forney store of the codeword's data slot.
+
+3.8 Forney Correction
+---------------------
+
+For each changed position j of the winner the corrected symbol is the
+received symbol XOR ω_j / ψ_odd,j. This form holds because the first root of
+the generator is α^0. Only data positions (j ≥ 32) are output. Changes in
+parity positions still count in the status and the counters. The Forney unit
+computes two error values per cycle for the output stage, and each slot's
+store keeps its own read pointer because the output can switch codewords at
+any beat.
+
+4 Decode Timetable
+==================
+
+4.1 Lane and Chien Unit
+-----------------------
+
+The lane loads trial 0 of a codeword at its lane start s and delivers the
+five records at the times given in section 3.4. The next codeword can load at
+s + 125. Every decoded codeword holds the lane for 125 cycles, also with soft
+decision off, so that the timetable does not depend on the setting.
+
+The Chien unit has a two-entry input FIFO, a setup stage and a scan stage.
+A trial's setup starts when its lane trial has ended and the setup stage is
+free. The setup stage holds its result until the scan stage takes it, and
+the scan starts when its setup is done and the scan stage is free. Setup of
+trial k+1 therefore overlaps the scan of trial k. The following table gives
+the timetable of a full codeword (31 scan cycles per trial) with the engine
+otherwise idle, counted from s.
+
+=====  ==========  ============  ==========
+Trial  Record      Setup         Scan
+=====  ==========  ============  ==========
+0      s + 33      33 to 50      50 to 81
+1      s + 62      62 to 77      81 to 112
+2      s + 87      87 to 100     112 to 143
+3      s + 108     112 to 123    143 to 174
+4      s + 125     143 to 152    174 to 205
+=====  ==========  ============  ==========
+
+In general the last scan of a codeword of n symbols ends D(n) cycles after
+its lane start, with S = ceil(n/CHIEN_WIDTH)::
+
+    D(n) = max(134 + S, 119 + 2S, 100 + 3S, 77 + 4S, 50 + 5S)
+
+The first term is the lane's last trial followed by its setup and scan. The
+others hold where earlier scans are still running. D is 139 for n = 33 and
+205 for n = 248.
+
+4.2 Chien Width
+---------------
+
+CHIEN_WIDTH is 8 (a parameter of fec_chien and of the top, legal from 8 to
+12). The five scans of a full codeword take 5 × 31 = 155 cycles. With the
+hand-over cycles the engine keeps up with full codewords that end about 160
+cycles apart, which is 11.2 Gb/s of line data against the 9.953 Gb/s line
+rate (a full codeword every 179.4 cycles). The latency budget of section 6 is
+set by the lane, because in its worst case the codeword is short and its last
+scan takes 5 cycles. A width of 12 would save 2 of them. Width 8 is planned,
+and the parameter stays open up to 12 until synthesis has given the cell
+count.
+
+4.3 Decode Queue, Skip and Not-Decoded Rules
+--------------------------------------------
+
+An FEC codeword enters the decode queue (two entries) at its end. The
+scheduler starts codewords in arrival order as soon as the lane is free, so
+codeword j with its last beat at edge t_j starts at::
+
+    s_j = max(t_j + 2, s_(j-1) + 125)
+
+The wait s_j − (t_j + 2) is the lane wait w_j of the PCS contract (section 5).
+If t_(j+1) < s_j then w_(j+1) ≥ 124. Within the contract a codeword therefore
+never ends while another one is waiting, and at most one queue entry is used.
+The second entry serves input beyond the contract. A codeword that finds the
+queue full is output not decoded and sets STATUS.queue_overflow.
+
+At its lane start the scheduler skips a codeword whose due time (end + L) is
+so close that even the shortest decode cannot give the output its winner in
+time. That shortest time, DECODE_MIN, runs from the lane start to the
+output's read of the winner for a 33-symbol codeword (139 + 4 + 9 = 152
+cycles in the budget of section 6). With that budget a codeword is skipped
+when its lane wait exceeds 102 cycles. A skipped codeword does not use the
+lane.
+
+Any codeword whose winner has not reached the Forney store when the output
+reads its first beat leaves uncorrected at latency L with not_decoded set. Its
+late winner is dropped, because each slot carries a generation bit that
+changes with every allocation. Within the PCS contract neither rule applies.
+
+5 PCS Input Contract
+====================
+
+The block relies on the PCS, and on the OLT's bandwidth map behind it, to
+keep the following rules.
+
+a. Rate. At most 2 symbols arrive per cycle, and in any window of W cycles at
+   most 1.3824·W + 16 symbols. The line rate of 9.95328 Gb/s is 1.3824
+   symbols per core_clk cycle, and 16 symbols allow for gearbox jitter.
+b. Burst gap. Bursts are separated by at least 32 idle cycles.
+c. Decode spacing. For the FEC codewords in order, with t_j the edge of
+   codeword j's last beat and n_j its length, the lane wait
+   w_j = max(0, w_(j−1) + 125 − (t_j − t_(j−1))), with w = 0 for a codeword
+   that finds the engine idle, stays within W(n_j) of section 6.3. W is 102
+   cycles for codewords of up to 40 symbols and falls to 36 for full ones.
+d. Shortening. Every codeword of an FEC burst except the last has 248
+   symbols.
+e. Slots. At most four codewords and blocks are in flight at any time. Each
+   is in flight from its first input beat to its last output beat (section
+   7.1).
+
+Within these rules every FEC codeword is decoded and no slot or queue
+overflows. Input beyond them keeps the latency. Its codewords leave at
+latency L, possibly not decoded, and only a codeword that finds no free slot
+is discarded.
+
+Rule (c) admits the case that sizes L, a 33-symbol last codeword ending 24
+cycles after a full codeword at line rate (w = 101). The same codeword at two
+symbols per cycle ends 17 cycles after the full one (w = 108) and lies 6
+cycles beyond the contract. One-codeword bursts whose ends are 125 cycles
+apart keep w at 0 and are decoded without limit. One-codeword bursts of 33
+symbols at the minimum gap end 49 cycles apart and break rule (c) at the
+third burst. They leave not decoded at latency L, because a wider Chien unit
+cannot help a codeword that waits for the lane.
+
+6 Latency
+=========
+
+6.1 Definition
+--------------
+
+L is 256 core_clk cycles for every codeword and every block of a burst
+without FEC. It is the top parameter LATENCY and can be read in the LATENCY
+register. The edges from which L is counted are defined in the Interface
+Specification, section 4.3.
+
+6.2 Derivation of L
+-------------------
+
+The worst sequence within the contract is a full codeword followed by a
+33-symbol codeword that waits the longest time rule (c) allows for the lane.
+At line rate the short codeword ends 24 cycles after the full one and waits
+101 cycles, and the budget uses the limit of 102. Its trials then run
+through the lane in 125 cycles, and only the last trial's setup (9 cycles)
+and scan (5 cycles) follow the lane. The following table gives the budget
+from the edge c of the short codeword's last input beat to its first output
+beat. The RTL column is filled in from the design. An RTL stage longer than
+its contract cycles shrinks W(n) of section 6.3 by the excess.
+
+=======================================================  ========  ====
+Stage                                                    Contract  RTL
+=======================================================  ========  ====
+Input register and final syndromes (lane load at c + 2)  2
+Wait for the lane, rule (c)                              102
+Lane, five trials                                        125
+Chien setup of trial 4                                   9
+Chien scan of trial 4, ceil(33/8)                        5
+Selection and write to the Forney store                  4
+Output pipeline to the first beat                        9
+Total                                                    256
+=======================================================  ========  ====
+
+The output pipeline covers the first-beat request to the Forney store, the
+data read, the error value and the output register. The winner is in the
+store at c + 247 and the first beat is sampled by the
+deframer at c + 256. A lone full codeword reaches the store at c + 211 (lane
+load at c + 2, last scan ending at c + 207) and has 36 cycles to spare.
+
+6.3 Lane-Wait Bound W(n)
+------------------------
+
+The same budget gives each codeword length its own bound on the lane wait.
+The last scan must end by c + 243, and it ends at c + 2 + w + D(n), so::
+
+    W(n) = 241 − D(n)
+
+The following table gives W for some lengths. Between them W falls by one
+or more cycles for every 8 symbols.
+
+=================  =======  =====
+Length n           D(n)     W(n)
+=================  =======  =====
+33 to 40           139      102
+64                 142      99
+120                149      92
+168                163      78
+221                190      51
+241 to 248         205      36
+=================  =======  =====
+
+The bound is derived with the Chien unit free when the codeword's first trial
+arrives. Rules (b) and (d) keep the Chien work left from a previous codeword
+from pushing the last scan past this point, because a codeword that follows a
+shortened one starts a new burst at least 32 idle cycles later.
+
+7 Data Slots and Output Order
+=============================
+
+7.1 Slot Residency
+------------------
+
+The data RAM holds four slots of 32 words. A codeword or block takes a slot
+at its first beat and frees it after its last output beat. The following
+table gives the residency of the longest occupants at line rate.
+
+=====================  =======  ===========  =======  ===================
+Occupant               Arrival  Due at end+  Output   Residency
+=====================  =======  ===========  =======  ===================
+Full FEC codeword      179      256          108      543 + inserted beats
+Block without FEC      179      256          124      559 + inserted beats
+=====================  =======  ===========  =======  ===================
+
+A stream of full codewords at line rate has its ends 179.4 cycles apart.
+Codeword j+3 starts 359 cycles after codeword j ends, while j leaves the
+output 363 cycles after its end, and for a few cycles four slots are in use.
+Codeword j+4 cannot start earlier than 527 cycles after j ends (the 744
+symbols of j+1 to j+3, less 16 of jitter, at 1.3824 per cycle), when j has
+long left. The outputs of full codewords do not overlap and no beats are
+inserted. Long bursts without FEC behave the same way (j leaves 379 cycles
+after its end). Four slots are therefore exactly enough for line-rate traffic.
+Repeated bursts of full codewords that end in a shortened codeword also stay
+within four.
+
+Rules (a) to (d) alone do not bound the slots for closely spaced short
+bursts. A burst of a full codeword and a 168-symbol codeword, followed by
+one-codeword bursts of 33, 64 and 120 symbols each as early as the rules
+allow, has five codewords in flight at the first beat of the last one (it
+starts 333 cycles after the full codeword ends, 30 cycles before that one
+leaves). Rule (e) is therefore part of the contract. The bandwidth map can
+check it exactly, because the block's output timing is fixed by L and the
+insertion rule. A codeword or block that finds no free slot is discarded and
+sets STATUS.slot_overflow.
+
+7.2 Output Order and Tags
+-------------------------
+
+A codeword falls due at its end + L. If another codeword is streaming at that
+edge, the due one takes the output at once and the interrupted one resumes
+after the inserted one's last beat. The rule works as a stack, and the most
+recently due codeword always streams. Because codewords end in distinct
+cycles, at most one falls due per cycle. Each beat carries its codeword's tag
+(the data slot index), which is unique among codewords in flight. The beat
+format and an example are given in the Interface Specification, section 4.
+
+8 Bursts Without FEC
+====================
+
+The input stage cuts a burst without FEC into blocks of 248 symbols, the last
+block being 1 to 248 symbols long, and ignores codeword starts after the
+burst's first beat. Each block takes a data slot and leaves all its symbols
+at latency L under the same insertion rule, with status zero. Blocks do not
+enter the decode queue, do not count in rule (c) and update no counter.
+
+9 Counters
+==========
+
+The per-ONU counters live in the two counter SRAMs. Each FEC codeword updates
+its ONU's entry at its due time with one read-modify-write of both SRAMs, and
+an AHB read of a counter returns the word and clears it in one
+read-modify-write on the same port. The counting rules, and the outcome when a
+read and an update of one ONU coincide, are given in the Interface
+Specification, sections 5 and 7.
+
+After a core reset a sweep writes zero to all 256 entries of both SRAMs in 256
+cycles, starting when the core's reset synchronizer releases. Updates that
+fall due meanwhile wait in a four-entry queue. Under the fixed latency none
+does. The first codeword after the reset has at least 17 beats. It ends no
+earlier than the 19th edge after core_rst_n rises and falls due 256 cycles
+later, after the sweep has ended at the 258th. In operation updates come at
+most one per 17 cycles, and an AHB read-and-clear holds the port for one
+read-modify-write. The queue therefore holds at most one update. The other
+entries are margin.
+
+10 Memories
+===========
+
+Every SRAM is an ASAP7 platform macro behind its own wrapper, clocked by
+core_clk. The following table lists them.
+
+===========  ==================  ====  ========  ==========================================
+Instance     Macro               Port  Size µm²  Use
+===========  ==================  ====  ========  ==========================================
+u_data_ram   fakeregfile_128x64  1R1W  281       4 slots × 32 words, 8 symbols per word
+u_rel_ram    fakeregfile_64x64   1R1W  234       4 slots × 16 words, 16 reliabilities per
+                                                 word
+u_cnt_ram_0  fakeram_256x64      1RW   702       {corrected codewords, corrected symbols}
+                                                 per ONU
+u_cnt_ram_1  fakeram_256x64      1RW   702       {total codewords, uncorrectable codewords}
+                                                 per ONU
+===========  ==================  ====  ========  ==========================================
+
+The symbol with arrival index i of slot s is stored in data word s·32 + i/8,
+bits 8·(i mod 8) + 7 to 8·(i mod 8). Its reliability is stored in word
+s·16 + i/16, bits 4·(i mod 16) + 3 to 4·(i mod 16). The input stage writes
+both RAMs with bit masks as the symbols arrive. The output stage reads the
+data RAM and the Chien unit reads the reliability RAM. Write and read never
+meet on one address, because a slot is read only after its codeword has
+ended. All four macros have a one-cycle read latency and hold their read
+data otherwise.
+
+The platform's macros have only a typical Liberty view. Timing and power
+figures that involve them are estimates and carry a 10% derate.
+
+11 Clocks and Modes
+===================
+
+The block has two clocks, asynchronous to each other. core_clk (900 MHz,
+1,111 ps) serves the stream ports, the decoder, the counters and all four
+SRAMs. fab_clk (400 MHz, 2,500 ps) serves the AHB-Lite slave only. Only the
+register bridge of section 13 crosses between them.
+
+In the functional mode (``func``) scan_en and test_mode are 0. In the scan
+shift mode (``shift``) the tester drives both clock ports at 200 MHz in phase,
+scan_en and test_mode are 1, and the two domains are timed together.
+
+12 Resets
+=========
+
+12.1 Structure
+--------------
+
+core_rst_n and fab_rst_n are active low. The chip's reset controller asserts
+them asynchronously and releases them synchronously to their own clock. Each
+port passes through a reset synchronizer (fec_reset_sync, two flops) in every
+clock domain it enters, and both assertion and release go through the
+flops. With test_mode = 1 the synchronizer is bypassed by the raw port.
+Functional flops use synchronous resets, because the ASAP7 scan flops have no
+asynchronous reset. Either reset can be asserted alone or with the other, in
+any order.
+
+12.2 Effect of Each Reset
+-------------------------
+
+A core reset ends every codeword in flight, stops the output, and clears the
+slots, the decode queue, the engine, CTRL and STATUS. It then restarts the
+counter sweep. On the fab side it clears only the bridge's toggle and
+synchronizer flops. The AHB state machine keeps running and answers the
+pending access and every access with ERROR until the core is ready again.
+
+A fab reset returns the AHB slave to idle and clears the fab half of the
+bridge. The core keeps decoding and keeps its registers and counters.
+
+The port-level effects and the first accepted transfer after each reset are
+listed in the Interface Specification, section 6. Each port accepts its first
+transfer at the third rising edge of its clock after its reset port rises,
+because its logic leaves reset two edges after the port.
+
+12.3 Minimum Length
+-------------------
+
+Each reset must be held low for at least 40 ns, which is 16 fab_clk or 36
+core_clk cycles. The following table gives what the reset has to clear and
+the time each item takes, counted in cycles of the clocks involved.
+
+=====================  =================================================  =======
+Item                   Path                                               Time
+=====================  =================================================  =======
+Core synchronizer      two flops and one cycle for metastability, 3 core  3.3 ns
+Gated flops            gate latch opens, one gated edge, 2 core           2.2 ns
+Fab synchronizer       two flops and one cycle for metastability, 3 fab   7.5 ns
+Core reset round trip  to the fab mask (3 fab), back to the core and      11.9 ns
+                       acknowledge toggle cleared (4 core)
+Fab reset round trip   to the core mask (3 core), back to the fab side    13.3 ns
+                       and request toggle cleared (4 fab)
+=====================  =================================================  =======
+
+The longest item is the bridge round trip of a fab reset, 13.3 ns. The
+40 ns minimum covers it three times over. The counter sweep runs after the
+release and is not part of the reset length.
+
+13 Register Bridge
+==================
+
+All registers and counters live in the core domain and are reached through a
+toggle bridge. The fab side holds the address, write data and direction in
+fab_clk registers while a request toggle travels through a two-flop
+synchronizer to core_clk. The core side serves the access and holds the read
+data and the error flag in core_clk registers while an acknowledge toggle
+travels back through a two-flop synchronizer. The AHB slave keeps HREADYOUT
+low until the acknowledge arrives. The number of wait states therefore depends
+on the phase of the clocks.
+
+Each side has a mask that is its own reset OR the other domain's reset,
+synchronized into its clock on both edges. While a side is masked it only
+tracks the incoming synchronized toggle and detects no edge. A sending toggle
+is cleared by its own reset only after the far side's mask has been seen
+active, which is the round trip of section 12.3. A reset of one domain
+therefore never forges a request or an acknowledge, also after an odd number
+of completed accesses has left a toggle at 1. The fab side answers a pending
+access with ERROR when its mask goes active.
+
+A core-ready level (core out of reset and sweep done) crosses to the fab side
+through its own two-flop synchronizer. The AHB slave answers every access
+with ERROR while the level is low.
+
+14 Clock Gating
+===============
+
+Clock gates (fec_clock_gate around ICGx1_ASAP7_75t_R, with scan_en on the
+test enable) gate the lane, the erasure unit, the Chien unit, the Forney
+unit, the syndrome and ranker pair, and the counters. Each gated unit
+reports when it has work. The gate's enable is that work OR the core reset,
+so a reset opens every gate of its domain and the synchronous resets reach
+the gated flops. The port registers, the input and output stages, the
+scheduler and the AHB slave are not gated.
+
+15 Scan
+=======
+
+The design has full scan with 12 chains, balanced within one flop and shifted
+at 200 MHz. Flops are swapped to scan flops after the floorplan and the chains
+are stitched by location after the first global placement. The RTL has the
+scan ports and ties scan_out to 0. At the estimated flop count a chain holds
+about 580 flops. A chain that passes from one clock domain to the other gets a
+lockup latch there. No chain ends on the first stage of a synchronizer. The
+reset synchronizers are kept off the chains and are bypassed by test_mode.
+
+16 Floorplan
+============
+
+16.1 Outline and Size
+---------------------
+
+The block is an L inside a 5:3 (width to height) bounding box. A northeast
+notch of 40% of the width by 50% of the height holds the burst-mode PCS and
+is blocked on every layer. The L covers 80% of the box. The core area is set
+from the synthesized cell and macro area at 54% starting utilization. The
+following table derives the size from the estimates, which the floorplan
+script replaces with the synthesized figures.
+
+=====================  ====================  ===========================================
+Quantity               Value                 Derivation
+=====================  ====================  ===========================================
+Standard cells         8,250 µm²             55,000 cells of about 0.15 µm²
+Macros                 1,919 µm²             2 × 702 + 281 + 234
+L area                 18,830 µm²            (8,250 + 1,919) / 0.54
+Bounding box           about 198 × 119 µm    L area / 0.8, width to height 5:3
+West leg               119 × 119 µm          60% of the width, full height
+Southeast leg          79 × 59 µm            40% of the width, lower half
+Notch                  79 × 59 µm            40% of the width, upper half
+=====================  ====================  ===========================================
+
+16.2 Placement
+--------------
+
+The input stage lies against the notch's inner vertical edge. The erasure
+unit and the lane sit at the inner corner, and the Chien unit fills the
+southeast leg, so that trial state crosses the corner once per trial over a
+short path. u_data_ram and u_rel_ram stand on the west edge, mirrored so that
+their pins face east into the core, with the Forney unit and the output stage
+between them and the dfr\_ pins. u_cnt_ram_0 and u_cnt_ram_1 stand in the
+southwest corner near the counters, the AHB slave and the south pins. Every
+macro is placed by a script that finds it by name, with a keep-out halo and
+room for two to four hold buffers per input at its pin edge.
+
+16.3 Pins
+---------
+
+The following table gives the pin sides. The order of the pcs\_ pins is
+written in the floorplan script to match the PCS.
+
+===========================  ====  =========================  ======  =============
+Group                        Pins  Edge                       Length  Average pitch
+===========================  ====  =========================  ======  =============
+pcs\_                        37    notch inner vertical edge  59 µm   1.6 µm
+dfr\_                        41    west                       119 µm  2.9 µm
+ahb\_, clocks, resets, scan  117   south                      198 µm  1.7 µm
+===========================  ====  =========================  ======  =============
+
+Signals route on M1 to M7. M8 and M9 belong to the chip grid.
+
+17 Power Grid
+=============
+
+The grid uses M1 rails, vertical M5 and horizontal M6 straps, and vertical M7
+straps that carry the block's VDD and VSS pins. The chip grid on M8 and M9
+connects to the M7 straps. The straps over the west SRAM column are sized for
+its power density (4 mW in 281 µm² and in 234 µm²).
+
+Static IR drop is limited to 3% on each rail. The analysis feeds the block at
+the via points of an assumed chip M8 strap pitch, given in the integration
+notes, so that the chip grid's own drop is not hidden. The block's grid is
+designed for about 1.5%, leaving the rest of the limit to the chip grid,
+because the drops of the two levels add. The SRAMs are analysed at 4 mW per
+1R1W macro and 1.5 mW per single-port macro, added to their Liberty power,
+which makes the analysis conservative.
+
+18 Timing Constraints and Vt Plan
+=================================
+
+18.1 Constraints
+----------------
+
+The following table lists the constraint values. Those that the requirements
+do not fix are chosen in the constraints, each with its written reason.
+
+======================  =============================================
+Item                    Value
+======================  =============================================
+core_clk                1,111 ps at SS 0.63 V 100 °C, hold also at FF
+fab_clk                 2,500 ps
+Shift mode              both clocks 5,000 ps, in phase
+Uncertainty             setup 33 ps on core_clk and 75 ps on fab_clk,
+                        hold 8 ps
+On-chip variation       5% early and late
+SRAM macros             10% derate (typical view only)
+pcs\_ inputs            input delay 400 ps (the PCS abuts)
+dfr\_ outputs           output delay 555 ps
+ahb\_ ports             input delay 1.25 ns, output delay 1.1 ns
+Clock crossing          maximum delay on the bridge paths and no hold
+                        check between the clocks, value and reason in
+                        the constraints
+Reset ports             asynchronous inputs into the reset
+                        synchronizers, bounded in the constraints
+Port drivers and loads  chosen in the constraints with their reason
+                        (abutting PCS, nearby deframer)
+======================  =============================================
+
+Every pcs\_ input is registered once before any logic and every dfr\_ and
+ahb\_ output comes straight from a flop. Each port budget therefore covers one
+wire and one flop.
+
+18.2 Vt Plan
+------------
+
+Synthesis uses RVT cells for flops and clock buffers and may use LVT and
+SLVT cells elsewhere. The lane's iteration loop gets SLVT cells first. After
+routing, a leakage recovery step swaps cells with slack to a higher threshold
+voltage, in place, until at most 25% of the standard cells are SLVT and at
+least 35% are RVT, with setup and hold met at both corners. Cells on the
+lane's loop are swapped only where the loop keeps its margin at SS. Fill,
+tap and decap cells are not counted in the mix. The limit comes from the
+line card's leakage budget for eight ports in a fanless shelf.
