@@ -53,8 +53,10 @@ set macro_libs [lmap cell $macro_cells { file join $platform_libs $cell.lib }]
 # platform does.  Flops, latches and clock gates stay RVT.  DFFHQx4 has no
 # scan twin, and the asynchronous and falling-edge flops are not in the
 # design.
+# The full adder's sum output is about 140 ps at SS, so synthesis must not
+# build XOR trees from it.
 set dont_use_common {
-  *x1p*_ASAP7*  *xp*_ASAP7*
+  *x1p*_ASAP7*  *xp*_ASAP7*  FAx1_*
   DFFHQx4_*  DFFLQ*  DFFASRHQN*  SDFL*  DHL*
   *DFF*_ASAP7_75t_L  *DFF*_ASAP7_75t_SL
   SDF*_ASAP7_75t_L   SDF*_ASAP7_75t_SL
