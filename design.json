@@ -72,7 +72,9 @@
       "+test=dr2 +seed=7",
       "+test=ahb +seed=8",
       "+test=resets +seed=9",
-      "+test=workload +seed=10"
+      "+test=workload +seed=10",
+      "+test=random +seed=11 +cold_start",
+      "+test=resets +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
