@@ -1,0 +1,122 @@
+# ----------------------------------------------------------------------
+# scripts.mk   The project's own sign-off checks and their fault runs
+# ----------------------------------------------------------------------
+
+# Included by the Makefile after tools/tools.mk.  The checks read the
+# final layout; OWN_STAGE=place runs them on the placed design instead.
+
+OWN         := build/ownchecks
+OWN_STAGE   ?= final
+OWN_THREADS ?= 4
+OWN_TIMEOUT ?= 1800
+export OWN_THREADS OWN_TIMEOUT
+
+OWN_NETLIST   = build/flow/$(OWN_STAGE)/gunsan_fec.v
+OWN_DEF       = build/flow/$(OWN_STAGE)/gunsan_fec.def
+CHAIN_MAP     = build/flow/scan_stitch/chains.map
+SYNTH_NETLIST = build/flow/synth/gunsan_fec.v
+
+include tools/fourstate.mk
+
+.PHONY: own-checks own-checks-faults \
+        own-scan own-reset-x own-reset-x-rtl own-reset-x-synth own-vt-mix \
+        own-scan-fault own-reset-x-fault own-vt-mix-fault
+
+own-checks: own-scan own-reset-x own-vt-mix
+	@echo "own-checks: passed"
+
+own-checks-faults: own-scan-fault own-reset-x-fault own-vt-mix-fault
+	@echo "own-checks-faults: every check failed on its broken input"
+
+# ----------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------
+
+own-scan:
+	signoff/scripts/scan_shift.sh $(OWN_NETLIST) $(CHAIN_MAP) $(OWN)/scan
+
+# Chain 7 is cut halfway by tying one flop's scan input low.
+own-scan-fault:
+	@rm -rf $(OWN)/faults/scan
+	@mkdir -p $(OWN)/faults/scan
+	python3 signoff/scripts/cut_chain.py --map $(CHAIN_MAP) --netlist $(OWN_NETLIST) \
+	  --chain 7 --out $(OWN)/faults/scan/gunsan_fec.v
+	@if signoff/scripts/scan_shift.sh $(OWN)/faults/scan/gunsan_fec.v $(CHAIN_MAP) $(OWN)/faults/scan/run; then \
+	  echo "own-scan-fault: the shift check passed a cut chain"; false; \
+	elif grep -q '^scan_check  FAIL  1 of 12 chains' $(OWN)/faults/scan/run/scan_check.rpt \
+	  && grep -Eq '^scan_check +7 .* FAIL$$' $(OWN)/faults/scan/run/scan_check.rpt; then \
+	  echo "own-scan-fault: the shift check failed on chain 7 alone, as it must"; \
+	else \
+	  echo "own-scan-fault: the shift check failed, but not on chain 7 alone"; false; \
+	fi
+
+# ----------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------
+
+OWN_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+
+# $(call reset_x,folder,more plusargs)
+define reset_x
+$(call fourstate,$(1)/files.f,reset_x_tb,$(1)/sim.log,$(2)) \
+  || { grep -m 12 'reset_x' $(1)/sim.log || tail -n 20 $(1)/sim.log; false; }
+@grep '^reset_x  pass' $(1)/sim.log || { tail -n 20 $(1)/sim.log; echo "reset_x: the run gave no verdict"; false; }
+endef
+
+own-reset-x: own-reset-x-rtl own-reset-x-synth
+
+own-reset-x-rtl:
+	@rm -rf $(OWN)/reset_x/rtl
+	@mkdir -p $(OWN)/reset_x/rtl
+	@printf '%s\n' $(OWN_RTL) rtl/macros/*.v signoff/scripts/reset_x_tb.sv > $(OWN)/reset_x/rtl/files.f
+	$(call reset_x,$(OWN)/reset_x/rtl)
+
+# The platform gives RVT models only.  The LVT and SLVT cells behave the
+# same, so they take copies renamed at run time.
+own-reset-x-synth:
+	@test -f $(SYNTH_NETLIST) || { echo "own-reset-x-synth: no $(SYNTH_NETLIST)"; false; }
+	@test -n "$(KIT_MODELS)" || { echo "own-reset-x-synth: no cell models in the platform"; false; }
+	@rm -rf $(OWN)/reset_x/synth
+	@mkdir -p $(OWN)/reset_x/synth
+	@for vt in L SL; do \
+	  sed -E "s/^(module [A-Za-z0-9_]+_ASAP7_75t_)R /\1$$vt /" $(KIT_MODELS) > $(OWN)/reset_x/synth/cells_$$vt.v; \
+	done
+	@printf '%s\n' $(KIT_MODELS) $(OWN)/reset_x/synth/cells_L.v $(OWN)/reset_x/synth/cells_SL.v \
+	  rtl/macros/fake*.v $(SYNTH_NETLIST) signoff/scripts/reset_x_tb.sv > $(OWN)/reset_x/synth/files.f
+	$(call reset_x,$(OWN)/reset_x/synth)
+
+# An unknown is forced onto dfr_first at the end of the RTL run.
+own-reset-x-fault:
+	@rm -rf $(OWN)/faults/reset_x
+	@mkdir -p $(OWN)/faults/reset_x
+	@printf '%s\n' $(OWN_RTL) rtl/macros/*.v signoff/scripts/reset_x_tb.sv > $(OWN)/faults/reset_x/files.f
+	@if $(call fourstate,$(OWN)/faults/reset_x/files.f,reset_x_tb,$(OWN)/faults/reset_x/sim.log,+x_on_output) \
+	  && grep -q '^reset_x  pass' $(OWN)/faults/reset_x/sim.log; then \
+	  echo "own-reset-x-fault: the reset check passed an unknown output"; false; \
+	elif grep -q 'reset_x  dfr_first = ' $(OWN)/faults/reset_x/sim.log; then \
+	  echo "own-reset-x-fault: the reset check failed on the unknown dfr_first, as it must"; \
+	else \
+	  tail -n 20 $(OWN)/faults/reset_x/sim.log; \
+	  echo "own-reset-x-fault: the reset check failed, but not on dfr_first"; false; \
+	fi
+
+# ----------------------------------------------------------------------
+# Vt mix
+# ----------------------------------------------------------------------
+
+own-vt-mix:
+	@rm -rf $(OWN)/vt_mix
+	$(call layout,signoff/scripts/vt_mix.tcl,$(OWN_DEF),$(OWN)/vt_mix)
+	@cat $(OWN)/vt_mix/vt_mix.rpt
+
+own-vt-mix-fault:
+	@rm -rf $(OWN)/faults/vt_mix
+	$(call layout,signoff/scripts/swap_vt.tcl,$(OWN_DEF),$(OWN)/faults/vt_mix)
+	@if $(call layout,signoff/scripts/vt_mix.tcl,$(OWN)/faults/vt_mix/gunsan_fec.def,$(OWN)/faults/vt_mix/check) > /dev/null; then \
+	  echo "own-vt-mix-fault: the Vt check passed a layout with SLVT swapped in"; false; \
+	elif grep -q '^vt_mix  FAIL  SLVT' $(OWN)/faults/vt_mix/check/vt_mix.rpt; then \
+	  echo "own-vt-mix-fault: the Vt check failed on the SLVT share, as it must"; \
+	else \
+	  echo "own-vt-mix-fault: the Vt check failed, but not on the SLVT share"; false; \
+	fi
