@@ -355,20 +355,22 @@ At line rate the short codeword ends 24 cycles after the full one and waits
 through the lane in 125 cycles, and only the last trial's setup (9 cycles)
 and scan (5 cycles) follow the lane. The following table gives the budget
 from the edge c of the short codeword's last input beat to its first output
-beat. The RTL column is filled in from the design. An RTL stage longer than
-its contract cycles shrinks W(n) of section 6.3 by the excess.
+beat, with the cycles that the RTL takes for each stage beside the contract's.
+An RTL stage longer than its contract cycles would shrink W(n) of section 6.3
+by the excess. The RTL needs the winner in the store five edges before the
+first beat, so it keeps 4 cycles in hand on this sequence.
 
 =======================================================  ========  ====
 Stage                                                    Contract  RTL
 =======================================================  ========  ====
-Input register and final syndromes (lane load at c + 2)  2
-Wait for the lane, rule (c)                              102
-Lane, five trials                                        125
-Chien setup of trial 4                                   9
-Chien scan of trial 4, ceil(33/8)                        5
-Selection and write to the Forney store                  4
-Output pipeline to the first beat                        9
-Total                                                    256
+Input register and final syndromes (lane load at c + 2)  2         2
+Wait for the lane, rule (c)                              102       102
+Lane, five trials                                        125       125
+Chien setup of trial 4                                   9         9
+Chien scan of trial 4, ceil(33/8)                        5         5
+Selection and write to the Forney store                  4         4
+Output pipeline to the first beat                        9         5
+Total                                                    256       252
 =======================================================  ========  ====
 
 The output pipeline covers the first-beat request to the Forney store, the
