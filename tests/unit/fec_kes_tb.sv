@@ -313,20 +313,20 @@ module fec_kes_tb;
   // Test case under construction
   // ----------------------------------------------------------------------
   typedef struct {
-    int      slot;
-    int      generation;
-    int      n;
-    int      trial;
-    bit      last;
+    int          slot;
+    int          generation;
+    int          n;
+    int          trial;
+    bit          last;
     locator_t    gamma;
     syndrome_t   modified;
     connection_t connection;
     int          length;
     bit          truth_known;
     locator_t    truth;
-    int      truth_length;
-    int      start_cycle;
-    string   kind;
+    int          truth_length;
+    int          start_cycle;
+    string       kind;
   } record_t;
 
   record_t expected [$];
@@ -774,6 +774,7 @@ module fec_kes_tb;
   // Sequence
   // ----------------------------------------------------------------------
   int count = 400;
+  int seed;
 
   initial begin
     rst            = 1'b1;
@@ -785,6 +786,10 @@ module fec_kes_tb;
     eng_syn        = '0;
     eng_rank_index = '0;
     void'($value$plusargs("count=%d", count));
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
     build_tables();
     build_generator();
 
@@ -884,6 +889,7 @@ module fec_kes_tb;
     if (passed + failed < count) begin
       fail($sformatf("only %0d records checked", passed + failed));
     end
+    $display("cases %0d, seed %0d", count, seed);
     $display("Lambda against the true locator: %0d trials, Lreg only (textbook degree above 16): %0d trials",
              truth_checked, degree_overflow);
     $display("fec_kes_tb: %0d passed, %0d failed", passed, failed);
