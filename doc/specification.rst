@@ -288,11 +288,16 @@ queue full is output not decoded and sets STATUS.queue_overflow.
 
 At its lane start the scheduler skips a codeword whose due time (end + L) is
 so close that even the shortest decode cannot give the output its winner in
-time. That shortest time, DECODE_MIN, runs from the lane start to the
-output's read of the winner for a 33-symbol codeword (139 + 4 + 9 = 152
-cycles in the budget of section 6). With that budget a codeword is skipped
-when its lane wait exceeds 102 cycles. A skipped codeword does not use the
-lane.
+time. That shortest time, DECODE_MIN, is the decode of a 33-symbol codeword
+with soft decision off: trial 0 in the lane (33 cycles), its setup
+(17 cycles), its scan (ceil(33/CHIEN_WIDTH) cycles) and the selection and
+store (5 cycles), 60 cycles at CHIEN_WIDTH = 8. The winner must be in the
+store five edges before the due time, so a codeword is skipped when its lane
+wait exceeds L − 2 − 60 − 5 = 189 cycles. A skipped codeword does not use the
+lane. A codeword that waits less but needs more than DECODE_MIN (soft
+decision on, or a longer codeword) still takes the lane for its 125 cycles
+and may leave not decoded by the rule below. This only happens beyond the
+PCS contract.
 
 Any codeword whose winner has not reached the Forney store when the output
 reads its first beat leaves uncorrected at latency L with not_decoded set. Its
