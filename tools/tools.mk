@@ -14,10 +14,44 @@ synthesize = mkdir -p $(2) && \
   SYNTH_FILES="$(1)" SYNTH_OUT=$(2) $(SYNTH_RUN) tools/synth.tcl > $(2)/synth.log 2>&1 \
   || { tail -n 40 $(2)/synth.log; false; }
 
+# Options that only laypnr takes reach the layout stages from this file.
+PNR_OPTIONS := tools/layout_options.tcl
+
 # $(call layout,script,input,result folder[,environment])
 layout = mkdir -p $(3) && \
-  FLOW_IN=$(2) FLOW_OUT=$(3) $(4) $(PNR_RUN) $(1) > $(3)/$(basename $(notdir $(1))).log 2>&1 \
+  FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) $(4) $(PNR_RUN) $(1) > $(3)/$(basename $(notdir $(1))).log 2>&1 \
   || { tail -n 40 $(3)/$(basename $(notdir $(1))).log; false; }
+
+# $(call timing_model,script,database,result folder,corner)
+timing_model = mkdir -p $(3) && \
+  FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) VIEW_CORNER=$(4) $(PNR_RUN) $(1) > $(3)/timing_model_$(4).log 2>&1 \
+  || { tail -n 40 $(3)/timing_model_$(4).log; false; }
+
+# ----------------------------------------------------------------------
+# Open tools: GDS merge, layout picture, sign-off
+# ----------------------------------------------------------------------
+
+# The router draws no picture, so OpenROAD draws it from the DEF.
+GDS_RUN    := klayout -zz
+IMAGE_RUN   = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS)
+SIGNOFF_RUN := signoff run
+
+# Values from the flow's settings, read by Tcl
+settings_value = $(shell echo 'source flow/settings.tcl; puts [concat $(1)]' | tclsh)
+GDS_TECH  := $(call settings_value,$$layer_tech)
+GDS_LEFS  := $(call settings_value,$$tech_lef $$cell_lefs $$macro_lefs)
+GDS_CELLS := $(call settings_value,$$cell_gds)
+GDS_EMPTY := $(call settings_value,$$gds_allow_empty)
+
+# $(call stream_gds,def,gds)
+stream_gds = $(GDS_RUN) -r flow/gds_merge.py -rd top=$(DESIGN) -rd def_file=$(1) -rd out_file=$(2) \
+  -rd tech_file=$(GDS_TECH) -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" \
+  -rd allow_empty='$(GDS_EMPTY)' > $(dir $(2))gds_merge.log 2>&1 \
+  || { tail -n 20 $(dir $(2))gds_merge.log; false; }
+
+# $(call draw_layout,def,png,width)
+draw_layout = IMAGE_DEF=$(1) IMAGE_OUT=$(2) IMAGE_WIDTH=$(3) $(IMAGE_RUN) flow/layout_image.tcl \
+  > $(dir $(2))layout_image.log 2>&1 || { tail -n 20 $(dir $(2))layout_image.log; false; }
 
 # ----------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
