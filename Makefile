@@ -10,6 +10,7 @@ export THREADS FLOW_HOME
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place \
+        cts global_route detail_route vt_recover eco fill final gds signoff own-checks \
         ci-flow check-targets-fault early equivalence clean FORCE
 
 all: place
@@ -36,7 +37,7 @@ include tools/tools.mk
 # A stage runs again when the content of one of its inputs has changed,
 # whatever the files' dates.  Each keeps the hash of its inputs, and the
 # hash file is rewritten only when it differs.
-COMMON := flow/settings.tcl flow/load.tcl tools/tools.mk
+COMMON := flow/settings.tcl flow/load.tcl tools/tools.mk tools/layout_options.tcl
 
 define hash_inputs
 @mkdir -p $(@D)
@@ -70,6 +71,67 @@ $(eval $(call stage,global_place,flow/global_place.tcl,$(BUILD)/pdn/$(DESIGN).od
 $(eval $(call stage,scan_stitch,flow/scan_stitch.tcl,$(BUILD)/global_place/$(DESIGN).odb,flow/scan_query.tcl))
 $(eval $(call stage,place,flow/place.tcl,$(BUILD)/scan_stitch/$(DESIGN).odb,constraints/func.sdc))
 
+# From the clock tree on, every stage times both modes at both corners.
+SCENES := constraints/func.sdc constraints/shift.sdc flow/report.tcl
+
+$(eval $(call stage,cts,flow/cts.tcl,$(BUILD)/place/$(DESIGN).odb,$(SCENES) flow/scan_query.tcl))
+$(eval $(call stage,global_route,flow/global_route.tcl,$(BUILD)/cts/$(DESIGN).odb,$(SCENES)))
+$(eval $(call stage,detail_route,flow/detail_route.tcl,$(BUILD)/global_route/$(DESIGN).odb,$(SCENES) $(BUILD)/global_route/$(DESIGN).guide))
+
+# Each routed stage passes its extracted SPEF on with the database.
+$(eval $(call stage,vt_recover,flow/vt_recover.tcl,$(BUILD)/detail_route/$(DESIGN).odb,$(SCENES) $(BUILD)/detail_route/$(DESIGN).spef))
+$(eval $(call stage,eco,flow/eco.tcl,$(BUILD)/vt_recover/$(DESIGN).odb,$(SCENES) $(BUILD)/vt_recover/$(DESIGN).spef))
+$(eval $(call stage,fill,flow/fill.tcl,$(BUILD)/eco/$(DESIGN).odb,$(BUILD)/eco/$(DESIGN).spef))
+$(eval $(call stage,final,flow/final.tcl,$(BUILD)/fill/$(DESIGN).odb,$(SCENES)))
+
+# ----------------------------------------------------------------------
+# Hand-off views, GDS and picture
+# ----------------------------------------------------------------------
+
+FINAL := $(BUILD)/final
+VIEWS := $(FINAL)/views
+
+$(VIEWS)/$(DESIGN)_ss.lib: $(FINAL)/$(DESIGN).odb flow/timing_model.tcl constraints/func.sdc
+	$(call timing_model,flow/timing_model.tcl,$<,$(VIEWS),slow)
+
+$(VIEWS)/$(DESIGN)_ff.lib: $(FINAL)/$(DESIGN).odb flow/timing_model.tcl constraints/func.sdc
+	$(call timing_model,flow/timing_model.tcl,$<,$(VIEWS),fast)
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds_merge.py
+	$(call stream_gds,$(FINAL)/$(DESIGN).def,$@)
+
+$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).odb flow/layout_image.tcl
+	$(call draw_layout,$(FINAL)/$(DESIGN).def,$@,480)
+
+doc/layout.png: $(FINAL)/$(DESIGN).png
+	cp $< $@
+
+final: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(FINAL)/$(DESIGN).gds doc/layout.png
+
+gds: final
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# The command judges the final files, and the project's own scripts cover
+# the targets that it does not measure.  Both run, and either failing
+# fails the target.
+SIGNOFF_OUT ?= build/signoff_full
+
+ifneq ($(wildcard signoff/scripts.mk),)
+include signoff/scripts.mk
+else
+own-checks:
+	@echo "own-checks: signoff/scripts.mk is missing, so the project's own checks cannot run"; false
+endif
+
+signoff: final
+	@status=0; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
@@ -101,3 +163,5 @@ early: $(PLACED)
 
 clean:
 	rm -rf $(BUILD)
+
+include ci.mk

@@ -4,6 +4,15 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# Options that only the team's router takes are set in a file of the tool
+# layer, which the make include names.  Without it the stages run with
+# OpenROAD's options alone.
+set tool_cts_options    {}
+set tool_repair_options {}
+if {[info exists ::env(FLOW_TOOL_OPTIONS)]} {
+  source $::env(FLOW_TOOL_OPTIONS)
+}
+
 set flow_in      $::env(FLOW_IN)
 set flow_out     $::env(FLOW_OUT)
 set project_root [file normalize [file join [file dirname [info script]] ..]]
@@ -15,8 +24,10 @@ file mkdir $flow_out
 
 # The input is the synthesized netlist for the first stage and the
 # previous stage's database after that.  The checks also take a DEF.
-proc open_stage {} {
-  global flow_in design_top tech_lef cell_lefs macro_lefs slow_libs macro_libs
+# From the clock tree on, a stage opens with both corners' Liberty and
+# times the func and shift modes at each (read_scenes).
+proc open_stage {{corners slow}} {
+  global flow_in design_top tech_lef cell_lefs macro_lefs slow_libs fast_libs macro_libs
   global dont_use_layout platform_dir
 
   set_thread_count $::env(THREADS)
@@ -27,6 +38,11 @@ proc open_stage {} {
   }
   foreach lib [concat $slow_libs $macro_libs] {
     read_liberty $lib
+  }
+  if {"fast" in $corners} {
+    foreach lib $fast_libs {
+      read_liberty $lib
+    }
   }
 
   switch [file extension $flow_in] {
@@ -49,6 +65,27 @@ proc read_constraints {mode {tree_built 0}} {
   global project_root
   set ::clock_tree_built $tree_built
   read_sdc [file join $project_root constraints $mode.sdc]
+}
+
+# Four scenes: each mode at the slow corner for setup and the fast one
+# for hold, both checks timed at both.  A second call after the tree
+# reads the files again over the first, as the port budgets then move to
+# the tree's mean arrival.
+set scene_names {func_slow func_fast shift_slow shift_fast}
+
+proc read_scenes {{tree_built 0}} {
+  global project_root slow_libs fast_libs macro_libs
+  set ::clock_tree_built $tree_built
+  foreach mode {func shift} {
+    read_sdc -mode $mode [file join $project_root constraints $mode.sdc]
+  }
+  if {[llength [sta::scenes]] < 4} {
+    foreach mode {func shift} {
+      define_scene ${mode}_slow -mode $mode -liberty [concat $slow_libs $macro_libs]
+      define_scene ${mode}_fast -mode $mode -liberty [concat $fast_libs $macro_libs]
+    }
+  }
+  set_mode func
 }
 
 # ----------------------------------------------------------------------

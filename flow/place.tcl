@@ -17,7 +17,7 @@ global_placement -incremental -routability_driven -density $place_density
 # scan_en and test_mode sit under case analysis, which repair otherwise
 # leaves unbuffered, and scan_en reaches every scan flop.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$tool_repair_options
 
 # Legal sites for all cells, so that the checks see each cell on its row
 # and none in the notch or a macro's halo.

@@ -46,6 +46,14 @@ foreach vt {RVT LVT SLVT} {
 set macro_libs [lmap cell $macro_cells { file join $platform_libs $cell.lib }]
 
 # ----------------------------------------------------------------------
+# Liberty, fast corner
+# ----------------------------------------------------------------------
+
+# The SRAMs have one typical view, which serves both corners under the
+# SDC's wider derate on them.
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+
+# ----------------------------------------------------------------------
 # Cells kept out
 # ----------------------------------------------------------------------
 
@@ -109,6 +117,17 @@ set macro_roles {
 }
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The slew aim, in ps at the slow corner, leaves the 60 ps limit at
+# typical with room.  Clock buffers stay RVT like the flops.
+set clock_buffers       {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer   BUFx16f_ASAP7_75t_R
+set clock_slew_aim      55
+set clock_skew_limit    30
+
+# ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 
@@ -117,6 +136,27 @@ set clock_layers        {M4 M7}
 set pin_layer_side      M4
 set pin_layer_bottom    M5
 set supply_pin_layer    M7
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+
+# Each flavour has its own implant, so every flavour's fillers are given
+# and the filler beside a cell can match it.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+# The platform ships no layout for its fakeram and fakeregfile cells, so
+# they stay empty in the GDS and are black boxes to the decks.
+set layer_tech          $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap vt {R L SL} { file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set gds_allow_empty     {fake.*}
 
 # ----------------------------------------------------------------------
 # Scan

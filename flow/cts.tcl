@@ -1,0 +1,201 @@
+# ----------------------------------------------------------------------
+# cts.tcl   Clock trees, port buffers and timing repair
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scan_query.tcl]
+source [file join [file dirname [info script]] report.tcl]
+open_stage {slow fast}
+read_scenes 0
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# buffer_ports leaves out the clocks and the inputs under case analysis,
+# so scan_en and test_mode get theirs by hand.  scan_en then fans out
+# through its own buffer tree, from repair_design below with the tool
+# option that takes in nets under case analysis.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+  insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name ${port}_port -net_name ${port}_port
+}
+detailed_placement
+
+# ----------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own and
+# clock them well before the registers.  Their pins leave the clock net
+# here and join the register tree after it is built.
+set port_nets {}
+foreach port $clock_ports {
+  lappend port_nets [[$block findBTerm $port] getNet]
+}
+set macro_clock_pins {}
+foreach {role cell orient} $macro_roles {
+  foreach iterm [[find_macro $role] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net in $port_nets} {
+      lappend macro_clock_pins [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts  SRAM clock pins set aside: [llength $macro_clock_pins]"
+
+# ----------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------
+
+# Clock wires are priced on M5, where they mostly run.  The slew aim and
+# the skew bound of the settings reach the tree builder through the tool
+# options.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tool_cts_options
+
+# ----------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ----------------------------------------------------------------------
+
+# Each SRAM gets a buffer of its own beside its clock pins, driven from
+# the same net as the nearest leaf buffer of its clock and of the same
+# cell.  The SRAM is then clocked with the registers around it, and the
+# leaf's own registers keep their slew.
+proc leaf_nets {port} {
+  set leaves {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set is_leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set is_leaf 1
+      } elseif {[is_repeater $inst]} {
+        lappend nets [[lindex [signal_iterms $inst out] 0] getNet]
+      }
+    }
+    set driver [net_driver $net]
+    if {$is_leaf && [string match *dbITerm* $driver] && [is_repeater [$driver getInst]]} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set leaves_of [dict create]
+foreach port $clock_ports {
+  dict set leaves_of [[[$block findBTerm $port] getNet] getName] [leaf_nets $port]
+}
+
+set pins_of [dict create]
+foreach pin $macro_clock_pins {
+  lassign $pin iterm root_name
+  dict lappend pins_of [list [[$iterm getInst] getName] $root_name] $iterm
+}
+
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+dict for {key iterms} $pins_of {
+  lassign $key macro_name root_name
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [center [$iterm getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set px [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set py [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+  set leaf ""
+  foreach net [dict get $leaves_of $root_name] {
+    lassign [center [[[net_driver $net] getInst] getBBox]] dx dy
+    set distance [expr {abs($px - $dx) + abs($py - $dy)}]
+    if {$leaf eq "" || $distance < $best_distance} {
+      set leaf $net
+      set best_distance $distance
+    }
+  }
+  if {$leaf eq ""} {
+    error "cts: no leaf of $root_name near $macro_name"
+  }
+  set leaf_buffer [[net_driver $leaf] getInst]
+  set feed [[lindex [signal_iterms $leaf_buffer in] 0] getNet]
+
+  # The buffer stands two halo widths east of the pins, in the hold strip.
+  regsub -all {[^A-Za-z0-9]+} $macro_name _ label
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$label]
+  set net [odb::dbNet_create $block clknet_sram_$label]
+  $net setSigType CLOCK
+  [lindex [signal_iterms $buffer in] 0] connect $feed
+  [lindex [signal_iterms $buffer out] 0] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {round($px + 2 * $macro_halo * $dbu)}] [expr {round($py)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts  %s on its own %s, fed beside leaf %s (%.1f um away)" $macro_name \
+    [[$leaf_buffer getMaster] getName] [$leaf getName] [um $best_distance]]
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# The constraints are read again so that the port budgets count from the
+# built tree's mean arrival.  The hold margin covers the fast corner's
+# extracted wires at sign-off; the SRAM inputs take most of the buffers.
+read_scenes 1
+estimate_parasitics -placement
+repair_design {*}$tool_repair_options
+
+set setup_margin 10
+set hold_margin  12
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+stage_summary cts
+write_paths cts
+report_clock_skew > [report_file skew.rpt]
+report_clock_skew -hold >> [report_file skew.rpt]
+
+# Depth of the scan_en tree and its widest fanout
+set scan_en_levels 0
+set widest 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  incr scan_en_levels
+  set next {}
+  foreach net $nets {
+    set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+        lappend next [[lindex [signal_iterms [$iterm getInst] out] 0] getNet]
+      }
+    }
+  }
+  set nets $next
+}
+puts "cts  scan_en tree: $scan_en_levels levels, widest fanout $widest"
+
+save_stage

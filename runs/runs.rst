@@ -1,0 +1,33 @@
+.. ----------------------------------------------------------------------
+.. runs.rst   Layout and sign-off runs of gunsan_fec
+.. ----------------------------------------------------------------------
+
+=====================
+Gunsan-FEC Flow Runs
+=====================
+
+Each row is a run of the flow to GDS, or of the sign-off command on its
+result, that decided something. Slacks are in ps. Setup is taken at SS in
+functional mode and hold at FF. Flow rows give the flow's own timing on
+global-route estimates, sign-off rows the command's timing on extracted
+parasitics. The cell area counts standard cells without fill and taps.
+
+===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
+Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²   Note
+===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
+1    07c60c4,          global route  +71.7  0    12.3  0         .    12,240     First run of the stages after placement;
+     2026-12-25                                                                  judged ready for detailed routing
+1    07c60c4,          sign-off      +94.6  0    6.0   0         0    12,240     FAIL: clocks (SRAM leaves at 76 ps slew),
+     2026-12-25                                                                  gatesim and rtl (RTL newer than layout),
+                                                                                 record; see 2026-12-25-first-signoff.rst
+2    1f868e7,          global route  +77.9  0    12.1  2         .    12,192     SRAMs on clock buffers of their own; two
+     2026-12-25                                                                  M2 edges over the derated capacity
+2    1f868e7,          sign-off      +87.2  0    11.0  2         0    12,192     SIGNOFF PASS
+     2026-12-25
+3    1f868e7,          global route  +68.3  0    12.4  0         .    12,194     Lighter layer adjustments (0.35 on M2,
+     2026-12-25                                                                  0.15 from M4 up)
+3    1f868e7,          sign-off      +80.7  0    10.5  0         0    12,194     SIGNOFF PASS, recorded in signoff.csv;
+     2026-12-25                                                                  IR drop 1.0 %, SLVT 1.3 %, RVT 96.9 %;
+                                                                                 make signoff then passed with the record
+                                                                                 and the project's own checks
+===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
