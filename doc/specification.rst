@@ -267,9 +267,14 @@ hand-over cycles the engine keeps up with full codewords that end about 160
 cycles apart, which is 11.2 Gb/s of line data against the 9.953 Gb/s line
 rate (a full codeword every 179.4 cycles). The latency budget of section 6 is
 set by the lane, because in its worst case the codeword is short and its last
-scan takes 5 cycles. A width of 12 would save 2 of them. Width 8 is planned,
-and the parameter stays open up to 12 until synthesis has given the cell
-count.
+scan takes 5 cycles. A width of 12 would save 2 of them. Width 8 is kept.
+Synthesis gave 77,580 cells at width 8, above the planned 50,000, and the
+Chien unit grows with the width, so 8 is also the width nearest the planned
+cell count. The workload run measures 11,521 Mb/s at one codeword per 155
+cycles.
+
+The RTL was frozen at commit 1f868e7. A later change to it needs a reason
+from a report, a review or a failing test, named in its commit.
 
 4.3 Decode Queue, Skip and Not-Decoded Rules
 --------------------------------------------

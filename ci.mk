@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------
+# ci.mk   Continuous-integration target, included by the Makefile
+# ----------------------------------------------------------------------
+
+CI_OUT  := build/ci
+UNIT_OUT := build/unit
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS)
+
+.PHONY: ci ci-function ci-model unit
+
+# ----------------------------------------------------------------------
+# Reference model and vectors
+# ----------------------------------------------------------------------
+
+ci-model:
+	python3 model/selftest.py
+	@if python3 model/selftest.py --count 256 --inject-fault > $(CI_OUT)/fault_selftest.log 2>&1; then \
+	  echo "ci-model: the self-test passed a wrong decoder"; false; \
+	else \
+	  echo "ci-model: the self-test failed on the wrong decoder, as it must"; \
+	fi
+	python3 model/gen_vectors.py --check
+
+# ----------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------
+
+PKG := rtl/fec_pkg.sv rtl/fec_gf_mul.sv rtl/fec_gf_mul_const.sv rtl/fec_gf_inv.sv rtl/fec_gf_antilog.sv
+
+define unit_bench
+$(UNIT_OUT)/$(1)/V$(1): $(2) tests/unit/$(1).sv
+	verilator $(VERILATOR_FLAGS) $(3) --top-module $(1) -Mdir $(UNIT_OUT)/$(1) -o V$(1) $(2) tests/unit/$(1).sv > $(UNIT_OUT)/$(1).build.log 2>&1 \
+	  || { tail -n 30 $(UNIT_OUT)/$(1).build.log; false; }
+
+unit-$(1): $(UNIT_OUT)/$(1)/V$(1)
+	$(UNIT_OUT)/$(1)/V$(1) +seed=1 > $(UNIT_OUT)/$(1).log 2>&1 || { tail -n 30 $(UNIT_OUT)/$(1).log; false; }
+	@grep -E 'passed|PASS' $(UNIT_OUT)/$(1).log | tail -n 2
+
+unit: unit-$(1)
+endef
+
+$(eval $(call unit_bench,fec_kes_tb,$(PKG) rtl/fec_kes_pe.sv rtl/fec_kes.sv rtl/fec_erasure.sv,))
+$(eval $(call unit_bench,fec_chien_tb,$(PKG) rtl/fec_chien.sv rtl/fec_forney.sv rtl/fec_ram_rel.sv rtl/macros/fakeregfile_64x64.v,--unroll-count 4))
+$(eval $(call unit_bench,fec_stream_tb,$(PKG) rtl/fec_reset_sync.sv rtl/fec_ram_data.sv rtl/fec_ram_rel.sv rtl/fec_input.sv rtl/fec_syndrome.sv rtl/fec_ranker.sv rtl/fec_sched.sv rtl/fec_output.sv $(wildcard rtl/macros/fakeregfile*.v),))
+$(eval $(call unit_bench,fec_regs_tb,rtl/fec_sync.sv rtl/fec_reset_sync.sv rtl/fec_clock_gate.sv rtl/fec_ram_data.sv rtl/fec_ram_rel.sv rtl/fec_ram_cnt.sv rtl/fec_ahb.sv rtl/fec_stats.sv $(wildcard rtl/macros/*.v),))
+
+# ----------------------------------------------------------------------
+# Sign-off groups that need only the sources
+# ----------------------------------------------------------------------
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff
+
+# ----------------------------------------------------------------------
+# Everything that CI runs
+# ----------------------------------------------------------------------
+
+ci:
+	@mkdir -p $(CI_OUT) $(UNIT_OUT)
+	$(MAKE) ci-model
+	$(MAKE) unit
+	$(MAKE) ci-function
+	$(MAKE) ci-flow
+	$(MAKE) check-targets-fault
+	$(MAKE) equivalence
+	$(MAKE) early
+	@echo "ci: passed"
