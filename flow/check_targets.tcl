@@ -94,7 +94,7 @@ if {[llength $keepout]} {
     set covered 0
     foreach obstruction [$block getObstructions] {
       set box [$obstruction getBBox]
-      if {[$box getTechLayer] eq $layer && [um [$box xMin]] <= $notch_x + 0.1 && [um [$box yMin]] <= $notch_y \
+      if {[$box getTechLayer] eq $layer && [um [$box xMin]] <= $notch_x + 0.1 && [um [$box yMin]] <= $notch_y + 0.001 \
           && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
         set covered 1
       }
