@@ -30,4 +30,7 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
      2026-12-25                                                                  IR drop 1.0 %, SLVT 1.3 %, RVT 96.9 %;
                                                                                  make signoff then passed with the record
                                                                                  and the project's own checks
+4    6c23969,          sign-off      +80.7  0    10.5  0         0    12,194     Clean checkout rebuilt with make signoff:
+     2026-12-25                                                                  same layout figures, SIGNOFF PASS and own
+                                                                                 checks pass
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
