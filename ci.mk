@@ -13,6 +13,7 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale
 # ----------------------------------------------------------------------
 
 ci-model:
+	@mkdir -p $(CI_OUT)
 	python3 model/selftest.py
 	@if python3 model/selftest.py --count 256 --inject-fault > $(CI_OUT)/fault_selftest.log 2>&1; then \
 	  echo "ci-model: the self-test passed a wrong decoder"; false; \
@@ -29,6 +30,7 @@ PKG := rtl/fec_pkg.sv rtl/fec_gf_mul.sv rtl/fec_gf_mul_const.sv rtl/fec_gf_inv.s
 
 define unit_bench
 $(UNIT_OUT)/$(1)/V$(1): $(2) tests/unit/$(1).sv
+	@mkdir -p $(UNIT_OUT)
 	verilator $(VERILATOR_FLAGS) $(3) --top-module $(1) -Mdir $(UNIT_OUT)/$(1) -o V$(1) $(2) tests/unit/$(1).sv > $(UNIT_OUT)/$(1).build.log 2>&1 \
 	  || { tail -n 30 $(UNIT_OUT)/$(1).build.log; false; }
 
@@ -56,7 +58,6 @@ ci-function:
 # ----------------------------------------------------------------------
 
 ci:
-	@mkdir -p $(CI_OUT) $(UNIT_OUT)
 	$(MAKE) ci-model
 	$(MAKE) unit
 	$(MAKE) ci-function
