@@ -11,7 +11,7 @@ export THREADS FLOW_HOME
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place \
         cts global_route detail_route vt_recover eco fill final gds signoff own-checks \
-        ci-flow check-targets-fault early equivalence clean FORCE
+        ci-flow check-targets check-targets-fault early equivalence clean FORCE
 
 all: place
 
@@ -141,21 +141,41 @@ SIZING := $(BUILD)/floorplan/sizing.rpt
 
 # The flow through placement must leave no endpoint unconstrained, no name
 # in the constraints unmatched, no macro misplaced and no supply pin open,
-# and must keep to the floorplan and scan targets.
+# and must keep to the fixed outline and the scan targets.
 ci-flow: $(PLACED)
 	$(call layout,flow/ci_checks.tcl,$(PLACED),$(BUILD)/check/func,CHECK_MODE=func)
 	$(call layout,flow/ci_checks.tcl,$(PLACED),$(BUILD)/check/shift,CHECK_MODE=shift)
-	$(call layout,flow/check_targets.tcl,$(PLACED),$(BUILD)/check/targets,SIZING=$(SIZING))
+	$(MAKE) --no-print-directory check-targets
 	@echo "ci-flow: passed"
 
-# The target check must fail on a layout that breaks a target, here a
-# copy of the placed design with pcs_valid moved to the south edge.
+# The target check alone, on a layout that is already built: the placed
+# design unless CHECK_TARGETS_IN names another database or DEF.  It
+# rebuilds nothing.
+CHECK_TARGETS_IN ?= $(PLACED)
+check-targets:
+	@test -f $(CHECK_TARGETS_IN) || { echo "check-targets: no $(CHECK_TARGETS_IN)"; false; }
+	@test -f $(SIZING) || { echo "check-targets: no $(SIZING)"; false; }
+	$(call layout,flow/check_targets.tcl,$(CHECK_TARGETS_IN),$(BUILD)/check/targets,SIZING=$(SIZING))
+
+# The target check must fail on a layout off the fixed outline: copies of
+# the placed design with pcs_valid moved to the south edge, and with the
+# die widened.
 check-targets-fault: $(PLACED)
-	$(call layout,flow/move_pin.tcl,$(PLACED),$(BUILD)/fault)
-	@if $(call layout,flow/check_targets.tcl,$(BUILD)/fault/$(DESIGN).def,$(BUILD)/fault/check,SIZING=$(SIZING)); then \
+	$(call layout,flow/move_pin.tcl,$(PLACED),$(BUILD)/fault/pin)
+	@if $(call layout,flow/check_targets.tcl,$(BUILD)/fault/pin/$(DESIGN).def,$(BUILD)/fault/pin/check,SIZING=$(SIZING)); then \
 	  echo "check-targets-fault: the check passed a moved pin"; false; \
-	else \
+	elif grep -q 'FAIL  pin pcs_valid on M5' $(BUILD)/fault/pin/check/targets.rpt; then \
 	  echo "check-targets-fault: the check failed on the moved pin, as it must"; \
+	else \
+	  echo "check-targets-fault: the check failed, but not on the moved pin"; false; \
+	fi
+	$(call layout,flow/move_die.tcl,$(PLACED),$(BUILD)/fault/die)
+	@if $(call layout,flow/check_targets.tcl,$(BUILD)/fault/die/$(DESIGN).def,$(BUILD)/fault/die/check,SIZING=$(SIZING)); then \
+	  echo "check-targets-fault: the check passed a widened die"; false; \
+	elif grep -q 'FAIL  die 228.150 x 136.242' $(BUILD)/fault/die/check/targets.rpt; then \
+	  echo "check-targets-fault: the check failed on the widened die, as it must"; \
+	else \
+	  echo "check-targets-fault: the check failed, but not on the die"; false; \
 	fi
 
 early: $(PLACED)

@@ -16,10 +16,13 @@ and y = 68.04 µm to the box's corner, is left to the burst-mode PCS, which
 abuts the block there. The block uses M1 to M7. M8 and M9 over the block
 belong to the chip grid, and nothing of the block lies on them.
 
-The figures in these notes come from the routed layout. The size follows
-the synthesized netlist, so the die, the strap positions and the pin
-coordinates move slightly when the RTL changes, and the views below are
-rebuilt with them.
+The outline is fixed. The die, the notch corner, the macro places, the
+pin places and the supply straps are set in the floorplan settings and do
+not follow the netlist, so a rebuild from a clean checkout gives the same
+abstract. The layout flow checks the placed design against these values
+and fails on any difference. A netlist that no longer fits the outline
+stops the floorplan (the specification, section 16.1) rather than
+resizing the die.
 
 2 Power
 =======
@@ -88,7 +91,7 @@ ahb\_             south (y = 0)               M5     west to east: hsel, htrans,
 Clocks, resets,   south                       M5     west to east: fab_clk, fab_rst_n, core_clk,    x 112.09 to
 test                                                 core_rst_n, test_mode, scan_en                 114.49
 Scan              south                       M5     west to east: scan_in[k], scan_out[k] for      x 117.23 to
-                                                     k = 0 to 11                                    220.67
+                                                     k = 0 to 11; 4.512 µm pitch                    221.00
 ================  ==========================  =====  =============================================  ===============
 
 The pcs\_ order matches the PCS: beat valid and framing first, then each

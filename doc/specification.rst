@@ -646,22 +646,37 @@ reset synchronizers are kept off the chains and are bypassed by test_mode.
 
 The block is an L inside a 5:3 (width to height) bounding box. A northeast
 notch of 40% of the width by 50% of the height holds the burst-mode PCS and
-is blocked on every layer. The L covers 80% of the box. The core area is set
-from the synthesized cell and macro area at 54% starting utilization. The
-following table derives the size from the estimates, which the floorplan
-script replaces with the synthesized figures.
+is blocked on every layer. The outline is frozen with the RTL, so that the
+chip places its eight instances against one abstract. It was derived once
+from the frozen netlist of commit 1f868e7 at 54% starting utilization of
+the L core, and the floorplan settings hold the result, the macro places,
+the pin places and the strap places as fixed values. The following table
+gives the derivation.
 
-=====================  ====================  ===========================================
-Quantity               Value                 Derivation
-=====================  ====================  ===========================================
-Standard cells         8,250 µm²             55,000 cells of about 0.15 µm²
-Macros                 1,919 µm²             2 × 702 + 281 + 234
-L area                 18,830 µm²            (8,250 + 1,919) / 0.54
-Bounding box           about 198 × 119 µm    L area / 0.8, width to height 5:3
-West leg               119 × 119 µm          60% of the width, full height
-Southeast leg          79 × 59 µm            40% of the width, lower half
-Notch                  79 × 59 µm            40% of the width, upper half
-=====================  ====================  ===========================================
+=======================  ======================  ==================================================
+Quantity                 Value                   Derivation
+=======================  ======================  ==================================================
+Standard cells           10,582.8 µm²            synthesized netlist, taps and fill aside
+Macros                   1,919.5 µm²             2 × 702 + 281 + 234
+L core area needed       23,152.4 µm²            (10,582.8 + 1,919.5) / 0.54
+Core margin              2.16 µm                 on every side of the die
+Bounding box             227.070 × 136.242 µm    smallest 5:3 box whose L core holds the area,
+                                                 each fifth of the width a whole number of sites
+                                                 (841 × 0.054 µm)
+Notch corner             (136.242, 68.040) µm    40% of the width and 50% of the height, on the
+                                                 site and row grid a core margin from the rows
+L core area              23,169.6 µm²            core less the notch
+Starting utilization     53.96%                  netlist area / L core area
+Die area                 30,936.4 µm²            bounding box
+=======================  ======================  ==================================================
+
+The floorplan never resizes the die. It reports the starting utilization
+of the L core and fails when a netlist starts above 60%. The frozen netlist
+grew from 54.0% at the floorplan to 60.9% after routing (scan flops, clock
+trees, repair and hold buffers add 13% to the cell area). A netlist that
+starts at 60% therefore routes at about 68%, just below the placement
+density of 70% that the flow places at, and a larger one needs a new
+outline.
 
 16.2 Placement
 --------------
@@ -679,15 +694,16 @@ room for two to four hold buffers per input at its pin edge.
 16.3 Pins
 ---------
 
-The following table gives the pin sides. The order of the pcs\_ pins is
-written in the floorplan script to match the PCS.
+The following table gives the pin sides. The order of the pcs\_ pins
+matches the PCS. Every pin has a fixed place in the floorplan settings, and
+the integration notes list them.
 
 ===========================  ====  =========================  ======  =============
 Group                        Pins  Edge                       Length  Average pitch
 ===========================  ====  =========================  ======  =============
-pcs\_                        37    notch inner vertical edge  59 µm   1.6 µm
-dfr\_                        41    west                       119 µm  2.9 µm
-ahb\_, clocks, resets, scan  117   south                      198 µm  1.7 µm
+pcs\_                        37    notch inner vertical edge  68 µm   1.8 µm
+dfr\_                        41    west                       136 µm  3.3 µm
+ahb\_, clocks, resets, scan  117   south                      227 µm  1.9 µm
 ===========================  ====  =========================  ======  =============
 
 Signals route on M1 to M7. M8 and M9 belong to the chip grid.

@@ -37,12 +37,15 @@ set die   [$block getDieArea]
 set die_w [um [$die dx]]
 set die_h [um [$die dy]]
 
+lassign $die_size fixed_w fixed_h
+lassign $notch_corner notch_x notch_y
+
 # ----------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------
 
-# The floorplan stage records the netlist's area and the L core area that
-# it derived.  The start must be the target, and the die the one derived.
+# The floorplan stage records the netlist's start on the fixed outline,
+# which must stay within the limit.
 set sizing [dict create]
 set record [open $::env(SIZING)]
 while {[gets $record line] >= 0} {
@@ -52,12 +55,17 @@ while {[gets $record line] >= 0} {
 }
 close $record
 
+foreach label {"start utilization, %" "L core area, um2"} {
+  if {![dict exists $sizing $label]} {
+    error "check_targets: the sizing report has no line '$label'"
+  }
+}
 set start [dict get $sizing "start utilization, %"]
-check [near $start $target_utilization 0.5] \
-  [format "start utilization %.2f%% of the L core area, target %.1f%%" $start $target_utilization]
+check [expr {$start <= $utilization_limit}] \
+  [format "start utilization %.2f%% of the L core area, limit %.1f%%" $start $utilization_limit]
 set l_area [l_core_area]
 check [near $l_area [dict get $sizing "L core area, um2"] 1.0] \
-  [format "L core area %.1f um2 is the one sized from the netlist" $l_area]
+  [format "L core area %.1f um2 is the one the floorplan started from" $l_area]
 lassign [cell_areas] cell_area macro_area
 note [format "placed utilization %.2f%% of the L core area" [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 
@@ -65,24 +73,27 @@ note [format "placed utilization %.2f%% of the L core area" [expr {100.0 * ($cel
 # Outline and notch
 # ----------------------------------------------------------------------
 
-lassign $die_aspect aspect_x aspect_y
-check [near [expr {$die_w / $die_h}] [expr {double($aspect_x) / $aspect_y}] 0.005] \
-  [format "die %.3f x %.3f um is %s:%s" $die_w $die_h $aspect_x $aspect_y]
+check [expr {[$die xMin] == 0 && [$die yMin] == 0 && [near $die_w $fixed_w 0.001] && [near $die_h $fixed_h 0.001]}] \
+  [format "die %.3f x %.3f um at the origin, fixed at %.3f x %.3f" $die_w $die_h $fixed_w $fixed_h]
+
+# The core starts a margin inside the die and ends on the row and site
+# grid within a margin of the far edges.
+set core [$block getCoreArea]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+lassign $core_box cx0 cy0 cx1 cy1
+set room_x [expr {$fixed_w - $core_margin - $cx1}]
+set room_y [expr {$fixed_h - $core_margin - $cy1}]
+check [expr {[near $cx0 $core_margin 0.001] && [near $cy0 $core_margin 0.001] \
+    && $room_x > -0.001 && $room_x < 0.27 && $room_y > -0.001 && $room_y < 0.27}] \
+  [format "core %.3f %.3f to %.3f %.3f, %.2f um inside the die" {*}$core_box $core_margin]
 
 set keepout [notch_keepout]
-set notch_x  $die_w
-set notch_y  $die_h
 check [llength $keepout] "the notch has a hard placement blockage"
 if {[llength $keepout]} {
   lassign $keepout keep_x keep_y
-  set notch_x [expr {$keep_x + $core_margin}]
-  set notch_y [expr {$keep_y + $core_margin}]
-  set width_share  [expr {($die_w - $notch_x) / $die_w}]
-  set height_share [expr {($die_h - $notch_y) / $die_h}]
-  check [near $width_share $notch_width_share 0.005] \
-    [format "notch is %.1f%% of the width" [expr {100 * $width_share}]]
-  check [near $height_share $notch_height_share 0.005] \
-    [format "notch is %.1f%% of the height" [expr {100 * $height_share}]]
+  check [expr {[near [expr {$keep_x + $core_margin}] $notch_x 0.001] && [near [expr {$keep_y + $core_margin}] $notch_y 0.001]}] \
+    [format "notch corner at %.3f %.3f, fixed at %.3f %.3f" \
+      [expr {$keep_x + $core_margin}] [expr {$keep_y + $core_margin}] $notch_x $notch_y]
 
   # Every routing layer is blocked over the notch, up to a gap of two
   # tracks beside the pins.
@@ -165,6 +176,9 @@ foreach {role cell orient} $macro_roles {
   set y1 [um [$box yMax]]
   check [expr {[[$inst getMaster] getName] eq $cell && [$inst getOrient] eq $orient && [$inst getPlacementStatus] in {FIRM LOCKED}}] \
     "macro $role is a fixed $cell, $orient ([$inst getOrient])"
+  lassign [dict get $macro_places $role] want_x want_y
+  check [expr {[near $x0 $want_x 0.001] && [near $y0 $want_y 0.001]}] \
+    [format "macro %s at %.3f %.3f, fixed at %.3f %.3f" $role $x0 $y0 $want_x $want_y]
   check [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] \
     "macro $role lies inside the core"
 
@@ -214,50 +228,109 @@ foreach {role cell orient} $macro_roles {
 # Pins
 # ----------------------------------------------------------------------
 
-set bottom_ports {ahb_* core_clk fab_clk core_rst_n fab_rst_n scan_* test_mode}
-set wrong {}
+# Every port has one pin, on its layer, at its fixed place.
+set expected [dict create]
+set half [expr {$pin_length / 2.0}]
+foreach {ports edge layer first pitch} $pin_groups {
+  set at $first
+  foreach port $ports {
+    switch $edge {
+      west  { set box [list 0.0 [expr {$at - $pin_width / 2}] $pin_length [expr {$at + $pin_width / 2}]] }
+      notch { set box [list [expr {$notch_x - $pin_length}] [expr {$at - $pin_width / 2}] $notch_x [expr {$at + $pin_width / 2}]] }
+      south { set box [list [expr {$at - $pin_width / 2}] 0.0 [expr {$at + $pin_width / 2}] $pin_length] }
+    }
+    dict set expected $port [list $layer $box]
+    set at [expr {$at + $pitch}]
+  }
+}
+
+set misplaced 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set pins [$bterm getBPins]
-  if {![llength $pins]} {
-    lappend wrong "$name (no pin)"
+  if {$name in {VDD VSS}} {
+    set layers {}
+    foreach bpin $pins {
+      foreach box [$bpin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+    check [expr {[llength $layers] && [lsort -unique $layers] eq $supply_pin_layer}] "supply $name has its pins on $supply_pin_layer"
     continue
   }
-  set box   [lindex [[lindex $pins 0] getBoxes] 0]
-  set layer [[$box getTechLayer] getName]
-  set x0 [um [$box xMin]]
-  set y0 [um [$box yMin]]
-  set x1 [um [$box xMax]]
-  set y1 [um [$box yMax]]
-  if {$name in {VDD VSS}} {
-    set ok [expr {$layer eq $supply_pin_layer}]
-  } elseif {[string match pcs_* $name]} {
-    set ok [expr {[near $x1 $notch_x 0.001] && $y0 >= $notch_y && $y1 <= $die_h}]
-  } elseif {[string match dfr_* $name]} {
-    set ok [expr {[near $x0 0.0 0.001]}]
-  } else {
-    set ok 0
-    foreach pattern $bottom_ports {
-      if {[string match $pattern $name]} {
-        set ok [expr {[near $y0 0.0 0.001]}]
-      }
+  if {![dict exists $expected $name]} {
+    check 0 "pin $name has no fixed place"
+    incr misplaced
+    continue
+  }
+  lassign [dict get $expected $name] layer want
+  if {[llength $pins] != 1 || [llength [[lindex $pins 0] getBoxes]] != 1} {
+    check 0 "pin $name has [llength $pins] pins, not one shape"
+    incr misplaced
+    continue
+  }
+  set box  [lindex [[lindex $pins 0] getBoxes] 0]
+  set have [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set ok [expr {[[$box getTechLayer] getName] eq $layer}]
+  foreach a $have b $want {
+    if {![near $a $b 0.001]} {
+      set ok 0
     }
   }
   if {!$ok} {
-    lappend wrong [format "%s (%s at %.3f %.3f)" $name $layer $x0 $y0]
+    check 0 [format "pin %s on %s at (%.3f %.3f %.3f %.3f), fixed on %s at (%.3f %.3f %.3f %.3f)" \
+      $name [[$box getTechLayer] getName] {*}$have $layer {*}$want]
+    incr misplaced
   }
 }
-check [expr {![llength $wrong]}] "every pin is on its side: pcs_ on the notch, dfr_ west, the rest south [lrange $wrong 0 9]"
+set missing {}
+dict for {port value} $expected {
+  if {[$block findBTerm $port] eq "NULL"} {
+    lappend missing $port
+  }
+}
+check [expr {![llength $missing]}] "every fixed pin has its port [lrange $missing 0 9]"
+check [expr {$misplaced == 0}] "[dict size $expected] pins at their fixed places ($misplaced off)"
 
-set pcs_y {}
-foreach port $pcs_pin_order {
-  set bterm [$block findBTerm $port]
-  if {$bterm ne "NULL" && [llength [$bterm getBPins]]} {
-    lappend pcs_y [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] yMin]
+# ----------------------------------------------------------------------
+# Supply straps
+# ----------------------------------------------------------------------
+
+# Ground comes first in each pair, then power one width and one spacing
+# to the east, as the grid generator lays them.
+set core_x0 [um [$core xMin]]
+set core_x1 [um [$core xMax]]
+set want_x [dict create VSS {} VDD {}]
+foreach {layer width spacing pitch offset} $supply_straps {
+  if {$layer ne $supply_pin_layer} {
+    continue
+  }
+  for {set x [expr {$core_x0 + $offset}]} {$x + $width + $spacing + $width / 2 <= $core_x1 + 1e-6} {set x [expr {$x + $pitch}]} {
+    dict lappend want_x VSS [format %.3f $x]
+    dict lappend want_x VDD [format %.3f [expr {$x + $width + $spacing}]]
   }
 }
-check [expr {[llength $pcs_y] == [llength $pcs_pin_order] && $pcs_y eq [lsort -integer -decreasing -unique $pcs_y]}] \
-  "pcs_ pins in the written order from the north"
+lassign $column_straps layer width spacing pitch offset
+dict lappend want_x VSS [format %.3f [expr {$core_x0 + $offset}]]
+dict lappend want_x VDD [format %.3f [expr {$core_x0 + $offset + $width + $spacing}]]
+
+foreach name {VDD VSS} {
+  set have {}
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $supply_pin_layer && [$box getWireShapeType] eq "STRIPE"} {
+          lappend have [format %.3f [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]]
+        }
+      }
+    }
+  }
+  set have [lsort -real -unique $have]
+  set want [lsort -real -unique [dict get $want_x $name]]
+  check [expr {$have eq $want}] \
+    "$name straps on $supply_pin_layer at their fixed places ([llength $have] found, [llength $want] fixed)"
+}
 
 # ----------------------------------------------------------------------
 # Scan chains

@@ -8,37 +8,20 @@ open_stage
 set block [ord::get_db_block]
 set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
-proc snap {value grid {how round}} {
-  set steps [expr {$value / $grid}]
-  switch $how {
-    floor { set steps [expr {floor($steps + 1e-9)}] }
-    ceil  { set steps [expr {ceil($steps - 1e-9)}] }
-    round { set steps [expr {round($steps)}] }
-  }
-  return [expr {$steps * $grid}]
-}
-
 # ----------------------------------------------------------------------
-# Size from the netlist
+# Die and rows
 # ----------------------------------------------------------------------
 
-lassign [cell_areas] cell_area macro_area
+lassign $die_size die_w die_h
+lassign $notch_corner notch_x notch_y
+set m $core_margin
 
-# The core is the die less the margin, less the notch, which takes the same
-# share of the core's width and height as of the die's.  With W = 5H/3 the
-# core L area is 4H^2/3 - 16mH/3 + 4m^2, solved for H here.
-lassign $die_aspect aspect_x aspect_y
-set notch_share [expr {$notch_width_share * $notch_height_share}]
-set l_area      [expr {($cell_area + $macro_area) / ($target_utilization / 100.0)}]
-set ratio       [expr {double($aspect_x) / $aspect_y}]
-set m           $core_margin
-set qa          [expr {$ratio * (1.0 - $notch_share)}]
-set qb          [expr {-2.0 * $m * ($ratio + 1.0)}]
-set qc          [expr {4.0 * $m * $m - $l_area}]
-set height      [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_w $die_h] \
+  -core_area [list $m $m [expr {$die_w - $m}] [expr {$die_h - $m}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# One step of the aspect is a whole number of sites, so that the die keeps
-# 5:3 exactly and both sides stay on the site grid.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
@@ -47,24 +30,6 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set step       [snap [expr {$height / $aspect_y}] $site_width ceil]
-set die_w      [expr {$step * $aspect_x}]
-set die_h      [expr {$step * $aspect_y}]
-
-# The rows stop a core margin short of the notch, on the site grid and on
-# a row edge.
-set notch_x [expr {2 * $m + [snap [expr {$die_w * (1.0 - $notch_width_share) - 2 * $m}] $site_width]}]
-set notch_y [expr {2 * $m + [snap [expr {$die_h * (1.0 - $notch_height_share) - 2 * $m}] $row_height]}]
-
-# ----------------------------------------------------------------------
-# Die and rows
-# ----------------------------------------------------------------------
-
-initialize_floorplan -site $site_name \
-  -die_area  [list 0 0 $die_w $die_h] \
-  -core_area [list $m $m [expr {$die_w - $m}] [expr {$die_h - $m}]]
-source $platform_dir/openRoad/make_tracks.tcl
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set core    [$block getCoreArea]
 set core_x0 [um [$core xMin]]
@@ -73,21 +38,31 @@ set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 set core_l  [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - ($core_x1 - ($notch_x - $m)) * ($core_y1 - ($notch_y - $m))}]
 
+# ----------------------------------------------------------------------
+# Starting utilization
+# ----------------------------------------------------------------------
+
+lassign [cell_areas] cell_area macro_area
+set start [expr {100.0 * ($cell_area + $macro_area) / $core_l}]
+
 set sizing [open [report_file sizing.rpt] w]
 foreach {label value} [list \
     "standard cell area, um2"  [format %.1f $cell_area] \
     "macro area, um2"          [format %.1f $macro_area] \
-    "target utilization, %"    $target_utilization \
-    "L core area needed, um2"  [format %.1f $l_area] \
-    "height solved, um"        [format %.3f $height] \
     "die, um"                  [format "%.3f x %.3f" $die_w $die_h] \
     "notch corner, um"         [format "%.3f %.3f" $notch_x $notch_y] \
     "L core area, um2"         [format %.1f $core_l] \
-    "start utilization, %"     [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_l}]]] {
+    "start utilization, %"     [format %.2f $start] \
+    "utilization limit, %"     [format %.1f $utilization_limit]] {
   puts [format "floorplan  %-26s %s" $label $value]
   puts $sizing [format "%-26s %s" $label $value]
 }
 close $sizing
+
+if {$start > $utilization_limit} {
+  error [format "floorplan: the netlist fills %.2f%% of the L core, above the %.1f%% that the fixed outline allows" \
+    $start $utilization_limit]
+}
 
 # ----------------------------------------------------------------------
 # Notch
@@ -139,31 +114,18 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 # The data and reliability RAMs stand on the west edge with the data RAM
 # on top, and the counter RAMs in the southwest corner.  All are mirrored
 # so that their pins, which sit on the west edge of the cell, face east.
-# A macro's M4 pins land on M4 tracks when its origin is a multiple of the
-# M4 pitch.
-set macro_grid_y 0.048
 foreach {role cell orient} $macro_roles {
   set macro($role) [find_macro $role]
   if {[[$macro($role) getMaster] getName] ne $cell} {
     error "floorplan: $role is [[$macro($role) getMaster] getName], not $cell"
   }
-  set size_w($role) [um [[$macro($role) getMaster] getWidth]]
-  set size_h($role) [um [[$macro($role) getMaster] getHeight]]
-}
-
-set place(u_data_ram)  [list $core_x0 [snap [expr {$core_y1 - $size_h(u_data_ram)}] $macro_grid_y floor]]
-set place(u_rel_ram)   [list $core_x0 [snap [expr {[lindex $place(u_data_ram) 1] - 2 * $macro_halo - $size_h(u_rel_ram)}] $macro_grid_y floor]]
-set place(u_cnt_ram_0) [list $core_x0 $core_y0]
-set place(u_cnt_ram_1) [list [snap [expr {$core_x0 + $size_w(u_cnt_ram_0) + $counter_channel}] $site_width] $core_y0]
-
-if {[lindex $place(u_rel_ram) 1] < $core_y0 + $size_h(u_cnt_ram_0) + 2 * $macro_halo} {
-  error "floorplan: the west column is too short for the data, reliability and counter RAMs"
-}
-
-foreach {role cell orient} $macro_roles {
-  place_macro -macro_name [$macro($role) getName] -location $place($role) -orientation $orient -exact
+  place_macro -macro_name [$macro($role) getName] -location [dict get $macro_places $role] -orientation $orient -exact
   $macro($role) setPlacementStatus FIRM
   set box [$macro($role) getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [um [$box xMax]] > $notch_x - $m \
+      || [$box yMax] > [$core yMax]} {
+    error "floorplan: $role does not fit in the west column of the core"
+  }
   puts [format "floorplan  %-12s %-20s %s at %.3f %.3f" $role $cell $orient [um [$box xMin]] [um [$box yMin]]]
 }
 
@@ -239,72 +201,29 @@ foreach {role cell orient} $macro_roles {
 # Pins
 # ----------------------------------------------------------------------
 
-# Pins sit on the tracks of their layer, in the order given.  Side pins
-# run east-west on M4, bottom pins north-south on M5.  The platform gives
-# both layers the same track offset and pitch.
-set pin_length   0.48
-set track_offset 0.012
-set track_pitch  0.048
-set group_gap    2.0
-
-proc on_track {value} {
-  global track_offset track_pitch
-  return [expr {$track_offset + round(($value - $track_offset) / $track_pitch) * $track_pitch}]
-}
-
-proc place_pins_along {ports edge start pitch} {
-  global pin_length die_w die_h notch_x pin_layer_side pin_layer_bottom
-  set half [expr {$pin_length / 2.0}]
-  set at $start
+# A pin that misses its layer's track is an error, not a snap, so that
+# the pins never move.
+lassign $pin_track track_offset track_pitch
+set half [expr {$pin_length / 2.0}]
+foreach {ports edge layer first pitch} $pin_groups {
+  set at $first
   foreach port $ports {
     if {[llength [get_ports $port]] != 1} {
       error "floorplan: no port $port"
     }
-    switch $edge {
-      west  { place_pin -pin_name $port -layer $pin_layer_side -location [list $half [on_track $at]] -pin_size [list $pin_length 0.024] }
-      notch { place_pin -pin_name $port -layer $pin_layer_side -location [list [expr {$notch_x - $half}] [on_track $at]] -pin_size [list $pin_length 0.024] }
-      south { place_pin -pin_name $port -layer $pin_layer_bottom -location [list [on_track $at] $half] -pin_size [list 0.024 $pin_length] }
+    set tracks [expr {($at - $track_offset) / $track_pitch}]
+    if {abs($tracks - round($tracks)) > 1e-6} {
+      error "floorplan: $port at $at um is off the $layer tracks"
     }
+    switch $edge {
+      west  { set location [list $half $at];                       set size [list $pin_length $pin_width] }
+      notch { set location [list [expr {$notch_x - $half}] $at];   set size [list $pin_length $pin_width] }
+      south { set location [list $at $half];                       set size [list $pin_width $pin_length] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size
     set at [expr {$at + $pitch}]
   }
-  return $at
 }
-
-# PCS input, in the written order from the north end of the notch edge.
-set pcs_pitch 0.48
-set pcs_top [expr {($notch_y + $die_h) / 2.0 + $pcs_pitch * ([llength $pcs_pin_order] - 1) / 2.0}]
-place_pins_along $pcs_pin_order notch $pcs_top -$pcs_pitch
-
-# Deframer output, centered on the west edge between the reliability RAM
-# and the counter RAM, from the north down.
-set dfr_order [concat \
-  dfr_valid dfr_first dfr_last dfr_single [bus_bits dfr_tag 0 1] dfr_fec \
-  dfr_uncorrectable dfr_not_decoded [bus_bits dfr_corrected 0 4] [bus_bits dfr_trial 0 2] \
-  [bus_bits dfr_onu 0 7] [bus_bits dfr_data 0 15]]
-set dfr_pitch 0.144
-set gap_top    [expr {[lindex $place(u_rel_ram) 1] - $macro_halo}]
-set gap_bottom [expr {$core_y0 + $size_h(u_cnt_ram_0) + $macro_halo}]
-set dfr_top    [expr {($gap_top + $gap_bottom) / 2.0 + $dfr_pitch * ([llength $dfr_order] - 1) / 2.0}]
-place_pins_along $dfr_order west $dfr_top -$dfr_pitch
-
-# South edge, from west to east.  The AHB port lies beside the counter
-# RAMs, the clocks, resets and test controls at the middle, and the scan
-# ports to the east.
-set ahb_order [concat \
-  ahb_hsel [bus_bits ahb_htrans 0 1] ahb_hwrite [bus_bits ahb_hsize 0 2] ahb_hready \
-  [bus_bits ahb_haddr 0 12] [bus_bits ahb_hwdata 0 31] ahb_hreadyout ahb_hresp [bus_bits ahb_hrdata 0 31]]
-set control_order {fab_clk fab_rst_n core_clk core_rst_n test_mode scan_en}
-set scan_order {}
-for {set k 0} {$k < $scan_chains} {incr k} {
-  lappend scan_order "scan_in\[$k\]" "scan_out\[$k\]"
-}
-set south_pitch 0.48
-set south_start [expr {[um [[$macro(u_cnt_ram_1) getBBox] xMax]] + $macro_halo + $hold_strip}]
-set ahb_end     [place_pins_along $ahb_order south $south_start $south_pitch]
-set control_at  [expr {max($ahb_end + $group_gap, $die_w / 2.0 - $south_pitch * [llength $control_order] / 2.0)}]
-set control_end [place_pins_along $control_order south $control_at $south_pitch]
-set scan_pitch  [expr {($core_x1 - $group_gap - $control_end) / [llength $scan_order]}]
-place_pins_along $scan_order south [expr {$control_end + $scan_pitch / 2.0}] $scan_pitch
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

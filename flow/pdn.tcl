@@ -37,19 +37,18 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins $supply_pin_layer
 
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+foreach {layer width spacing pitch offset} $supply_straps {
+  add_pdn_stripe -grid core_grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 
 # The data and reliability RAMs are analyzed at 4 mW each on top of their
 # own Liberty power, in 281 and 234 um2, about seven times the logic's
 # density.  A second M7 pair stands over their column, so that the M6
 # straps above them carry the current no more than 2.3 um, and each M7
 # strap there some 5 mA, about 6 mV between feeds.
-set column_x [um [expr {[[[find_macro u_data_ram] getBBox] xMin] - [[$block getCoreArea] xMin]}]]
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 \
-  -offset [expr {$column_x + 0.8}]
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 \
-  -offset [expr {$column_x + 5.4}] -number_of_straps 1
+lassign $column_straps layer width spacing pitch offset
+add_pdn_stripe -grid core_grid -layer $layer -width $width -spacing $spacing -pitch $pitch \
+  -offset $offset -number_of_straps 1
 
 # V6 cuts at the default pitch stand 34 nm apart, where the rule asks 45.
 add_pdn_connect -grid core_grid -layers {M1 M2}

@@ -81,18 +81,37 @@ set tie_high            {TIEHIx1_ASAP7_75t_R H}
 set tie_low             {TIELOx1_ASAP7_75t_R L}
 
 # ----------------------------------------------------------------------
-# Floorplan targets
+# Floorplan, frozen outline
 # ----------------------------------------------------------------------
 
-set target_utilization  54.0
-set die_aspect          {5 3}
-set notch_width_share   0.40
-set notch_height_share  0.50
+# The outline, notch, macros, pins and straps were derived once from the
+# frozen netlist at 54% starting utilization of the L core and are fixed
+# since, so that the chip places every instance against one abstract.
+# Coordinates are in um from the die's origin.  The floorplan fails,
+# rather than resizing the die, when a netlist starts above the limit.
+set die_size            {227.070 136.242}
+set notch_corner        {136.242 68.040}
 set core_margin         2.16
+set target_utilization  54.0
+set utilization_limit   60.0
 set macro_halo          1.08
 set hold_strip          5.4
-set counter_channel     10.8
 set place_density       0.70
+
+set macro_roles {
+  u_data_ram   fakeregfile_128x64  MY
+  u_rel_ram    fakeregfile_64x64   MY
+  u_cnt_ram_0  fakeram_256x64      MY
+  u_cnt_ram_1  fakeram_256x64      MY
+}
+
+# Lower left corners of the macros, whose pins face east into the core
+set macro_places {
+  u_data_ram   { 2.160  100.320}
+  u_rel_ram    { 2.160   70.128}
+  u_cnt_ram_0  { 2.160    2.160}
+  u_cnt_ram_1  {29.700    2.160}
+}
 
 # The PCS side of the notch edge matches this order from the north end
 # down: beat valid and framing, then each symbol's data bits followed by
@@ -109,12 +128,44 @@ set pcs_pin_order [concat \
   [bus_bits pcs_data 0 7]  [bus_bits pcs_rel 0 3] \
   [bus_bits pcs_data 8 15] [bus_bits pcs_rel 4 7]]
 
-set macro_roles {
-  u_data_ram   fakeregfile_128x64  MY
-  u_rel_ram    fakeregfile_64x64   MY
-  u_cnt_ram_0  fakeram_256x64      MY
-  u_cnt_ram_1  fakeram_256x64      MY
+# Each group of pins runs along one edge on the tracks of its layer, from
+# the first pin's center at the given pitch.  Side pins run east-west on
+# M4 and bottom pins north-south on M5.
+set pin_length   0.48
+set pin_width    0.024
+set pin_track    {0.012 0.048}
+
+set dfr_pin_order [concat \
+  dfr_valid dfr_first dfr_last dfr_single [bus_bits dfr_tag 0 1] dfr_fec \
+  dfr_uncorrectable dfr_not_decoded [bus_bits dfr_corrected 0 4] [bus_bits dfr_trial 0 2] \
+  [bus_bits dfr_onu 0 7] [bus_bits dfr_data 0 15]]
+set ahb_pin_order [concat \
+  ahb_hsel [bus_bits ahb_htrans 0 1] ahb_hwrite [bus_bits ahb_hsize 0 2] ahb_hready \
+  [bus_bits ahb_haddr 0 12] [bus_bits ahb_hwdata 0 31] ahb_hreadyout ahb_hresp [bus_bits ahb_hrdata 0 31]]
+set scan_chains  12
+set control_pin_order {fab_clk fab_rst_n core_clk core_rst_n test_mode scan_en}
+set scan_pin_order {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+  lappend scan_pin_order "scan_in\[$k\]" "scan_out\[$k\]"
 }
+
+#                edge   layer  first    pitch
+set pin_groups [list \
+  $pcs_pin_order     notch  M4     110.796  -0.480 \
+  $dfr_pin_order     west   M4      60.012  -0.144 \
+  $ahb_pin_order     south  M5      52.908   0.480 \
+  $control_pin_order south  M5     112.092   0.480 \
+  $scan_pin_order    south  M5     117.228   4.512]
+
+# The grid's straps, with offsets from the core's lower left corner.  The
+# second M7 pair stands over the west SRAM column.
+#                    layer  width  spacing  pitch  offset
+set supply_straps {
+                     M5     0.120  0.072    5.40   0.300
+                     M6     0.288  0.096    5.40   0.513
+                     M7     0.544  0.544   10.80   0.800
+}
+set column_straps   {M7     0.544  0.544   10.80   5.400}
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -162,7 +213,6 @@ set gds_allow_empty     {fake.*}
 # Scan
 # ----------------------------------------------------------------------
 
-set scan_chains         12
 set scan_cells {
   DFFHQNx1_ASAP7_75t_R  SDFHx1_ASAP7_75t_R
   DFFHQNx2_ASAP7_75t_R  SDFHx2_ASAP7_75t_R
