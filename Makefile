@@ -117,7 +117,8 @@ gds: final
 # The command judges the final files, and the project's own scripts cover
 # the targets that it does not measure.  Both run, and either failing
 # fails the target.
-SIGNOFF_OUT ?= build/signoff_full
+SIGNOFF_OUT   ?= build/signoff_full
+SIGNOFF_FLAGS ?=
 
 ifneq ($(wildcard signoff/scripts.mk),)
 include signoff/scripts.mk
@@ -128,7 +129,7 @@ endif
 
 signoff: final
 	@status=0; \
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -185,3 +186,4 @@ clean:
 	rm -rf $(BUILD)
 
 include ci.mk
+include reports.mk
