@@ -187,3 +187,4 @@ clean:
 
 include ci.mk
 include reports.mk
+include views.mk

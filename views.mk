@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------
+# views.mk   Hand-off views of gunsan_fec for chip integration
+# ----------------------------------------------------------------------
+
+# Included by the Makefile after the hand-off rules, whose FINAL and
+# VIEWS it uses.
+
+.PHONY: views views-update views-scan-fault
+
+HANDOFF := \
+  $(VIEWS)/$(DESIGN).gds \
+  $(VIEWS)/$(DESIGN).lef \
+  $(VIEWS)/$(DESIGN)_ss.lib \
+  $(VIEWS)/$(DESIGN)_ff.lib \
+  $(VIEWS)/$(DESIGN).v \
+  $(VIEWS)/$(DESIGN)_power.v \
+  $(VIEWS)/$(DESIGN)_slow.spef \
+  $(VIEWS)/$(DESIGN)_fast.spef \
+  $(VIEWS)/$(DESIGN)_func.sdc \
+  $(VIEWS)/$(DESIGN)_shift.sdc \
+  $(VIEWS)/$(DESIGN)_vt_mix.rpt \
+  $(VIEWS)/$(DESIGN)_scan_chains.rpt
+
+views: $(HANDOFF)
+	@echo "views: $(words $(HANDOFF)) views of $(DESIGN) in $(VIEWS)"
+
+# ----------------------------------------------------------------------
+# Written by the final stage
+# ----------------------------------------------------------------------
+
+STAGE_WRITES := \
+  $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN)_power.v \
+  $(addprefix $(VIEWS)/$(DESIGN),.lef _slow.spef _fast.spef _func.sdc _shift.sdc _vt_mix.rpt)
+
+$(STAGE_WRITES): $(FINAL)/$(DESIGN).odb
+	@test -s $@ || { echo "views: the final stage wrote no $@"; false; }
+
+# The table is compared with the map of the last stage that orders the
+# chains, which must move with that stage.
+SCAN_MAP := $(BUILD)/scan_stitch/chains.map
+
+$(SCAN_MAP): $(dir $(SCAN_MAP))$(DESIGN).odb
+	@test -s $@ || { echo "views: no chain map beside $<"; false; }
+
+# ----------------------------------------------------------------------
+# Layout and netlists
+# ----------------------------------------------------------------------
+
+# A hard link keeps the source's date, so the copy stays up to date.
+$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v: $(VIEWS)/%: $(FINAL)/%
+	ln -f $< $@ 2>/dev/null || cp -p $< $@
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+$(VIEWS)/$(DESIGN)_scan_chains.rpt: $(FINAL)/$(DESIGN).odb flow/scan_table.tcl flow/scan_query.tcl $(SCAN_MAP)
+	$(call layout,flow/scan_table.tcl,$<,$(VIEWS),CHAIN_MAP=$(SCAN_MAP))
+
+# The table must fail on a map whose chain 2 has two flops swapped.
+SCAN_FAULT := $(BUILD)/views_fault
+
+views-scan-fault: $(FINAL)/$(DESIGN).odb $(SCAN_MAP)
+	@mkdir -p $(SCAN_FAULT)
+	awk 'NR == FNR { if ($$1 == 2 && $$2 == 100) first = $$3; if ($$1 == 2 && $$2 == 101) second = $$3; next } \
+	  $$1 == 2 && $$2 == 100 { $$3 = second } $$1 == 2 && $$2 == 101 { $$3 = first } { print }' \
+	  $(SCAN_MAP) $(SCAN_MAP) > $(SCAN_FAULT)/chains.map
+	@if $(call layout,flow/scan_table.tcl,$<,$(SCAN_FAULT),CHAIN_MAP=$(SCAN_FAULT)/chains.map) > /dev/null; then \
+	  echo "views-scan-fault: the scan table passed a swapped map"; false; \
+	elif grep -q 'chain 2 differs from the chain map at position 100' $(SCAN_FAULT)/scan_table.log; then \
+	  echo "views-scan-fault: the scan table failed on chain 2, as it must"; \
+	else \
+	  echo "views-scan-fault: the scan table failed, but not on chain 2"; false; \
+	fi
+
+# ----------------------------------------------------------------------
+# Committed copies
+# ----------------------------------------------------------------------
+
+# Sign-off's rebuilt check compares views/ with the built files, so the
+# copies are taken only from a finished build.
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib
+
+views-update: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
