@@ -11,7 +11,7 @@ export THREADS FLOW_HOME
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place \
         cts global_route detail_route vt_recover eco fill final gds signoff own-checks \
-        ci-flow check-targets check-targets-fault early equivalence clean FORCE
+        ci-flow check-targets check-targets-fault check-pins clock-latency early equivalence clean FORCE
 
 all: place
 
@@ -178,6 +178,30 @@ check-targets-fault: $(PLACED)
 	else \
 	  echo "check-targets-fault: the check failed, but not on the die"; false; \
 	fi
+
+# ----------------------------------------------------------------------
+# Integration notes
+# ----------------------------------------------------------------------
+
+# The pin table of the notes is written from the fixed settings, and the
+# placed design must agree with it pin for pin.
+doc/pins.rst: flow/settings.tcl flow/pin_table.tcl
+	tclsh flow/pin_table.tcl > $@
+
+PIN_CHECK_IN ?= $(BUILD)/place/$(DESIGN).def
+check-pins: doc/pins.rst
+	@test -f $(PIN_CHECK_IN) || { echo "check-pins: no $(PIN_CHECK_IN)"; false; }
+	tclsh flow/pin_table.tcl -check $(PIN_CHECK_IN)
+
+# Mean clock arrival at the registers, one corner a session, from an ideal
+# edge at the clock pin and from the BUFx4 that the port budgets assume
+LATENCY := $(BUILD)/latency
+clock-latency: $(FINAL)/$(DESIGN).odb flow/clock_latency.tcl constraints/func.sdc
+	$(call layout,flow/clock_latency.tcl,$<,$(LATENCY)/slow_ideal,LATENCY_CORNER=slow)
+	$(call layout,flow/clock_latency.tcl,$<,$(LATENCY)/fast_ideal,LATENCY_CORNER=fast)
+	$(call layout,flow/clock_latency.tcl,$<,$(LATENCY)/slow_driven,LATENCY_CORNER=slow LATENCY_DRIVEN=1)
+	$(call layout,flow/clock_latency.tcl,$<,$(LATENCY)/fast_driven,LATENCY_CORNER=fast LATENCY_DRIVEN=1)
+	cat $(LATENCY)/*/clock_latency_*.rpt
 
 early: $(PLACED)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def

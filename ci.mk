@@ -63,6 +63,7 @@ ci:
 	$(MAKE) ci-function
 	$(MAKE) ci-flow
 	$(MAKE) check-targets-fault
+	$(MAKE) check-pins
 	$(MAKE) equivalence
 	$(MAKE) early
 	@echo "ci: passed"

@@ -9,32 +9,113 @@ Gunsan-FEC Integration Notes
 1 Block
 =======
 
+1.1 Outline
+-----------
+
 Gunsan-FEC (``gunsan_fec``) is hardened as one flat ASAP7 block and placed
 eight times on the OLT line-card chip, once per PON port. Its outline is an
-L inside a 227.07 × 136.24 µm box. The northeast notch, from x = 136.24 µm
-and y = 68.04 µm to the box's corner, is left to the burst-mode PCS, which
-abuts the block there. The block uses M1 to M7. M8 and M9 over the block
-belong to the chip grid, and nothing of the block lies on them.
+L inside a rectangular box, and the northeast notch is left to the
+burst-mode PCS, which abuts the block there. The block uses M1 to M7. M8
+and M9 over the block belong to the chip grid, and nothing of the block
+lies on them.
 
-The outline is fixed. The die, the notch corner, the macro places, the
-pin places and the supply straps are set in the floorplan settings and do
-not follow the netlist, so a rebuild from a clean checkout gives the same
-abstract. The layout flow checks the placed design against these values
-and fails on any difference. A netlist that no longer fits the outline
-stops the floorplan (the specification, section 16.1) rather than
-resizing the die.
+The outline is fixed in the floorplan settings and does not follow the
+netlist, so a rebuild gives the same abstract. The layout flow checks
+the placed design against the fixed values and fails on any difference.
+The sizes are derived in the specification, section 16.1. The following
+table gives the outline, in µm from the die's lower left corner.
 
-2 Power
+=========================  ==============================================
+Item                       Value
+=========================  ==============================================
+Bounding box               227.070 × 136.242 (30,936.5 µm²)
+Notch                      (136.242, 68.040) to (227.070, 136.242),
+                           90.828 × 68.202
+Block area without notch   24,741.8 µm²
+Core margin                2.16 on all edges, the notch edges included
+=========================  ==============================================
+
+The notch is blocked inside the block on all routing and cut layers, so
+the PCS and the chip may use all of it. On M4 the block's obstruction
+starts 0.096 µm east of the notch edge, because the pcs\_ pins end on that
+edge and would otherwise break end-of-line spacing. Cell rows stop one
+core margin short of the notch.
+
+1.2 Macros
+----------
+
+The four SRAMs stand in the west column, mirrored (MY) so that their pins,
+all on M4, face east into the core. The following table gives their
+places, which are fixed like the outline.
+
+============  ==================  ================  ==================
+Instance      Macro               Size (µm)         Lower left (µm)
+============  ==================  ================  ==================
+u_data_ram    fakeregfile_128x64  8.360 × 33.600    (2.160, 100.320)
+u_rel_ram     fakeregfile_64x64   8.360 × 28.000    (2.160, 70.128)
+u_cnt_ram_0   fakeram_256x64      16.720 × 42.000   (2.160, 2.160)
+u_cnt_ram_1   fakeram_256x64      16.720 × 42.000   (29.700, 2.160)
+============  ==================  ================  ==================
+
+The platform ships no layout for these macros, so they are empty cells in
+the block's GDS. The chip must merge the real SRAM layouts and check them
+itself.
+
+2 Signal Pins
+=============
+
+2.1 Pin Groups
+--------------
+
+Signal pins are 0.48 µm long and 0.024 µm wide and lie on the routing
+tracks (0.012 µm offset, 0.048 µm pitch). Side pins run east-west on M4
+and end on their edge, and bottom pins run north-south on M5. The
+following table gives each group's edge and the centers of its first and
+last pin. Within a group the pins follow the order of the next table.
+
+==================  ==========================  =====  ====  =========  =====================
+Group               Edge                        Layer  Pins  Pitch      Centers (µm)
+==================  ==========================  =====  ====  =========  =====================
+pcs\_               notch, inner vertical edge  M4     37    0.480      x 136.002,
+                                                                        y 110.796 to 93.516
+dfr\_               west                        M4     41    0.144      x 0.240,
+                                                                        y 60.012 to 54.252
+ahb\_               south                       M5     87    0.480      y 0.240,
+                                                                        x 52.908 to 94.188
+Clocks, resets,     south                       M5     6     0.480      y 0.240,
+test                                                                    x 112.092 to 114.492
+Scan                south                       M5     24    4.512      y 0.240,
+                                                                        x 117.228 to 221.004
+==================  ==========================  =====  ====  =========  =====================
+
+The pcs\_ order matches the PCS from the north end down: beat valid and
+framing first, then each symbol's data bits followed by its reliability
+bits.
+
+2.2 Pin Table
+-------------
+
+The following table gives the center of each signal pin. It is generated from
+the floorplan settings, and the supply pins are given in section 3.1.
+
+.. include:: pins.rst
+
+The table was compared with two layouts. A floorplan built from commit
+fd64810 matches it in all 195 pins. The placed design of commit 24a0e44
+(flow stage place) matches it in 173 pins. The other 22 are the scan pins
+from scan_in[1] on, which fd64810 moved to the uniform 4.512 µm pitch.
+
+3 Power
 =======
 
-2.1 Supply Pins
+3.1 Supply Pins
 ---------------
 
 The supply pins are the block's vertical M7 straps, 0.544 µm wide, in
 VSS-VDD pairs on a 10.8 µm pitch. The following table gives their places.
 
 ===================  ============================  ===============
-Net                  x of the strap centres (µm)   Span in y (µm)
+Net                  x of the strap centers (µm)   Span in y (µm)
 ===================  ============================  ===============
 VSS                  2.96 + 10.8·k, k = 0 to 12    2.15 to 133.93
 VDD                  4.048 + 10.8·k, k = 0 to 12   2.15 to 133.93
@@ -45,80 +126,110 @@ VDD, east of notch   144.448 + 10.8·k, k = 0 to 7  2.15 to 67.97
 ===================  ============================  ===============
 
 The extra pair over the west column serves the data and reliability SRAMs,
-which are analyzed at 4 mW each in about 500 µm².
+which draw about 9 mW each in the power analysis (section 3.3).
 
-2.2 Assumed Chip Grid
+3.2 Assumed Chip Grid
 ---------------------
 
 The block's static IR drop is analyzed with the chip grid feeding it from
 horizontal M8 straps, one for each rail every 20 µm: VDD at
 y = 10 + 20·k µm and VSS at y = 20 + 20·k µm. Each M8 strap drops a via
-stack onto every M7 strap of its own net that it crosses, and these
+stack onto each M7 strap of its net that it crosses, and these
 crossings are the feed points of the analysis (122 for VDD and 108 for
-VSS). The chip grid must give at least this connection. A sparser M8 pitch
-moves drop from the chip grid into the block.
+VSS). The chip grid must give at least this connection, because a sparser
+M8 pitch moves drop from the chip grid into the block. The feed points in
+the sign-off configuration match these crossings one for one, on the M7
+straps of the final layout of commit 24a0e44 and of the power grid stage
+of commit fd64810.
 
 The block's grid is designed for about 1.5% of static drop, so that the
-chip grid's own drop fits within the 3% that the specification allows per
-rail. With these feed points the analysis gave at most 1.0% (7.0 mV) at
-the workload's 47.9 mW, of which 26.1 mW are the SRAMs at the
-specification's figures. V6 and V8 arrays need a cut pitch above the
-default (0.078 µm between M6 and M7 inside the block, 0.114 µm between M8
-and M9 in the chip), or their spacing rules fail.
+chip grid's drop fits within the 3% that the specification allows per
+rail. V6 and V8 arrays need a cut pitch above the default (0.078 µm between
+M6 and M7 inside the block, 0.114 µm between M8 and M9 in the chip), or
+their spacing rules fail.
 
-3 Pins
-======
+3.3 Power per Instance
+----------------------
 
-Signal pins are 0.48 µm long and lie on the routing tracks. The following
-table gives each group's edge, layer, order and span. Within a bus the bits
-run from bit 0 in the direction given.
+The block's power was analyzed by the sign-off power and IR checks on the
+final layout of commit 24a0e44, at TT in functional mode, with the
+activity of the testbench's workload (seed 10, 11.9 µs at 900 MHz and
+400 MHz). The SRAMs count with their typical Liberty power plus the
+specification's figures of 4 mW for each 1R1W macro and 1.5 mW for each
+single-port macro. The following table gives the result by group, for
+one instance and for eight.
 
-================  ==========================  =====  =============================================  ===============
-Group             Edge                        Layer  Order                                          Span (µm)
-================  ==========================  =====  =============================================  ===============
-pcs\_             notch, inner vertical edge  M4     north to south: pcs_valid, pcs_cw_start,       y 93.52 to
-                  (x = 136.24)                       pcs_burst_end, pcs_second_valid, pcs_fec,      110.80
-                                                     pcs_onu[0:7], pcs_data[0:7], pcs_rel[0:3],
-                                                     pcs_data[8:15], pcs_rel[4:7]; 0.48 µm pitch
-dfr\_             west (x = 0)                M4     north to south: dfr_valid, dfr_first,          y 54.25 to
-                                                     dfr_last, dfr_single, dfr_tag, dfr_fec,        60.01
-                                                     dfr_uncorrectable, dfr_not_decoded,
-                                                     dfr_corrected, dfr_trial, dfr_onu, dfr_data;
-                                                     0.144 µm pitch
-ahb\_             south (y = 0)               M5     west to east: hsel, htrans, hwrite, hsize,     x 52.91 to
-                                                     hready, haddr, hwdata, hreadyout, hresp,       94.19
-                                                     hrdata; 0.48 µm pitch
-Clocks, resets,   south                       M5     west to east: fab_clk, fab_rst_n, core_clk,    x 112.09 to
-test                                                 core_rst_n, test_mode, scan_en                 114.49
-Scan              south                       M5     west to east: scan_in[k], scan_out[k] for      x 117.23 to
-                                                     k = 0 to 11; 4.512 µm pitch                    221.00
-================  ==========================  =====  =============================================  ===============
+==================================  ============  ==============
+Group                               One (mW)      Eight (mW)
+==================================  ============  ==============
+Clock tree                          3.81          30.5
+Sequential cells                    9.71          77.6
+Combinational cells                 8.35          66.8
+SRAMs, Liberty power                15.06         120.5
+SRAMs, specification's figures      11.00         88.0
+Total                               47.93         383.4
+==================================  ============  ==============
 
-The pcs\_ order matches the PCS: beat valid and framing first, then each
-symbol's data bits followed by its reliability bits.
+The 26.1 mW of SRAM power is therefore the 11 mW of the specification's
+figures plus 15.1 mW of the macros' Liberty power. The following table
+gives it by macro.
 
-4 Clocks and Resets
-===================
+============  ==================  ============  ==============  ===========
+Instance      Macro               Liberty (mW)  Specification   Total (mW)
+                                                (mW)
+============  ==================  ============  ==============  ===========
+u_data_ram    fakeregfile_128x64  4.97          4.0             8.97
+u_rel_ram     fakeregfile_64x64   4.99          4.0             8.99
+u_cnt_ram_0   fakeram_256x64      2.55          1.5             4.05
+u_cnt_ram_1   fakeram_256x64      2.55          1.5             4.05
+============  ==================  ============  ==============  ===========
+
+With the feed points of section 3.2 the same run gave a static drop of
+0.94% (6.56 mV) on VDD and 1.00% (6.97 mV) on VSS, both worst over
+u_rel_ram. The figure for eight instances assumes that all eight ports
+carry the workload at once. The activity comes from a simulation without
+cell delays, so glitch power is not included.
+
+4 Clocks
+========
+
+4.1 Insertion Delay
+-------------------
 
 core_clk runs at 900 MHz and fab_clk at 400 MHz, and the two are
-asynchronous. Each input port that is read drives one buffer inside the
-block, and each output comes from a buffer. The block's trees start at
-its clock pins, and the port budgets count from the mean clock arrival at
-its registers, which the Liberty views carry.
+asynchronous. Each clock pin drives one tree inside the block.
 
-The following table gives the mean clock arrival at the block's
-registers, measured from the clock pin, at each corner. The skew between
-registers is 22 ps at SS.
+The following table gives the clock arrival at the block's registers,
+measured from the clock pin on the final layout of commit 24a0e44 (flow
+stage final, extracted parasitics) with one corner's Liberty loaded per
+session. The registers are the rising-edge flops, as for the port budgets,
+and the SRAM clock pins and the clock gates are left out. The ideal-edge
+figures are taken without a driver at the pin, as the Liberty views are
+written. The BUFx4 figures are taken with
+the driver that the constraints assume at the pin, include its delay, and
+are the mean arrival that the port budgets count from.
 
-==========  ======  ======  ======
-Clock       SS      TT      FF
-==========  ======  ======  ======
-core_clk    301 ps  210 ps  159 ps
-fab_clk     119 ps  83 ps   63 ps
-==========  ======  ======  ======
+==========  ======  =========  ===========  ===========  ===============  ======
+Clock       Corner  Registers  Mean, ideal  Mean, BUFx4  Range, ideal     Spread
+                               edge (ps)    (ps)         edge (ps)        (ps)
+==========  ======  =========  ===========  ===========  ===============  ======
+core_clk    SS      10,266     266.9        298.4        260.2 to 304.6   44.4
+core_clk    FF      10,266     145.8        157.4        137.9 to 166.5   28.6
+fab_clk     SS      65         96.0         119.6        95.5 to 96.4     0.8
+fab_clk     FF      65         54.0         63.5         53.0 to 54.4     1.4
+==========  ======  =========  ===========  ===========  ===============  ======
 
-The timing budgets at the ports are those of the specification, section 18.1.
-The following table restates them with the driver and load that the
+The spread is the difference between the latest and the earliest
+register, and it is the same with either edge at the pin. The latency
+itself depends on that edge. For core_clk at SS it grows by 31.5 ps from
+an ideal edge to the BUFx4, so the chip should balance its tree with the
+Liberty views at the slew that it delivers to each pin.
+
+4.2 Port Budgets
+----------------
+
+The timing budgets at the ports are those of the specification, section
+18.1. The following table restates them with the driver and load that the
 block's constraints assume.
 
 ===============  =========  ==========================  ======================
@@ -132,52 +243,201 @@ scan_in          shift      1.0 ns input delay          BUFx4 (RVT)
 scan_out         shift      1.0 ns output delay         10 fF
 ===============  =========  ==========================  ======================
 
-Both resets are active low. The chip's reset controller asserts them
-asynchronously and releases them synchronously to their own clock, and
-holds each low for at least 40 ns. Inside the block each reset passes a
-two-flop synchronizer in every domain that it enters. test_mode = 1
-bypasses these synchronizers with the raw ports and must be 0 in
-functional operation.
+Each pcs\_ input is registered once before any logic, and each dfr\_ and
+ahb\_ output comes straight from a flop. The 3 fF on dfr\_ assumes the
+deframer's input register within about 10 µm of the west edge. A deframer
+placed further away must take its extra wire out of the 555 ps.
 
-5 Test
+5 Resets
+========
+
+Both resets are active low. The chip's reset controller asserts them
+asynchronously, releases each synchronously to its clock and holds
+each low for at least 40 ns (36 core_clk or 16 fab_clk cycles). Inside the
+block each reset passes a two-flop synchronizer in each clock domain that
+it enters, and both assertion and release go through the flops. test_mode
+= 1 bypasses these synchronizers with the raw ports and must be 0 in
+functional operation. Either reset may be asserted alone or with the
+other, in any order (the specification, section 12).
+
+Each port's logic leaves reset two rising edges after its reset pin rises.
+After a core reset the counter RAMs are cleared by a sweep of their 256
+addresses, and only then does the core report ready to the AHB side
+through a further two-flop synchronizer. The following table gives the
+first transfer accepted after each release (the Interface Specification,
+section 6.3), which the RTL's synchronizers and sweep confirm.
+
+==========  ==============================================  ==============================================
+Port group  After core_rst_n rises                          After fab_rst_n rises
+==========  ==============================================  ==============================================
+pcs\_       A beat sampled at the third rising core_clk     Not affected.
+            edge is accepted. pcs_valid must be 0 at the
+            first two edges.
+dfr\_       All outputs stay 0 until the first codeword     Not affected.
+            or block leaves, at latency L after its end.
+ahb\_       Every access ends with ERROR until the core is  No transfer may start before the third rising
+            ready, 258 core_clk cycles after the release    fab_clk edge. Address phases at the third and
+            (2 for the synchronizer and 256 for the         fourth edges end with ERROR, and from the fifth
+            sweep), plus two or three fab_clk edges to      edge accesses are served, provided that the
+            cross.                                          core is ready.
+==========  ==============================================  ==============================================
+
+A core reset stops the output within four core_clk edges of core_rst_n
+falling and loses the codewords in flight. A fab reset abandons the
+access in progress and leaves the core decoding.
+
+6 Scan
 ======
 
-The block has 12 scan chains of full-scan flops, shifted at 200 MHz with
-scan_en = 1 and test_mode = 1. The tester drives core_clk and fab_clk from
-one source in phase during shift. A chain that passes from one clock to the
-other does so through a lockup latch. The ASAP7 scan flop has only an
-inverting output, so a chain with an odd number of flops shows the shifted
-bit inverted at scan_out. The flow writes the order and inversion of every
-chain to ``build/flow/scan_stitch/chains.map``.
+The block has 12 full-scan chains, stitched in layout and balanced within
+one flop (the specification, section 15). The tester shifts them at
+200 MHz with scan_en = 1 and test_mode = 1, driving core_clk and fab_clk
+from one source in phase. In functional operation scan_en and test_mode
+must be 0. The reset synchronizers are kept off the chains.
 
-6 Hand-off Views
-================
+A chain that passes from one clock to the other does so through a lockup
+latch (DLLx1, named scan_lockup\_\ *n* after its chain, transparent low).
+The ASAP7 scan flop has only an inverting output, so a chain with an odd
+number of flops shows the shifted bit inverted at scan_out. The following
+table gives the chains as stitched in commit 24a0e44 (flow stage
+scan_stitch).
 
-``make gds`` builds every view from the checkout. The following table lists
-them, under ``build/flow/final/``.
+=======  ================================  ==============  ========
+Chain    Flops, in shift order             Lockup latch    Inverted
+=======  ================================  ==============  ========
+0 to 2   860 core_clk                      none            no
+3        847 core_clk, 13 fab_clk          scan_lockup_3   no
+4        818 core_clk, 42 fab_clk          scan_lockup_4   no
+5        6 fab_clk, 854 core_clk           scan_lockup_5   no
+6 to 10  860 core_clk                      none            no
+11       859 core_clk                      none            yes
+=======  ================================  ==============  ========
+
+The order and cell of each chain element are written to
+``build/flow/scan_stitch/chains.map``. ``make views`` also writes a chain
+table, ``build/flow/final/views/gunsan_fec_scan_chains.rpt``, traced
+through the final database and compared with that map. It gives for each
+chain its scan_in and scan_out pins, flop count, clocks in shift order,
+inversion at scan_out and lockup latches. In the same layout the shift
+mode has +2,122.7 ps of setup slack at SS and +9.2 ps of hold slack at FF
+(flow stage final, commit 24a0e44).
+
+7 PCS and Deframer
+==================
+
+7.1 PCS Contract
+----------------
+
+The block decodes all FEC codewords, and no slot or queue overflows, as
+long as the PCS keeps the contract of the specification, section 5:
+
+a. At most 2 symbols per cycle, and at most 1.3824·W + 16 symbols in any
+   window of W core_clk cycles.
+b. At least 32 idle cycles between bursts.
+c. Decode spacing. For consecutive FEC codewords, with t_j the edge of
+   codeword j's last beat and n_j its length, the lane wait
+   w_j = max(0, w_(j−1) + 125 − (t_j − t_(j−1))) must stay within
+   W(n_j) = 241 − D(n_j). W is 102 cycles for codewords of up to 40
+   symbols and falls to 36 for full ones (the specification, section 6.3,
+   gives the table).
+d. Every codeword of an FEC burst except the last has 248 symbols.
+e. At most four codewords and blocks are in flight, each from its first
+   input beat to its last output beat.
+
+Input beyond the contract still leaves at latency L, possibly marked not
+decoded, and only a codeword that finds no free slot is discarded. Note
+that one-codeword bursts of 33 symbols at the minimum gap end 49 cycles
+apart and break rule (c) from the third burst on.
+
+The beat format and framing rules are given in the Interface
+Specification, section 3. pcs_onu and pcs_fec must be constant within a
+burst, and pcs_second_valid may be 0 only on the burst's last beat.
+
+7.2 Deframer View
+-----------------
+
+The deframer receives each codeword's data symbols, or all symbols of a
+block without FEC, two per beat in arrival order (the Interface
+Specification, section 4). dfr_first marks the first beat and dfr_last the
+last, and dfr_single marks a last beat that carries one symbol. dfr_tag
+(the data slot, 0 to 3), dfr_onu, dfr_fec and the status fields hold the
+codeword's values on each of its beats, and all dfr\_ outputs are 0
+while dfr_valid is 0.
+
+The first beat of a codeword is sampled by the deframer L = 256
+core_clk edges after the edge that sampled the codeword's last input beat.
+A codeword that falls due while another one streams takes the output at
+once, and the interrupted one resumes after its last beat, so the
+deframer must separate interleaved codewords by dfr_tag.
+
+8 Typical-Only SRAM Models
+==========================
+
+The platform's SRAM macros have one typical Liberty view, which the
+block's constraints use at both corners with a 10% cell derate (0.90
+early, 1.10 late) instead of the 5% of the standard cells. The following
+figures rest on that view and are estimates:
+
+- setup and hold of all paths into and out of the four SRAMs, and the
+  arcs of the block's Liberty views that pass through them,
+- the hold buffers in front of the SRAM inputs, which were sized against
+  the typical hold times, so that a real FF view may need more,
+- the SRAM power, for which the analysis adds the specification's figures
+  (4 mW for each 1R1W macro and 1.5 mW for each single-port macro) to the
+  view's power, and with it the IR drop over the west column.
+
+Real SS and FF views of the SRAMs, when the chip gets them, must be used
+to time the block again before the figures above are relied on.
+
+9 Open Points
+=============
+
+The block is signed off on its layout of commit 1f868e7. The following
+points remain open, and none of them fails a check:
+
+- The figures of sections 3.3, 4 and 6 were measured on the layout of
+  commit 24a0e44, which predates the scan pin move of fd64810. The views
+  must be built from fd64810 or later before they are handed off, and
+  these figures measured again on that layout.
+- Hold slack at FF is 10.5 ps at sign-off. Flat timing at the chip may
+  read a few picoseconds worse.
+- Timing and power through the SRAMs rest on their typical-only view
+  (section 8).
+- The latency figures of section 4.1 were measured at SS and FF only. No
+  run has measured them at TT.
+- The PCS contract's burst gap of 32 cycles is the block's own
+  requirement on the PCS. It is not derived from the recommendation's
+  guard time, preamble and delimiter figures, which the project does not
+  hold.
+
+10 Hand-off Views
+=================
+
+``make views`` builds all views from the final layout into
+``build/flow/final/views/``. The abstract and both timing models are also
+committed under ``views/``. The following table lists the views.
 
 ===============================  ===================================================
 File                             Content
 ===============================  ===================================================
-gunsan_fec.gds                   Layout, cells merged from the platform's GDS; the
-                                 four SRAMs are empty cells (the platform has no
-                                 layout for them)
-views/gunsan_fec.lef             Abstract: outline with the notch, pins, M1 to M7
+gunsan_fec.gds                   Layout, cells merged from the platform's GDS, with
+                                 the four SRAMs as empty cells
+gunsan_fec.lef                   Abstract: outline with the notch, pins, M1 to M7
                                  obstructions
-views/gunsan_fec_ss.lib          Timing model at SS (0.63 V, 100 °C)
-views/gunsan_fec_ff.lib          Timing model at FF (0.77 V, 25 °C)
+gunsan_fec_ss.lib                Timing model at SS (0.63 V, 100 °C)
+gunsan_fec_ff.lib                Timing model at FF (0.77 V, 25 °C)
 gunsan_fec.v                     Scan-inserted netlist, without fill and taps
-gunsan_fec_power.v               The same with supply connections and every cell
-views/gunsan_fec_func.sdc        Functional constraints as timed on the layout
-views/gunsan_fec_shift.sdc       Scan shift constraints as timed on the layout
-views/gunsan_fec_slow.spef       Parasitics for the slow corner
-views/gunsan_fec_fast.spef       Parasitics for the fast corner
+gunsan_fec_power.v               The same with supply connections and all cells
+gunsan_fec_slow.spef             Parasitics for the slow corner
+gunsan_fec_fast.spef             Parasitics for the fast corner
+gunsan_fec_func.sdc              Functional constraints as timed on the layout
+gunsan_fec_shift.sdc             Scan shift constraints as timed on the layout
+gunsan_fec_vt_mix.rpt            Standard cells by threshold voltage
+gunsan_fec_scan_chains.rpt       Scan chain table (section 6)
 ===============================  ===================================================
 
-Each timing model is written in a session with only its own corner's
+Each timing model is written in a session with only that corner's
 Liberty loaded, from the functional constraints without their driving
 cells. The chip level adds its own drivers, so the clock port's driver is
 not counted twice. ASAP7 has one set of extraction rules, so the two SPEF
-files hold the same parasitics. The SRAMs have only a typical timing view,
-which the block's constraints derate by 10% at both corners, so figures
-that pass through them are estimates.
+files hold the same parasitics.
