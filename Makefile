@@ -10,7 +10,7 @@ export THREADS FLOW_HOME
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place \
-        cts global_route detail_route vt_recover eco fill final gds signoff own-checks \
+        cts global_route detail_route vt_recover eco fill final gds signoff own-checks leakage \
         ci-flow check-targets check-targets-fault check-pins clock-latency early equivalence clean FORCE
 
 all: place
@@ -35,13 +35,14 @@ include tools/tools.mk
 # ----------------------------------------------------------------------
 
 # A stage runs again when the content of one of its inputs has changed,
-# whatever the files' dates.  Each keeps the hash of its inputs, and the
-# hash file is rewritten only when it differs.
+# whatever the files' dates or the build folder's name.  Each keeps the
+# hash of its inputs' contents, and the hash file is rewritten only when
+# it differs.
 COMMON := flow/settings.tcl flow/load.tcl tools/tools.mk tools/layout_options.tcl
 
 define hash_inputs
 @mkdir -p $(@D)
-@sha256sum $(1) | sha256sum > $@.new
+@sha256sum $(1) | awk '{ print $$1 }' | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -83,6 +84,18 @@ $(eval $(call stage,vt_recover,flow/vt_recover.tcl,$(BUILD)/detail_route/$(DESIG
 $(eval $(call stage,eco,flow/eco.tcl,$(BUILD)/vt_recover/$(DESIGN).odb,$(SCENES) $(BUILD)/vt_recover/$(DESIGN).spef))
 $(eval $(call stage,fill,flow/fill.tcl,$(BUILD)/eco/$(DESIGN).odb,$(BUILD)/eco/$(DESIGN).spef))
 $(eval $(call stage,final,flow/final.tcl,$(BUILD)/fill/$(DESIGN).odb,$(SCENES)))
+
+# Leakage by threshold flavour before and after the recovery, one session
+# per corner so that each reads a single Liberty set
+# $(call leakage_report,stage,corner)
+define leakage_report
+$(BUILD)/leakage/$(1)_$(2)/leakage_$(2).rpt: $(BUILD)/$(1)/$(DESIGN).odb flow/leakage.tcl
+	$$(call layout,flow/leakage.tcl,$(BUILD)/$(1)/$(DESIGN).odb,$$(@D),LEAKAGE_CORNER=$(2))
+
+leakage: $(BUILD)/leakage/$(1)_$(2)/leakage_$(2).rpt
+endef
+
+$(foreach stage,detail_route vt_recover,$(foreach corner,typical slow,$(eval $(call leakage_report,$(stage),$(corner)))))
 
 # ----------------------------------------------------------------------
 # Hand-off views, GDS and picture

@@ -763,10 +763,42 @@ wire and one flop.
 ------------
 
 Synthesis uses RVT cells for flops and clock buffers and may use LVT and
-SLVT cells elsewhere. The lane's iteration loop gets SLVT cells first. After
-routing, a leakage recovery step swaps cells with slack to a higher threshold
-voltage, in place, until at most 25% of the standard cells are SLVT and at
-least 35% are RVT, with setup and hold met at both corners. Cells on the
-lane's loop are swapped only where the loop keeps its margin at SS. Fill,
-tap and decap cells are not counted in the mix. The limit comes from the
-line card's leakage budget for eight ports in a fanless shelf.
+SLVT cells elsewhere. The lane's iteration loop gets SLVT cells first. At
+most 25% of the standard cells may be SLVT and at least 35% must be RVT.
+Fill, tap and decap cells are not counted in the mix. The limit comes
+from the line card's leakage budget for eight ports in a fanless shelf.
+
+After routing, a leakage recovery step swaps cells to a higher threshold
+voltage in place. The swapped cell keeps its footprint and pins, so no wire
+changes. The mix is a bound and not an aim. Every LVT and SLVT cell whose
+paths can absorb the slower cell is swapped, also when the mix is already
+met. The following table gives the margins that the design must keep after
+each swap, in the flow's own timing on extracted parasitics.
+
+==================  ==========  ==============================================
+Check               Margin      Where
+==================  ==========  ==============================================
+Setup               22 ps       every scene (func and shift at SS and FF)
+Hold                5 ps        every scene
+Lane loop setup     22 ps       func at SS, u_kes registers to u_kes registers
+Slew, capacitance,  no new      every scene
+fanout              violation
+==================  ==========  ==============================================
+
+The setup margin is 2% of the core_clk period. On the routed design of
+commit 24a0e44 the flow's timing gave +69.6 ps at SS in functional mode and
+sign-off's extracted timing gave +80.7 ps. The two can differ in either
+direction on a given path, so twice the 11.1 ps difference is kept. Hold
+at FF differed by 1.3 ps (+9.2 and +10.5 ps), which the 5 ps hold margin
+covers.
+
+Cells are taken in decreasing order of their setup slack, and by name
+where slacks are equal. An SLVT cell is tried at RVT and then at LVT, and
+an LVT cell at RVT. A swap is kept when the worst setup slack at the cell's
+outputs, read after the swap with every earlier swap in place, still meets
+the setup margin. After every 200 kept swaps all margins of the table are
+checked with the timer. A batch that breaks one is undone, and its halves
+are tried again down to single cells, which then keep their flavour. Cells
+on no timed path, such as the clock tree, keep their flavour. The lane's
+loop is swapped by the same rule, so it may lose slack only down to the
+setup margin at SS.

@@ -8,44 +8,142 @@ open_stage {slow fast}
 read_scenes 1
 read_input_parasitics
 
-set block [ord::get_db_block]
 set db    [ord::get_db]
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------
-# Targets
+# Margins
 # ----------------------------------------------------------------------
 
-# Shares of the standard cells, fill, taps and decaps aside.  A swap
-# stands only while every scene keeps these slacks, in ps.
-set slvt_limit  25.0
-set rvt_floor   35.0
-set setup_keep  10.0
-set hold_keep   5.0
+# Slacks in ps that every scene must keep after a swap.  The setup margin
+# is 2% of the core_clk period.  Sign-off's timing of the routed design
+# differed from the flow's own by 11.1 ps, and twice that is kept because
+# the difference can change sign from one path to another.
+set setup_margin 22.0
+set hold_margin  5.0
+set batch_size   200
+
+# ----------------------------------------------------------------------
+# Timing queries
+# ----------------------------------------------------------------------
+
+# Worst setup slack over the cell's outputs, in every scene, which bounds
+# every path through the cell.  Empty when no timed path passes.
+proc output_slack {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack > 1e6} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The lane's iteration loop: paths from u_kes registers back to u_kes
+# registers, in functional mode at SS.
+set lane_registers {}
+foreach cell [all_registers -cells] {
+  if {[string match u_kes.* [get_full_name $cell]]} {
+    lappend lane_registers $cell
+  }
+}
+
+proc lane_loop_slack {} {
+  global lane_registers
+  if {![llength $lane_registers]} {
+    error "vt_recover: no u_kes register found"
+  }
+  set path [find_timing_paths -from $lane_registers -to $lane_registers -path_delay max -scenes func_slow]
+  if {![llength $path]} {
+    error "vt_recover: no timed path found on the lane's loop"
+  }
+  return [get_property [lindex $path 0] slack]
+}
+
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+}
+
+proc timing_holds {} {
+  global scene_names setup_margin hold_margin electrical_before
+  foreach scene $scene_names {
+    if {[sta::worst_slack -max -scene $scene] < $setup_margin || [sta::worst_slack -min -scene $scene] < $hold_margin} {
+      return 0
+    }
+  }
+  return [expr {[lane_loop_slack] >= $setup_margin && [electrical_violations] <= $electrical_before}]
+}
+
+# ----------------------------------------------------------------------
+# Leakage and mix
+# ----------------------------------------------------------------------
+
+# Leakage in uW by threshold flavour, at the scene's corner.  Fill, tap,
+# decap and tie cells go to no flavour, as in the Vt mix.
+proc leakage_by_vt {scene} {
+  global macro_cells
+  set sums   [dict create SL 0.0 L 0.0 R 0.0 macro 0.0]
+  set handle [sta::find_scene $scene]
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {$master in $macro_cells} {
+      set group macro
+    } elseif {[regexp {^(DECAP|FILLER|TAPCELL|TIEHI|TIELO)} $master]} {
+      continue
+    } elseif {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> group]} {
+      continue
+    }
+    dict set sums $group [expr {[dict get $sums $group] + 1e6 * [lindex [sta::instance_power $cell $handle] 2]}]
+  }
+  return $sums
+}
+
+proc slack_lines {} {
+  set lines {}
+  dict for {scene values} [scene_slacks] {
+    lassign $values setup setup_tns hold hold_tns
+    lappend lines [format "%-12s %10.1f %10.1f" $scene $setup $hold]
+  }
+  return $lines
+}
+
+# ----------------------------------------------------------------------
+# Before
+# ----------------------------------------------------------------------
+
+set mix_before        [vt_mix]
+set leakage_before    [leakage_by_vt func_slow]
+set slacks_before     [slack_lines]
+set lane_before       [lane_loop_slack]
+set electrical_before [electrical_violations]
+
+lassign [vt_shares $mix_before] total slvt lvt rvt
+puts [format "vt_recover  before: SLVT %.1f %%  LVT %.1f %%  RVT %.1f %%  of %d" $slvt $lvt $rvt $total]
+puts [format "vt_recover  lane loop %.1f ps, electrical violations %d" $lane_before $electrical_before]
+set recover [timing_holds]
+if {!$recover} {
+  puts "vt_recover  the routed design misses a margin before any swap, so nothing is swapped"
+}
 
 # ----------------------------------------------------------------------
 # Candidates
 # ----------------------------------------------------------------------
 
-# The _R, _L and _SL cells of one function share their footprint and
-# pins, so swapMaster changes no wire.  A cell's setup slack is that of
-# its output pin.  Clock tree cells have none and are never swapped.
-proc output_slack {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq "" || $pin eq "NULL"} {
-        return ""
-      }
-      set slack [get_property $pin slack_max]
-      if {![string is double -strict $slack] || $slack > 1e6} {
-        return ""
-      }
-      return $slack
-    }
-  }
-  return ""
-}
-
+# The _R, _L and _SL cells of one function share footprint and pins, so
+# swapMaster changes no wire.  Cells on no timed path (clock tree, tie
+# and constant nets) keep their flavour.
 proc twin {master flavour} {
   global db
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem]} {
@@ -58,109 +156,159 @@ proc twin {master flavour} {
   return $other
 }
 
-proc candidates {flavours} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
-      continue
-    }
-    if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour] || $flavour ni $flavours} {
-      continue
-    }
-    set slack [output_slack $inst]
-    if {$slack ne ""} {
-      lappend found [list $inst $slack]
-    }
+set candidates {}
+set untimed    0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {!$recover || [$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
+    continue
   }
-  return [lsort -real -decreasing -index 1 $found]
+  if {![regexp {_ASAP7_75t_(L|SL)$} [$master getName] -> flavour]} {
+    continue
+  }
+  set slack [output_slack $inst]
+  if {$slack eq ""} {
+    incr untimed
+    continue
+  }
+  lappend candidates [list [$inst getName] [format %.3f $slack] $flavour]
 }
 
-proc scenes_hold {} {
-  global scene_names setup_keep hold_keep
-  foreach scene $scene_names {
-    if {[sta::worst_slack -max -scene $scene] < $setup_keep || [sta::worst_slack -min -scene $scene] < $hold_keep} {
-      return 0
-    }
-  }
-  return 1
-}
+# Most slack first, by name where slacks are equal.
+set candidates [lsort -real -decreasing -index 1 [lsort -index 0 $candidates]]
+puts "vt_recover  candidates [llength $candidates], on no timed path $untimed"
 
 # ----------------------------------------------------------------------
 # Swap
 # ----------------------------------------------------------------------
 
-lassign [vt_shares [vt_mix]] total slvt lvt rvt
-puts [format "vt_recover  before: SLVT %.1f %%  LVT %.1f %%  RVT %.1f %%  of %d" $slvt $lvt $rvt $total]
-if {![scenes_hold]} {
-  puts "vt_recover  the routed design misses a slack to keep before any swap"
+proc apply_changes {changes slot} {
+  foreach change $changes {
+    [lindex $change 0] swapMaster [lindex $change $slot]
+  }
 }
 
-# Cells with the most slack go first, in batches.  A batch that costs a
-# scene its slack is taken back, and the next one is half as large and
-# needs more slack.  SLVT cells go to RVT where they can, else to LVT.
-set swapped   0
-set batch     2000
-set threshold 60.0
-while {$batch >= 10} {
-  lassign [vt_shares [vt_mix]] total slvt lvt rvt
-  if {$slvt <= $slvt_limit && $rvt >= $rvt_floor} {
-    break
+# A failed batch is undone and its halves are tried again, down to
+# single cells, which are then left as they were.
+set kept_swaps   0
+set undone_swaps 0
+proc settle {changes} {
+  global kept_swaps undone_swaps
+  if {[timing_holds]} {
+    incr kept_swaps [llength $changes]
+    return
   }
-  if {$slvt > $slvt_limit} {
-    set needed [expr {int(ceil(($slvt - $slvt_limit) * $total / 100.0))}]
-    set pool   [candidates SL]
-  } else {
-    set needed [expr {int(ceil(($rvt_floor - $rvt) * $total / 100.0))}]
-    set pool   [candidates {L SL}]
+  apply_changes $changes 1
+  if {[llength $changes] == 1} {
+    incr undone_swaps
+    return
   }
+  set half [expr {[llength $changes] / 2}]
+  foreach part [list [lrange $changes 0 [expr {$half - 1}]] [lrange $changes $half end]] {
+    apply_changes $part 2
+    settle $part
+  }
+}
 
-  set changes {}
-  foreach entry $pool {
-    lassign $entry inst slack
-    if {$slack < $threshold || [llength $changes] >= min($batch, $needed)} {
-      break
-    }
-    set master [$inst getMaster]
-    set to [twin $master R]
+# Each cell is tried at RVT, and an SLVT cell that cannot go that far at
+# LVT.  The trial reads the cell's slack with the earlier swaps of the
+# batch in place, so swaps on one path add up before the batch is timed.
+set pending  {}
+set rejected 0
+foreach candidate $candidates {
+  lassign $candidate name slack flavour
+  set inst   [$block findInst $name]
+  set master [$inst getMaster]
+  set targets [expr {$flavour eq "SL" ? {R L} : {R}}]
+  set placed 0
+  foreach target $targets {
+    set to [twin $master $target]
     if {$to eq "NULL"} {
-      set to [twin $master L]
-    }
-    if {$to eq "NULL" || $to eq $master} {
       continue
     }
     $inst swapMaster $to
-    lappend changes [list $inst $master]
-  }
-  if {![llength $changes]} {
-    break
-  }
-
-  if {[scenes_hold]} {
-    incr swapped [llength $changes]
-    puts "vt_recover  kept [llength $changes] swaps at slack above $threshold ps"
-  } else {
-    foreach change $changes {
-      lassign $change inst master
-      $inst swapMaster $master
+    set trial [output_slack $inst]
+    if {$trial ne "" && $trial >= $setup_margin} {
+      lappend pending [list $inst $master $to]
+      set placed 1
+      break
     }
-    puts "vt_recover  took back [llength $changes] swaps at slack above $threshold ps"
-    set batch     [expr {$batch / 2}]
-    set threshold [expr {$threshold * 1.5}]
+    $inst swapMaster $master
   }
+  if {!$placed} {
+    incr rejected
+  }
+  if {[llength $pending] >= $batch_size} {
+    settle $pending
+    set pending {}
+  }
+}
+if {[llength $pending]} {
+  settle $pending
 }
 
 lassign [vt_shares [vt_mix]] total slvt lvt rvt
-puts [format "vt_recover  after %d swaps: SLVT %.1f %%  LVT %.1f %%  RVT %.1f %%  of %d" $swapped $slvt $lvt $rvt $total]
-if {$slvt > $slvt_limit || $rvt < $rvt_floor} {
-  puts "vt_recover  the mix misses its targets: more slack is needed before leakage can be recovered"
+puts [format "vt_recover  kept %d swaps, undid %d, %d cells short of the margin at trial" $kept_swaps $undone_swaps $rejected]
+puts [format "vt_recover  after: SLVT %.1f %%  LVT %.1f %%  RVT %.1f %%  of %d" $slvt $lvt $rvt $total]
+if {$recover && ![timing_holds]} {
+  error "vt_recover: the swaps that were kept leave a scene below its margin"
 }
 
 # ----------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------
 
+set leakage_after [leakage_by_vt func_slow]
+set slacks_after  [slack_lines]
+set lane_after    [lane_loop_slack]
+
 save_stage
 extract_timing
 stage_summary vt_recover
 write_paths vt_recover
+
+set file [open [report_file vt_recover.rpt] a]
+puts $file ""
+puts $file [format "%-22s %d kept, %d undone, %d short at trial, %d on no timed path" \
+  swaps $kept_swaps $undone_swaps $rejected $untimed]
+puts $file [format "%-22s setup %.1f ps, hold %.1f ps" margins $setup_margin $hold_margin]
+puts $file [format "%-22s %.1f ps before, %.1f ps after" "lane loop func_slow" $lane_before $lane_after]
+
+puts $file ""
+puts $file [format "%-12s %10s %10s %10s %10s" "Vt mix" "before" "%" "after" "%"]
+set mix_after [vt_mix]
+set count_before [tcl::mathop::+ {*}[dict values $mix_before]]
+set count_after  [tcl::mathop::+ {*}[dict values $mix_after]]
+foreach flavour {SL L R} {
+  puts $file [format "%-12s %10d %10.1f %10d %10.1f" $flavour \
+    [dict get $mix_before $flavour] [expr {100.0 * [dict get $mix_before $flavour] / $count_before}] \
+    [dict get $mix_after $flavour]  [expr {100.0 * [dict get $mix_after $flavour] / $count_after}]]
+}
+
+puts $file ""
+puts $file [format "%-12s %10s %10s" "leakage SS" "before uW" "after uW"]
+set sum_before 0.0
+set sum_after  0.0
+foreach group {SL L R macro} {
+  set before [dict get $leakage_before $group]
+  set after  [dict get $leakage_after $group]
+  puts $file [format "%-12s %10.2f %10.2f" $group $before $after]
+  if {$group ne "macro"} {
+    set sum_before [expr {$sum_before + $before}]
+    set sum_after  [expr {$sum_after + $after}]
+  }
+}
+puts $file [format "%-12s %10.2f %10.2f" "cells" $sum_before $sum_after]
+
+# Both tables are timed on the routed stage's SPEF, and the summary at
+# the top on this stage's own extraction.
+puts $file ""
+puts $file [format "%-12s %10s %10s" "before" "setup ps" "hold ps"]
+foreach line $slacks_before {
+  puts $file $line
+}
+puts $file [format "%-12s %10s %10s" "after" "setup ps" "hold ps"]
+foreach line $slacks_after {
+  puts $file $line
+}
+close $file
