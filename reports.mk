@@ -34,3 +34,12 @@ placement-picture: $(FINAL_IF_MISSING)
 	  -rd lef_files="$(GDS_LEFS)" -rd out_file=$(REPORTS)/placement.png -rd width=800 \
 	  > $(REPORTS)/placement_image.log 2>&1 || { tail -n 20 $(REPORTS)/placement_image.log; false; }
 	cp $(REPORTS)/placement.png doc/placement.png
+
+# ----------------------------------------------------------------------
+# Hold buffers by class
+# ----------------------------------------------------------------------
+
+.PHONY: hold-classes
+hold-classes: $(FINAL_IF_MISSING) flow/hold_classes.tcl
+	$(call layout,flow/hold_classes.tcl,$(FINAL_DB),$(BUILD)/hold_classes)
+	@head -n 12 $(BUILD)/hold_classes/hold_classes.rpt

@@ -37,7 +37,7 @@ $(STAGE_WRITES): $(FINAL)/$(DESIGN).odb
 
 # The table is compared with the map of the last stage that orders the
 # chains, which must move with that stage.
-SCAN_MAP := $(BUILD)/scan_stitch/chains.map
+SCAN_MAP := $(BUILD)/cts/chains.map
 
 $(SCAN_MAP): $(dir $(SCAN_MAP))$(DESIGN).odb
 	@test -s $@ || { echo "views: no chain map beside $<"; false; }

@@ -313,8 +313,11 @@ Chain    Flops, in shift order             Lockup latch    Inverted
 11       859 core_clk                      none            yes
 =======  ================================  ==============  ========
 
-The order and cell of each chain element are written to
-``build/flow/scan_stitch/chains.map``. ``make views`` also writes a chain
+The chains are stitched by location after the first global placement.
+The clock tree stage keeps each chain's flops, clocks and ends, and orders
+the flops between them by clock leaf net, so that most shift steps launch
+and capture on one leaf. The order and cell of each chain element are
+written to ``build/flow/cts/chains.map``. ``make views`` also writes a chain
 table, ``build/flow/final/views/gunsan_fec_scan_chains.rpt``, traced
 through the final database and compared with that map. It gives for each
 chain its scan_in and scan_out pins, flop count, clocks in shift order,

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# cts.tcl   Clock trees, port buffers and timing repair
+# cts.tcl   Clock trees, scan order, port buffers and timing repair
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -153,6 +153,139 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------
+# Scan chains along the leaves
+# ----------------------------------------------------------------------
+
+# The chains were stitched by location before the tree existed.  A shift
+# step between two leaf nets has only its short QN to SI wire against the
+# derated clock branches that the two flops do not share, and such steps
+# took most of the hold buffers.  Each stretch of a chain on one clock is
+# therefore reordered so that the flops of a leaf net follow each other,
+# going on to the nearest flop within a leaf and then to the leaf with the
+# nearest flop.  The first and last flop of each stretch stay, which keeps
+# the lockup latches, scan ports and chain ends as stitched.
+proc leaf_order {stretch} {
+  if {[llength $stretch] < 3} {
+    return $stretch
+  }
+  set first [lindex $stretch 0]
+  set last  [lindex $stretch end]
+
+  set groups [dict create]
+  foreach flop $stretch {
+    lassign [$flop getLocation] x y
+    set location($flop) [list $x $y]
+    if {$flop ne $first && $flop ne $last} {
+      dict lappend groups [[pin_net $flop CLK] getName] $flop
+    }
+  }
+  set leaf      [[pin_net $first CLK] getName]
+  set last_leaf [[pin_net $last CLK] getName]
+  set tail {}
+  if {$last_leaf ne $leaf && [dict exists $groups $last_leaf]} {
+    set tail [dict get $groups $last_leaf]
+    dict unset groups $last_leaf
+  }
+
+  set order [list $first]
+  lassign $location($first) px py
+  while {[dict size $groups] || [llength $tail]} {
+    if {[dict exists $groups $leaf]} {
+      set group [dict get $groups $leaf]
+      dict unset groups $leaf
+    } elseif {[dict size $groups]} {
+      set best ""
+      dict for {name flops} $groups {
+        foreach flop $flops {
+          lassign $location($flop) x y
+          set distance [expr {abs($x - $px) + abs($y - $py)}]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+            set leaf $name
+          }
+        }
+      }
+      set group [dict get $groups $leaf]
+      dict unset groups $leaf
+    } else {
+      set group $tail
+      set tail  {}
+    }
+
+    while {[llength $group]} {
+      set best ""
+      set index 0
+      foreach flop $group {
+        lassign $location($flop) x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set pick $index
+        }
+        incr index
+      }
+      set flop [lindex $group $pick]
+      set group [lreplace $group $pick $pick]
+      lappend order $flop
+      lassign $location($flop) px py
+    }
+  }
+  return [concat $order [list $last]]
+}
+
+# Leaf changes and Manhattan length of the shift steps of a stretch
+proc shift_steps {stretch} {
+  set changes 0
+  set length  0
+  foreach from [lrange $stretch 0 end-1] to [lrange $stretch 1 end] {
+    if {[pin_net $from CLK] ne [pin_net $to CLK]} {
+      incr changes
+    }
+    lassign [$from getLocation] x0 y0
+    lassign [$to getLocation] x1 y1
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return [list $changes $length]
+}
+
+set before [dict create changes 0 length 0]
+set after  [dict create changes 0 length 0]
+set moved  0
+foreach chain [traced_chains] {
+  set stretches {}
+  set stretch   {}
+  foreach element $chain {
+    if {[is_scan_flop $element]} {
+      lappend stretch $element
+    } else {
+      lappend stretches $stretch
+      set stretch {}
+    }
+  }
+  lappend stretches $stretch
+
+  foreach stretch $stretches {
+    set ordered [leaf_order $stretch]
+    foreach {totals steps} [list before $stretch after $ordered] {
+      lassign [shift_steps $steps] changes length
+      dict incr $totals changes $changes
+      dict incr $totals length  $length
+    }
+    foreach from [lrange $ordered 0 end-1] to [lrange $ordered 1 end] {
+      set si [$to findITerm SI]
+      set feed [pin_net $from QN]
+      if {[$si getNet] ne $feed} {
+        $si disconnect
+        $si connect $feed
+        incr moved
+      }
+    }
+  }
+}
+puts [format "cts  scan shift steps across leaf nets %d before, %d after; shift wiring %.0f um before, %.0f um after; %d SI pins moved" \
+  [dict get $before changes] [dict get $after changes] [um [dict get $before length]] [um [dict get $after length]] $moved]
+
+# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
@@ -197,5 +330,8 @@ while {[llength $nets]} {
   set nets $next
 }
 puts "cts  scan_en tree: $scan_en_levels levels, widest fanout $widest"
+
+# Chain map of the order above, which the final netlist keeps
+write_chain_map [report_file chains.map] [traced_chains]
 
 save_stage

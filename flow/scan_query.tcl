@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------
-# scan_query.tcl   Clock domains and synchronizers found in the netlist
+# scan_query.tcl   Clock domains, synchronizers and chains in the netlist
 # ----------------------------------------------------------------------
 
-# Both scan scripts and the target check use these.  They look at the
-# connections only, so they work on the synthesized names as on any other.
+# The scan scripts, the clock tree stage and the checks use these.  They
+# look at the connections only, so they work on the synthesized names as
+# on any other.
 
 set clock_ports {core_clk fab_clk}
 set reset_ports {core_rst_n fab_rst_n}
@@ -215,4 +216,88 @@ proc crossing_first_stages {domain {depth 3}} {
     }
   }
   return [lsort -unique $found]
+}
+
+# ----------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------
+
+# Each chain as the netlist wires it, from scan_in through SI and QN of
+# every flop, and D and Q of every lockup latch, to scan_out.  Returns a
+# list of instance lists, chain 0 first.
+proc traced_chains {} {
+  global scan_chains lockup_latch
+  set block  [ord::get_db_block]
+  set chains {}
+  for {set k 0} {$k < $scan_chains} {incr k} {
+    set scan_in [$block findBTerm "scan_in\[$k\]"]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+      error "chain $k has no scan_in"
+    }
+    set net   [$scan_in getNet]
+    set chain {}
+    set seen  [dict create]
+    while {1} {
+      set next {}
+      foreach load [forward_loads $net] {
+        set term [lindex $load 0]
+        if {[string match *dbBTerm* $term]} {
+          if {[$term getName] eq "scan_out\[$k\]"} {
+            lappend next $term
+          }
+          continue
+        }
+        set inst [$term getInst]
+        set pin  [[$term getMTerm] getName]
+        if {([is_scan_flop $inst] && $pin eq "SI") || ([[$inst getMaster] getName] eq $lockup_latch && $pin eq "D")} {
+          lappend next $inst
+        }
+      }
+      if {[llength $next] != 1} {
+        error "chain $k splits or stops after [llength $chain] elements"
+      }
+      set element [lindex $next 0]
+      if {[string match *dbBTerm* $element]} {
+        break
+      }
+      if {[dict exists $seen [$element getName]]} {
+        error "chain $k meets [$element getName] twice"
+      }
+      dict set seen [$element getName] 1
+      lappend chain $element
+      set net [pin_net $element [expr {[is_scan_flop $element] ? "QN" : "Q"}]]
+      if {$net eq "NULL"} {
+        error "chain $k stops at [$element getName]"
+      }
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# The chain map that the shift check reads: one line an element, with
+# the names as in the written netlist.
+proc write_chain_map {path chains} {
+  set domain [clock_domains]
+  set map [open $path w]
+  puts $map "# chain  position  instance (as in the netlist)  cell  clock  inverts"
+  puts $map "# a chain runs from scan_in\[chain\] through SI and QN of each flop, and D and Q"
+  puts $map "# of each lockup latch, to scan_out\[chain\]"
+  set k 0
+  foreach chain $chains {
+    set position 0
+    set flops    0
+    foreach element $chain {
+      set name   [$element getName]
+      set inverts [is_scan_flop $element]
+      incr flops $inverts
+      puts $map [format "%d  %d  %s  %s  %s  %d" $k $position [string map {\\ {}} $name] \
+        [[$element getMaster] getName] [dict get $domain $name] $inverts]
+      incr position
+    }
+    puts $map [format "# chain %d: %d flops, %d lockup latches, scan_out shows the bit %s" \
+      $k $flops [expr {[llength $chain] - $flops}] [expr {$flops % 2 ? "inverted" : "as shifted in"}]]
+    incr k
+  }
+  close $map
 }

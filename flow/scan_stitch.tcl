@@ -40,6 +40,10 @@ if {$total < $scan_chains} {
 # near the scan pins on the south edge.  Within a strip the flops of one
 # clock come before those of the other, so that a chain changes clock at
 # most once.
+#
+# The clock tree stage keeps each chain's flops and ends but reorders the
+# flops between them by leaf net, so the map written here describes the
+# placed design only.  The final netlist follows the map of that stage.
 proc u_order {flops} {
   set flops [lsort -integer -index 1 $flops]
   set half  [expr {[llength $flops] / 2}]
