@@ -169,7 +169,8 @@ CHECK_TARGETS_IN ?= $(PLACED)
 check-targets:
 	@test -f $(CHECK_TARGETS_IN) || { echo "check-targets: no $(CHECK_TARGETS_IN)"; false; }
 	@test -f $(SIZING) || { echo "check-targets: no $(SIZING)"; false; }
-	$(call layout,flow/check_targets.tcl,$(CHECK_TARGETS_IN),$(BUILD)/check/targets,SIZING=$(SIZING))
+	@$(call layout,flow/check_targets.tcl,$(CHECK_TARGETS_IN),$(BUILD)/check/targets,SIZING=$(SIZING)) \
+	  || { grep 'FAIL' $(BUILD)/check/targets/targets.rpt; false; }
 
 # The target check must fail on a layout off the fixed outline: copies of
 # the placed design with pcs_valid moved to the south edge, and with the

@@ -204,3 +204,63 @@ sources.VSS = [
   ["M7", 2.960, 100.0], ["M7", 7.560, 100.0], ["M7", 13.760, 100.0], ["M7", 24.560, 100.0], ["M7", 35.360, 100.0], ["M7", 46.160, 100.0], ["M7", 56.960, 100.0], ["M7", 67.760, 100.0], ["M7", 78.560, 100.0], ["M7", 89.360, 100.0], ["M7", 100.160, 100.0], ["M7", 110.960, 100.0], ["M7", 121.760, 100.0], ["M7", 132.560, 100.0],
   ["M7", 2.960, 120.0], ["M7", 7.560, 120.0], ["M7", 13.760, 120.0], ["M7", 24.560, 120.0], ["M7", 35.360, 120.0], ["M7", 46.160, 120.0], ["M7", 56.960, 120.0], ["M7", 67.760, 120.0], ["M7", 78.560, 120.0], ["M7", 89.360, 120.0], ["M7", 100.160, 120.0], ["M7", 110.960, 120.0], ["M7", 121.760, 120.0], ["M7", 132.560, 120.0],
 ]
+
+# ----------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------
+
+# make views-update copies these from the final build.
+[[rebuilt]]
+committed = "views/gunsan_fec.lef"
+built     = "build/flow/final/views/gunsan_fec.lef"
+
+[[rebuilt]]
+committed = "views/gunsan_fec_ss.lib"
+built     = "build/flow/final/views/gunsan_fec_ss.lib"
+
+[[rebuilt]]
+committed = "views/gunsan_fec_ff.lib"
+built     = "build/flow/final/views/gunsan_fec_ff.lib"
+
+# ----------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------
+
+# Chain 7 is cut halfway in the final netlist.
+[[fault]]
+name    = "cut_scan_chain"
+build   = "python3 signoff/scripts/cut_chain.py --map build/flow/cts/chains.map --netlist build/flow/final/gunsan_fec.v --chain 7 --out build/flow/final/gunsan_fec.v"
+command = "make own-scan"
+says    = "scan_check  FAIL  1 of 12 chains"
+needs   = ["build/flow/final/gunsan_fec.v"]
+
+# The output scheduler's stack_count loses its reset in the RTL.  The
+# unknown must reach the deframer outputs in the four-state run.
+[[fault]]
+patch   = "tests/faults/unreset_stack_count.patch"
+command = "make own-reset-x-rtl"
+says    = "reset_x  dfr_tag = "
+
+# The output scheduler's time base loses its reset, so nothing leaves the
+# decoder.  The four-state run must not pass on no output.
+[[fault]]
+patch   = "tests/faults/unreset_time_base.patch"
+command = "make own-reset-x-rtl"
+says    = "reset_x  0 beats of 0 codewords out"
+
+# Every third RVT cell of the final layout is made SLVT.
+[[fault]]
+name    = "slvt_over_limit"
+build   = "make own-vt-swap THREADS=4 && mv build/ownchecks/faults/vt_mix/gunsan_fec.def build/flow/final/gunsan_fec.def"
+command = "make own-vt-mix THREADS=4"
+says    = "vt_mix  FAIL  SLVT"
+needs   = ["build/flow/final/gunsan_fec.def"]
+
+# pcs_valid is moved from the notch edge to the south edge of the placed
+# layout.
+[[fault]]
+name    = "pin_on_south_edge"
+build   = "make own-pin-move THREADS=4 && mv build/ownchecks/faults/pin/gunsan_fec.odb build/flow/place/gunsan_fec.odb"
+command = "make check-targets THREADS=4"
+says    = "check_targets  FAIL  pin pcs_valid"
+needs   = ["build/flow/place/gunsan_fec.odb"]

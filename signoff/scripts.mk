@@ -13,14 +13,14 @@ export OWN_THREADS OWN_TIMEOUT
 
 OWN_NETLIST   = build/flow/$(OWN_STAGE)/gunsan_fec.v
 OWN_DEF       = build/flow/$(OWN_STAGE)/gunsan_fec.def
-CHAIN_MAP     = build/flow/scan_stitch/chains.map
+CHAIN_MAP     = build/flow/cts/chains.map
 SYNTH_NETLIST = build/flow/synth/gunsan_fec.v
 
 include tools/fourstate.mk
 
 .PHONY: own-checks own-checks-faults \
         own-scan own-reset-x own-reset-x-rtl own-reset-x-synth own-vt-mix \
-        own-scan-fault own-reset-x-fault own-vt-mix-fault
+        own-scan-fault own-reset-x-fault own-vt-mix-fault own-vt-swap own-pin-move
 
 own-checks: own-scan own-reset-x own-vt-mix
 	@echo "own-checks: passed"
@@ -110,9 +110,11 @@ own-vt-mix:
 	$(call layout,signoff/scripts/vt_mix.tcl,$(OWN_DEF),$(OWN)/vt_mix)
 	@cat $(OWN)/vt_mix/vt_mix.rpt
 
-own-vt-mix-fault:
+own-vt-swap:
 	@rm -rf $(OWN)/faults/vt_mix
 	$(call layout,signoff/scripts/swap_vt.tcl,$(OWN_DEF),$(OWN)/faults/vt_mix)
+
+own-vt-mix-fault: own-vt-swap
 	@if $(call layout,signoff/scripts/vt_mix.tcl,$(OWN)/faults/vt_mix/gunsan_fec.def,$(OWN)/faults/vt_mix/check) > /dev/null; then \
 	  echo "own-vt-mix-fault: the Vt check passed a layout with SLVT swapped in"; false; \
 	elif grep -q '^vt_mix  FAIL  SLVT' $(OWN)/faults/vt_mix/check/vt_mix.rpt; then \
@@ -120,3 +122,16 @@ own-vt-mix-fault:
 	else \
 	  echo "own-vt-mix-fault: the Vt check failed, but not on the SLVT share"; false; \
 	fi
+
+# ----------------------------------------------------------------------
+# Moved pin
+# ----------------------------------------------------------------------
+
+# The sign-off faults put this layout in place of the placed one.  It is
+# read straight from the build, so that no flow stage is made again.
+OWN_PLACED = build/flow/place/gunsan_fec.odb
+
+own-pin-move:
+	@test -f $(OWN_PLACED) || { echo "own-pin-move: no $(OWN_PLACED)"; false; }
+	@rm -rf $(OWN)/faults/pin
+	$(call layout,flow/move_pin.tcl,$(OWN_PLACED),$(OWN)/faults/pin)

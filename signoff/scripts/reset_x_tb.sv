@@ -14,6 +14,11 @@ module reset_x_tb;
   localparam int  LATENCY      = 256;
   localparam int  REPORT_LIMIT = 10;
 
+  // The full codeword and the burst without FEC leave whole (124 and 21
+  // beats), and the third codeword starts before the core reset cuts it.
+  // A run with fewer beats proves nothing about the outputs.
+  localparam int  MIN_BEATS    = 146;
+
   localparam logic [12:0] ADDR_CTRL    = 13'h000;
   localparam logic [12:0] ADDR_STATUS  = 13'h004;
   localparam logic [12:0] ADDR_LATENCY = 13'h008;
@@ -288,6 +293,9 @@ module reset_x_tb;
       $error("reset_x  no output was sampled");
     end else if (unknowns != 0) begin
       $error("reset_x  %0d unknown output samples", unknowns);
+    end else if (codewords != 3 || beats < MIN_BEATS) begin
+      $error("reset_x  %0d beats of %0d codewords out, fewer than the %0d beats of 3 codewords that the run must give",
+             beats, codewords, MIN_BEATS);
     end else begin
       $display("reset_x  pass  %0d core and %0d fabric samples, %0d beats of %0d codewords out, no unknown control output",
                core_samples, fab_samples, beats, codewords);
