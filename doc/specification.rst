@@ -780,7 +780,7 @@ Check               Margin      Where
 ==================  ==========  ==============================================
 Setup               22 ps       every scene (func and shift at SS and FF)
 Hold                5 ps        every scene
-Lane loop setup     22 ps       func at SS, u_kes registers to u_kes registers
+Lane loop setup     no loss     func at SS, u_kes registers to u_kes registers
 Slew, capacitance,  no new      every scene
 fanout              violation
 ==================  ==========  ==============================================
@@ -800,5 +800,6 @@ the setup margin. After every 200 kept swaps all margins of the table are
 checked with the timer. A batch that breaks one is undone, and its halves
 are tried again down to single cells, which then keep their flavour. Cells
 on no timed path, such as the clock tree, keep their flavour. The lane's
-loop is swapped by the same rule, so it may lose slack only down to the
-setup margin at SS.
+loop sets the clock, so it keeps the worst slack that it had before the
+recovery (to 0.5 ps). Its own cells (u_kes) are not tried, and a batch
+that lowers the loop's worst slack is undone like any other.

@@ -77,13 +77,13 @@ proc electrical_violations {} {
 }
 
 proc timing_holds {} {
-  global scene_names setup_margin hold_margin electrical_before
+  global scene_names setup_margin hold_margin electrical_before lane_floor
   foreach scene $scene_names {
     if {[sta::worst_slack -max -scene $scene] < $setup_margin || [sta::worst_slack -min -scene $scene] < $hold_margin} {
       return 0
     }
   }
-  return [expr {[lane_loop_slack] >= $setup_margin && [electrical_violations] <= $electrical_before}]
+  return [expr {[lane_loop_slack] >= $lane_floor && [electrical_violations] <= $electrical_before}]
 }
 
 # ----------------------------------------------------------------------
@@ -129,6 +129,10 @@ set slacks_before     [slack_lines]
 set lane_before       [lane_loop_slack]
 set electrical_before [electrical_violations]
 
+# The loop sets the clock, so it keeps the worst slack that it had before
+# any swap, to half a picosecond.  Its own cells are not tried.
+set lane_floor [expr {$lane_before - 0.5}]
+
 lassign [vt_shares $mix_before] total slvt lvt rvt
 puts [format "vt_recover  before: SLVT %.1f %%  LVT %.1f %%  RVT %.1f %%  of %d" $slvt $lvt $rvt $total]
 puts [format "vt_recover  lane loop %.1f ps, electrical violations %d" $lane_before $electrical_before]
@@ -163,7 +167,7 @@ foreach inst [$block getInsts] {
   if {!$recover || [$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
     continue
   }
-  if {![regexp {_ASAP7_75t_(L|SL)$} [$master getName] -> flavour]} {
+  if {![regexp {_ASAP7_75t_(L|SL)$} [$master getName] -> flavour] || [string match u_kes.* [$inst getName]]} {
     continue
   }
   set slack [output_slack $inst]
@@ -271,7 +275,7 @@ set file [open [report_file vt_recover.rpt] a]
 puts $file ""
 puts $file [format "%-22s %d kept, %d undone, %d short at trial, %d on no timed path" \
   swaps $kept_swaps $undone_swaps $rejected $untimed]
-puts $file [format "%-22s setup %.1f ps, hold %.1f ps" margins $setup_margin $hold_margin]
+puts $file [format "%-22s setup %.1f ps, hold %.1f ps, lane loop %.1f ps" margins $setup_margin $hold_margin $lane_floor]
 puts $file [format "%-22s %.1f ps before, %.1f ps after" "lane loop func_slow" $lane_before $lane_after]
 
 puts $file ""
