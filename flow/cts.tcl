@@ -294,7 +294,9 @@ puts [format "cts  scan shift steps across leaf nets %d before, %d after; shift 
 # extracted wires at sign-off; the SRAM inputs take most of the buffers.
 read_scenes 1
 estimate_parasitics -placement
+free_test_ports 1
 repair_design {*}$tool_repair_options
+free_test_ports 0
 
 set setup_margin 10
 set hold_margin  12

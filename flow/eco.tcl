@@ -23,9 +23,11 @@ foreach scene $scene_names {
     lappend misses [format "%s setup %.1f hold %.1f" $scene $setup $hold]
   }
 }
+free_test_ports 1
 with_output_to_variable electrical {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+free_test_ports 0
 if {[string trim $electrical] ne ""} {
   lappend misses "slew, capacitance or fanout limits"
 }
@@ -50,7 +52,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+free_test_ports 1
 repair_design
+free_test_ports 0
 repair_timing -setup -hold -setup_margin 5 -hold_margin 8
 detailed_placement
 check_placement

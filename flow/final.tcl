@@ -78,4 +78,6 @@ stage_summary final
 write_paths final
 report_clock_skew > [report_file skew.rpt]
 report_clock_skew -hold >> [report_file skew.rpt]
+free_test_ports 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file electrical.rpt]
+free_test_ports 0

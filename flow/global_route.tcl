@@ -47,7 +47,9 @@ stage_summary global_route_before_repair
 # margins are those of the clock tree stage, since extraction later reads
 # setup better and hold worse than these estimates.
 global_route -start_incremental
+free_test_ports 1
 repair_design
+free_test_ports 0
 repair_timing -setup -hold -setup_margin 10 -hold_margin 12
 detailed_placement
 check_placement

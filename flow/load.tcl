@@ -88,6 +88,26 @@ proc read_scenes {{tree_built 0}} {
   set_mode func
 }
 
+# Case analysis holds scan_en and test_mode in every mode, so the timer
+# sees no slew on their buffer trees, which sign-off checks all the same.
+# Repairs of slew and capacitance run with the two ports set free.
+proc free_test_ports {free {modes {func shift}}} {
+  set values [dict create func 0 shift 1]
+  foreach mode $modes {
+    if {[llength $modes] > 1} {
+      set_mode $mode
+    }
+    if {$free} {
+      unset_case_analysis [get_ports {scan_en test_mode}]
+    } else {
+      set_case_analysis [dict get $values $mode] [get_ports {scan_en test_mode}]
+    }
+  }
+  if {[llength $modes] > 1} {
+    set_mode func
+  }
+}
+
 # ----------------------------------------------------------------------
 # Queries
 # ----------------------------------------------------------------------

@@ -17,7 +17,9 @@ global_placement -incremental -routability_driven -density $place_density
 # scan_en and test_mode sit under case analysis, which repair otherwise
 # leaves unbuffered, and scan_en reaches every scan flop.
 estimate_parasitics -placement
+free_test_ports 1 func
 repair_design {*}$tool_repair_options
+free_test_ports 0 func
 
 # Legal sites for all cells, so that the checks see each cell on its row
 # and none in the notch or a macro's halo.
