@@ -200,9 +200,9 @@ core_clk runs at 900 MHz and fab_clk at 400 MHz, and the two are
 asynchronous. Each clock pin drives one tree inside the block.
 
 The following table gives the clock arrival at the block's registers,
-measured from the clock pin on the final layout of commit 24a0e44 (flow
-stage final, extracted parasitics) with one corner's Liberty loaded per
-session. The registers are the rising-edge flops, as for the port budgets,
+measured from the clock pin on the final layout of commit 1107ef5 (flow
+stage final, extracted parasitics, ``make clock-latency``) with one
+corner's Liberty loaded per session. The registers are the rising-edge flops, as for the port budgets,
 and the SRAM clock pins and the clock gates are left out. The ideal-edge
 figures are taken without a driver at the pin, as the Liberty views are
 written. The BUFx4 figures are taken with
@@ -213,15 +213,15 @@ are the mean arrival that the port budgets count from.
 Clock       Corner  Registers  Mean, ideal  Mean, BUFx4  Range, ideal     Spread
                                edge (ps)    (ps)         edge (ps)        (ps)
 ==========  ======  =========  ===========  ===========  ===============  ======
-core_clk    SS      10,266     266.9        298.4        260.2 to 304.6   44.4
-core_clk    FF      10,266     145.8        157.4        137.9 to 166.5   28.6
-fab_clk     SS      65         96.0         119.6        95.5 to 96.4     0.8
-fab_clk     FF      65         54.0         63.5         53.0 to 54.4     1.4
+core_clk    SS      10,266     288.1        325.2        280.8 to 328.9   48.0
+core_clk    FF      10,266     157.0        169.7        150.2 to 177.2   27.0
+fab_clk     SS      65         98.4         123.2        97.9 to 98.9     1.0
+fab_clk     FF      65         55.9         65.7         55.0 to 56.9     1.9
 ==========  ======  =========  ===========  ===========  ===============  ======
 
 The spread is the difference between the latest and the earliest
 register, and it is the same with either edge at the pin. The latency
-itself depends on that edge. For core_clk at SS it grows by 31.5 ps from
+itself depends on that edge. For core_clk at SS it grows by 37.1 ps from
 an ideal edge to the BUFx4, so the chip should balance its tree with the
 Liberty views at the slew that it delivers to each pin.
 
