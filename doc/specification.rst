@@ -691,6 +691,12 @@ southwest corner near the counters, the AHB slave and the south pins. Every
 macro is placed by a script that finds it by name, with a keep-out halo and
 room for two to four hold buffers per input at its pin edge.
 
+The units are not fenced, so the placer decides where their cells stand.
+In the signed-off layout the lane fills the southeast leg and the Chien
+unit the middle and west of the core, with the erasure unit south of the
+inner corner. The trial state still crosses the corner once per trial,
+and those paths keep more than 100 ps of setup slack at SS.
+
 16.3 Pins
 ---------
 

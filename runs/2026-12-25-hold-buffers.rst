@@ -27,11 +27,19 @@ the final stage were the same as on 24a0e44. A 4-thread run places the
 floorplan pins a little differently from ``build/flow``, so the
 comparison in section 5 is made between the two 4-thread runs.
 
-2 Classes in the Main Layout
-============================
+The main flow result was later built again from commit 1107ef5, which
+carries the reorder, the Vt recovery and the slew repair on the scan_en
+and test_mode trees. ``make hold-classes`` classified its final layout
+(``build/flow/hold_classes/hold_classes.rpt``), and the full sign-off run
+of ``build/signoff_full`` timed the same layout. Section 6 gives these
+figures.
 
-The following table gives the 4,248 hold buffers of the main final layout
-by class and stage (``build/flow/final``, 24a0e44). Of the 3,264 that the
+2 Classes in the 24a0e44 Layout
+===============================
+
+The following table gives the 4,248 hold buffers of the final layout of
+commit 24a0e44 by class and stage, as it stood in ``build/flow/final``
+before the rebuild. Of the 3,264 that the
 clock tree stage inserted, one was removed later.
 
 =================================  =====  ============  =====  =====
@@ -187,12 +195,82 @@ ran. The baseline read +19.0 ps there and needed no setup repair. The two
 runs differ in placement as well, and one pair of runs does not show
 whether the reorder makes this more likely.
 
-6 Not Checked
+6 Final Layout
+==============
+
+The following table gives the 2,494 hold buffers of the final layout of
+commit 1107ef5 by class and stage (``build/flow/hold_classes/hold_classes.rpt``).
+Of them, 130 reach endpoints of more than one class.
+
+=================================  =====  ============  =====  =====
+Class                              cts    global_route  Total  Share
+=================================  =====  ============  =====  =====
+Scan shift-in, flop to flop        167    167           334    13.4%
+Scan shift-in, from scan_in        16     10            26     1.0%
+Register to register               163    514           677    27.1%
+Input port to register             112    9             121    4.9%
+Register to SRAM input             1,132  197           1,329  53.3%
+Register to output port            3      4             7      0.3%
+Total                              1,593  901           2,494  100%
+=================================  =====  ============  =====  =====
+
+The clock tree stage of this build reports the same reorder as the fixed
+run (3,911 shift steps across leaf nets before, 589 after) and inserted
+1,595 buffers, of which 1,593 remain. The counts by stage equal those of
+the fixed run. The classes differ only in six buffers, counted here as
+SRAM inputs and there as register to register. A buffer takes the class
+of its worst endpoint, so a change of slack behind a buffer with several
+endpoints can move it. The SRAM class is
+now the largest, with 53% of the buffers.
+
+The following table compares the 24a0e44 layout with the final layout.
+The setup figures of the final layout come after Vt recovery, which
+spends setup slack down to its 22 ps margin and leaves hold as it was
+(+78.4 ps of func setup at SS before the swaps, in
+``build/flow/vt_recover/vt_recover.rpt``).
+
+=================================  ============  ================
+Figure                             24a0e44       1107ef5
+=================================  ============  ================
+Hold buffers, total                4,248         2,494
+Scan shift-in, flop to flop        2,281         334
+Register to SRAM input             1,621         1,329
+Hold slack, FF, func, flow (ps)    +9.2          +9.4
+Hold slack, FF, shift, flow (ps)   +9.2          +9.4
+Setup slack, SS, func, flow (ps)   +69.6         +22.4
+Setup slack, SS, shift, flow (ps)  +2,122.7      +2,093.0
+Hold slack, FF, sign-off (ps)      +10.5         +7.6
+Setup slack, SS, sign-off (ps)     +80.7         +31.5
+Standard cells                     85,790        84,296
+Cell area, flow (µm²)              12,193.6      12,077.6
+Power, sign-off (mW)               47.926        48.161
+=================================  ============  ================
+
+The 24a0e44 sign-off figures are those of its own full sign-off, and the
+1107ef5 figures come from the full run of ``build/signoff_full``. The
+flow figures are the final stage summaries.
+
+The worst hold at sign-off is again ``scan_in[10]`` into the first flop
+of chain 10 (``u_kes.g_pe[29].u_pe.theta[6]``), with two hold buffers
+behind the input buffer, as in the fixed run. The worst hold in the
+flow's timing is a shift step that took no buffer::
+
+    157.9 ^ u_sched.fy_expect_gen$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    195.7 v u_sched.fy_expect_gen$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+    195.9 v u_chien.result_info[12]$_DFFE_PP_/SI (SDFHx2_ASAP7_75t_R)
+    178.6 ^ clock network delay (propagated)
+     -5.6   clock reconvergence pessimism
+      9.4   slack (MET)
+
+7 Not Checked
 =============
 
-Sign-off ran only the slack and power checks on the two runs. The clock,
-electrical, DRC, LVS and RTL checks were not run on the fixed layout. Only
-one pair of 4-thread runs was compared, so the spread of the counts
-between runs is not known. The new chain order was checked by the shift
-simulation and the chain table, but ATPG was not run on it. The SRAM
-timing and power rest on the typical view of the macros.
+Sign-off ran only the slack and power checks on the two 4-thread runs.
+The clock, electrical, DRC, LVS and RTL checks were not run on the fixed
+layout. The full sign-off run on the final layout passed, with 30 checks
+passed and four not applicable.
+Flow power was not taken on the final layout. Only one pair of 4-thread
+runs was compared, so the spread of the counts between runs is not
+known. The new chain order was checked by the shift simulation and the
+chain table, but ATPG was not run on it. The SRAM timing and power rest
+on the typical view of the macros.

@@ -33,4 +33,22 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
 4    6c23969,          sign-off      +80.7  0    10.5  0         0    12,194     Clean checkout rebuilt with make signoff:
      2026-12-25                                                                  same layout figures, SIGNOFF PASS and own
                                                                                  checks pass
+5    e7df9c9,          sign-off      +89.0  0    6.8   .         .    .          Scan chains ordered by clock leaf after the
+     2026-12-25        (slack,                                                   tree, 4-thread runs: hold buffers 4,091 to
+                       power)                                                    2,494; see 2026-12-25-hold-buffers.rst
+6    69f8e91 on the    sign-off      +28.5  0    10.5  .         .    12,194     Vt recovery with a 22 ps margin: SLVT 0.2 %,
+     24a0e44 layout    (slack,                                                   RVT 99.6 %, lane loop 156.5 to 22.7 ps; see
+                       electrical,                                               2026-12-25-leakage-recovery.rst
+                       power)
+7    d43b0a6 (layout   sign-off      .      .    .     .         0    .          FAIL: electrical, an INVx1 in the scan_en
+     of e7df9c9 and                                                              tree at 368 ps of slew at SS, which case
+     69f8e91)                                                                    analysis hid from the flow; the lane loop
+                                                                                 was also found at +23 ps, so f3fc2c5 keeps
+                                                                                 its slack
+8    1107ef5,          global route  +67.4  0    12.9  1         .    12,078     Test-port trees repaired with the ports
+     2026-12-25                                                                  free of case analysis; 1 track over on one
+                                                                                 edge, judged ready for detailed routing
+9    3e0e343 (layout   sign-off      +31.5  0    7.6   0         0    12,078     SIGNOFF PASS (30 passed), recorded in
+     of 1107ef5)                                                                 signoff.csv; faults 5 of 5, rebuilt 3 of 3,
+                                                                                 own checks pass; flow final +22.4 / +9.4
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
