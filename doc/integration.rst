@@ -100,10 +100,8 @@ the floorplan settings, and the supply pins are given in section 3.1.
 
 .. include:: pins.rst
 
-The table was compared with two layouts. A floorplan built from commit
-fd64810 matches it in all 195 pins. The placed design of commit 24a0e44
-(flow stage place) matches it in 173 pins. The other 22 are the scan pins
-from scan_in[1] on, which fd64810 moved to the uniform 4.512 µm pitch.
+``make check-pins`` compares the table with a placed design and runs in
+CI. The placed design of commit 1107ef5 matches it in all 195 pins.
 
 3 Power
 =======
@@ -139,8 +137,9 @@ crossings are the feed points of the analysis (122 for VDD and 108 for
 VSS). The chip grid must give at least this connection, because a sparser
 M8 pitch moves drop from the chip grid into the block. The feed points in
 the sign-off configuration match these crossings one for one, on the M7
-straps of the final layout of commit 24a0e44 and of the power grid stage
-of commit fd64810.
+straps of the power grid stage of commit fd64810. The straps are fixed
+values of the floorplan settings and are checked on every placed design
+by the target check.
 
 The block's grid is designed for about 1.5% of static drop, so that the
 chip grid's drop fits within the 3% that the specification allows per
@@ -152,7 +151,8 @@ their spacing rules fail.
 ----------------------
 
 The block's power was analyzed by the sign-off power and IR checks on the
-final layout of commit 24a0e44, at TT in functional mode, with the
+final layout of commit 1107ef5 (sign-off run 9 of the runs table), at TT in
+functional mode, with the
 activity of the testbench's workload (seed 10, 11.9 µs at 900 MHz and
 400 MHz). The SRAMs count with their typical Liberty power plus the
 specification's figures of 4 mW for each 1R1W macro and 1.5 mW for each
@@ -162,12 +162,12 @@ one instance and for eight.
 ==================================  ============  ==============
 Group                               One (mW)      Eight (mW)
 ==================================  ============  ==============
-Clock tree                          3.81          30.5
-Sequential cells                    9.71          77.6
-Combinational cells                 8.35          66.8
+Clock tree                          4.05          32.4
+Sequential cells                    9.71          77.7
+Combinational cells                 8.33          66.6
 SRAMs, Liberty power                15.06         120.5
 SRAMs, specification's figures      11.00         88.0
-Total                               47.93         383.4
+Total                               48.16         385.3
 ==================================  ============  ==============
 
 The 26.1 mW of SRAM power is therefore the 11 mW of the specification's
@@ -299,8 +299,8 @@ A chain that passes from one clock to the other does so through a lockup
 latch (DLLx1, named scan_lockup\_\ *n* after its chain, transparent low).
 The ASAP7 scan flop has only an inverting output, so a chain with an odd
 number of flops shows the shifted bit inverted at scan_out. The following
-table gives the chains as stitched in commit 24a0e44 (flow stage
-scan_stitch).
+table gives the chains of the final layout of commit 1107ef5, as ``make
+views`` traced them.
 
 =======  ================================  ==============  ========
 Chain    Flops, in shift order             Lockup latch    Inverted
@@ -322,8 +322,8 @@ table, ``build/flow/final/views/gunsan_fec_scan_chains.rpt``, traced
 through the final database and compared with that map. It gives for each
 chain its scan_in and scan_out pins, flop count, clocks in shift order,
 inversion at scan_out and lockup latches. In the same layout the shift
-mode has +2,122.7 ps of setup slack at SS and +9.2 ps of hold slack at FF
-(flow stage final, commit 24a0e44).
+mode has +2,088 ps of setup slack at SS and +7.6 ps of hold slack at FF
+(sign-off run 9).
 
 7 PCS and Deframer
 ==================
@@ -395,15 +395,14 @@ to time the block again before the figures above are relied on.
 9 Open Points
 =============
 
-The block is signed off on its layout of commit 1f868e7. The following
-points remain open, and none of them fails a check:
+The block is signed off on its layout of commit 1107ef5 (sign-off run 9).
+The following points remain open, and none of them fails a check:
 
-- The figures of sections 3.3, 4 and 6 were measured on the layout of
-  commit 24a0e44, which predates the scan pin move of fd64810. The views
-  must be built from fd64810 or later before they are handed off, and
-  these figures measured again on that layout.
-- Hold slack at FF is 10.5 ps at sign-off. Flat timing at the chip may
-  read a few picoseconds worse.
+- Hold slack at FF is 7.6 ps at sign-off, on the path from the
+  scan_in[10] port, and 9.4 ps inside the block in the flow's timing.
+  Flat timing at the chip may read a few picoseconds worse.
+- The Vt recovery leaves about 1,100 core_clk endpoints with less than a
+  tenth of the period at SS, the worst at +31.5 ps at sign-off.
 - Timing and power through the SRAMs rest on their typical-only view
   (section 8).
 - The latency figures of section 4.1 were measured at SS and FF only. No
@@ -442,5 +441,7 @@ gunsan_fec_scan_chains.rpt       Scan chain table (section 6)
 Each timing model is written in a session with only that corner's
 Liberty loaded, from the functional constraints without their driving
 cells. The chip level adds its own drivers, so the clock port's driver is
-not counted twice. ASAP7 has one set of extraction rules, so the two SPEF
-files hold the same parasitics.
+not counted twice. The models' setup and hold arcs agree with the block's
+own timing to 0.1 ps, but their output delay arcs carry no derate, so the
+chip must apply its own on-chip variation to them. ASAP7 has one set of
+extraction rules, so the two SPEF files hold the same parasitics.
