@@ -51,4 +51,10 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
 9    3e0e343 (layout   sign-off      +31.5  0    7.6   0         0    12,078     SIGNOFF PASS (30 passed), recorded in
      of 1107ef5)                                                                 signoff.csv; faults 5 of 5, rebuilt 3 of 3,
                                                                                  own checks pass; flow final +22.4 / +9.4
+10   3e0e343, clean    sign-off      +31.5  0    7.6   0         0    12,078     make signoff from a clean clone beside the
+     clone                                                                       project: SIGNOFF PASS (31, lock and record
+                                                                                 compared), own checks pass
+11   bf36427, same     sign-off      +31.5  0    7.6   0         0    12,078     signoff run --release: SIGNOFF PASS, nothing
+     clone             (release)                                                 open; release 1.0, see
+                                                                                 2026-12-25-release.rst
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
