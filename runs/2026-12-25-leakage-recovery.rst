@@ -98,7 +98,7 @@ Check  Mode   Corner  Flow before  Flow after  Sign-off after
 =====  =====  ======  ===========  ==========  ==============
 Setup  func   SS      +78.4        +22.4       +31.5
 Setup  func   TT      .            .           +335.1
-Setup  func   FF      +412.5       +412.5      +431.5
+Setup  func   FF      +412.5       +412.5      +459.7
 Setup  shift  SS      +2,093.0     +2,093.0    +2,088.3
 Setup  shift  TT      .            .           +2,193.7
 Setup  shift  FF      +2,255.6     +2,255.6    +2,252.3
