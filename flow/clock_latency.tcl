@@ -7,22 +7,8 @@ source [file join [file dirname [info script]] load.tcl]
 # One corner's Liberty per session, as for the timing views, so that the
 # fast figures never take slow arcs.
 set corner $::env(LATENCY_CORNER)
-switch $corner {
-  slow    { set libs $slow_libs; set label SS }
-  fast    { set libs $fast_libs; set label FF }
-  default { error "clock_latency: corner $corner is neither slow nor fast" }
-}
-
-set_thread_count $::env(THREADS)
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib [concat $libs $macro_libs] {
-  read_liberty $lib
-}
-read_db $flow_in
-source $platform_dir/setRC.tcl
+open_corner $corner
+set label [dict get {slow SS fast FF} $corner]
 
 # ----------------------------------------------------------------------
 # Constraints

@@ -108,6 +108,31 @@ proc free_test_ports {free {modes {func shift}}} {
   }
 }
 
+# One corner's Liberty alone in a session, for the views and reports whose
+# fast figures must never take slow arcs
+proc open_corner {corner} {
+  global tech_lef cell_lefs macro_lefs slow_libs fast_libs macro_libs flow_in platform_dir
+  switch $corner {
+    slow    { set libs $slow_libs }
+    fast    { set libs $fast_libs }
+    default { error "corner $corner is neither slow nor fast" }
+  }
+  set_thread_count $::env(THREADS)
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat $libs $macro_libs] {
+    read_liberty $lib
+  }
+  if {[file extension $flow_in] eq ".def"} {
+    read_def $flow_in
+  } else {
+    read_db $flow_in
+  }
+  source $platform_dir/setRC.tcl
+}
+
 # ----------------------------------------------------------------------
 # Queries
 # ----------------------------------------------------------------------

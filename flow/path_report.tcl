@@ -8,26 +8,9 @@ source [file join [file dirname [info script]] load.tcl]
 # loaded, and both modes are scenes of that corner.  Setup is read at
 # the slow corner and hold at the fast one.
 set corner $::env(PATH_CORNER)
-switch $corner {
-  slow    { set libs $slow_libs; set label SS }
-  fast    { set libs $fast_libs; set label FF }
-  default { error "path_report: corner $corner is neither slow nor fast" }
-}
-
-set_thread_count $::env(THREADS)
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib [concat $libs $macro_libs] {
-  read_liberty $lib
-}
-if {[file extension $flow_in] eq ".def"} {
-  read_def $flow_in
-} else {
-  read_db $flow_in
-}
-source $platform_dir/setRC.tcl
+open_corner $corner
+set label [dict get {slow SS fast FF} $corner]
+set libs  [dict get [list slow $slow_libs fast $fast_libs] $corner]
 
 set ::clock_tree_built 1
 foreach mode {func shift} {

@@ -8,22 +8,8 @@ source [file join [file dirname [info script]] load.tcl]
 # Liberty loaded.  With both loaded, the fast view takes the slow
 # clock-to-output times and hides hold misses at the chip level.
 set corner $::env(VIEW_CORNER)
-switch $corner {
-  slow    { set libs $slow_libs; set suffix ss }
-  fast    { set libs $fast_libs; set suffix ff }
-  default { error "timing_model: corner $corner is neither slow nor fast" }
-}
-
-set_thread_count $::env(THREADS)
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib [concat $libs $macro_libs] {
-  read_liberty $lib
-}
-read_db $flow_in
-source $platform_dir/setRC.tcl
+open_corner $corner
+set suffix [dict get {slow ss fast ff} $corner]
 
 # ----------------------------------------------------------------------
 # Constraints
