@@ -22,17 +22,8 @@ set driven [expr {[info exists ::env(LATENCY_DRIVEN)] && $::env(LATENCY_DRIVEN)}
 set pin_drive [expr {$driven ? "driven" : "ideal"}]
 set sdc_file [file join $project_root constraints func.sdc]
 if {!$driven} {
-  set source [open $sdc_file]
-  set sdc_text [read $source]
-  close $source
   set sdc_file [report_file func_undriven.sdc]
-  set target [open $sdc_file w]
-  foreach line [split $sdc_text \n] {
-    if {![string match "set_driving_cell *" [string trimleft $line]]} {
-      puts $target $line
-    }
-  }
-  close $target
+  write_undriven_sdc $sdc_file
 }
 
 set ::clock_tree_built 1

@@ -133,6 +133,38 @@ proc open_corner {corner} {
   source $platform_dir/setRC.tcl
 }
 
+# The functional constraints without their driving cells, for views and
+# figures that start from an ideal edge at the ports
+proc write_undriven_sdc {path} {
+  global project_root
+  set source [open [file join $project_root constraints func.sdc]]
+  set sdc_text [read $source]
+  close $source
+  set target [open $path w]
+  foreach line [split $sdc_text \n] {
+    if {![string match "set_driving_cell *" [string trimleft $line]]} {
+      puts $target $line
+    }
+  }
+  close $target
+}
+
+# A view that is committed opens with the project's header in place of
+# the tool's stamp line, which names the tool.  The raw file is removed.
+proc replace_stamp {raw path header} {
+  set source [open $raw]
+  set lines [split [string trimright [read $source] \n] \n]
+  close $source
+  if {[string match "*generated-by:*" [lindex $lines 0]]} {
+    set lines [lrange $lines 1 end]
+  }
+  set target [open $path w]
+  puts $target [join $header \n]
+  puts $target [join $lines \n]
+  close $target
+  file delete $raw
+}
+
 # ----------------------------------------------------------------------
 # Queries
 # ----------------------------------------------------------------------
