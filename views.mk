@@ -57,10 +57,12 @@ $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v: $(VIEWS)
 $(VIEWS)/$(DESIGN)_scan_chains.rpt: $(FINAL)/$(DESIGN).odb flow/scan_table.tcl flow/scan_query.tcl $(SCAN_MAP)
 	$(call layout,flow/scan_table.tcl,$<,$(VIEWS),CHAIN_MAP=$(SCAN_MAP))
 
-# The table must fail on a map whose chain 2 has two flops swapped.
-SCAN_FAULT := $(BUILD)/views_fault
+# The table must fail on a map whose chain 2 has two flops swapped.  It
+# writes into a folder of its own, outside the flow's stages.
+SCAN_FAULT := build/faults/views_scan
 
 views-scan-fault: $(FINAL)/$(DESIGN).odb $(SCAN_MAP)
+	@rm -rf $(SCAN_FAULT)
 	@mkdir -p $(SCAN_FAULT)
 	awk 'NR == FNR { if ($$1 == 2 && $$2 == 100) first = $$3; if ($$1 == 2 && $$2 == 101) second = $$3; next } \
 	  $$1 == 2 && $$2 == 100 { $$3 = second } $$1 == 2 && $$2 == 101 { $$3 = first } { print }' \

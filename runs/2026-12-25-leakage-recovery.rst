@@ -98,7 +98,7 @@ Check  Mode   Corner  Flow before  Flow after  Sign-off after
 =====  =====  ======  ===========  ==========  ==============
 Setup  func   SS      +78.4        +22.4       +31.5
 Setup  func   TT      .            .           +335.1
-Setup  func   FF      +412.5       +412.5      +459.7
+Setup  func   FF      +412.5       +412.5      +431.5
 Setup  shift  SS      +2,093.0     +2,093.0    +2,088.3
 Setup  shift  TT      .            .           +2,193.7
 Setup  shift  FF      +2,255.6     +2,255.6    +2,252.3
@@ -109,6 +109,10 @@ Hold   shift  SS      +26.3        +26.3       +24.8
 Hold   shift  TT      .            .           +16.0
 Hold   shift  FF      +9.4         +9.4        +7.6
 =====  =====  ======  ===========  ==========  ==============
+
+The sign-off figures are the worst of all path classes. In functional
+mode at FF the deframer output budget sets it (u_output.dfr_data[0] to
+dfr_data[0]); the worst register-to-register path there has +459.7 ps.
 
 Only setup in functional mode at SS moved. Sign-off reads 9.1 ps more
 setup slack than the flow, inside the 22 ps margin. Its worst setup path

@@ -48,14 +48,16 @@ Mode   Corner  Setup (ps)      Hold (ps)
 =====  ======  ==============  =============
 func   SS      +31.5           +24.8
 func   TT      +335.1          +16.0
-func   FF      +459.7          +7.6
+func   FF      +431.5          +7.6
 shift  SS      +2,088.3        +24.8
 shift  TT      +2,193.7        +16.0
 shift  FF      +2,252.3        +7.6
 =====  ======  ==============  =============
 
-The worst setup path at SS runs from the counters into the write data of
-u_cnt_ram_0. The worst hold path at FF, in both modes, runs from the
+Each figure is the worst of all path classes. In functional mode at FF
+the deframer output budget sets it (u_output.dfr_data[0] to dfr_data[0]);
+the worst register-to-register path there has +459.7 ps. The worst setup
+path at SS runs from the counters into the write data of u_cnt_ram_0. The worst hold path at FF, in both modes, runs from the
 scan_in[10] port to the first flop of its chain. Power at TT on the
 workload is 48.16 mW, the IR drop 1.0% (6.97 mV on VSS), the clock-pin
 slew 36.9 ps at TT and the port skew at most 6.7 ps.
