@@ -43,14 +43,16 @@ stage_summary global_route_before_repair
 # Repair
 # ----------------------------------------------------------------------
 
-# Repair on the routed estimates, then route the changed nets again.  The
-# margins are those of the clock tree stage, since extraction later reads
-# setup better and hold worse than these estimates.
+# Repair on the routed estimates, then route the changed nets again.
+# Extraction later reads setup better and hold worse than these estimates.
+# The hold margin is 4 ps above the clock tree stage's: with the register
+# gates, a scan_in port path into a flop behind a gate lost 7.5 ps from
+# here to the routed design, and the Vt recovery needs 5 ps left there.
 global_route -start_incremental
 free_test_ports 1
 repair_design
 free_test_ports 0
-repair_timing -setup -hold -setup_margin 10 -hold_margin 12
+repair_timing -setup -hold -setup_margin 10 -hold_margin 16
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_after_repair.rpt]

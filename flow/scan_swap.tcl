@@ -62,4 +62,41 @@ dict for {clock count} $swapped {
   puts "scan_swap  $clock: $count scan flops"
 }
 
+# ----------------------------------------------------------------------
+# Clock gate test enables
+# ----------------------------------------------------------------------
+
+# Synthesis ties the test enable of the gates that it infers low.  Every
+# gate takes scan_en there, so that each flop behind it shifts, and tie
+# cells left without a load go.
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set se [$inst findITerm SE]
+  set net [$se getNet]
+  if {$net eq $scan_en} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {![string match *dbITerm* $driver] || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    error "scan_swap: the test enable of [$inst getName] is neither scan_en nor tied low"
+  }
+  $se disconnect
+  $se connect $scan_en
+  lappend ties $net
+  incr joined
+}
+set removed 0
+foreach net [lsort -unique $ties] {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy [[net_driver $net] getInst]
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "scan_swap  clock gates joined to scan_en: $joined, tie cells removed: $removed"
+
 save_stage

@@ -81,6 +81,17 @@ set tie_high            {TIEHIx1_ASAP7_75t_R H}
 set tie_low             {TIELOx1_ASAP7_75t_R L}
 
 # ----------------------------------------------------------------------
+# Clock gating in synthesis
+# ----------------------------------------------------------------------
+
+# Enable registers get integrated clock gates by groups of one enable.
+# The smallest group and the largest share of one gate are derived in the
+# specification, section 14.  The gates stay RVT like the flops.
+set clock_gate_cell      ICGx1_ASAP7_75t_R
+set clock_gate_min_bits  4
+set clock_gate_max_bits  32
+
+# ----------------------------------------------------------------------
 # Floorplan, frozen outline
 # ----------------------------------------------------------------------
 
