@@ -41,15 +41,36 @@ link_design $design_top
 # The RTL's clock gates stay as written, also any that is always on.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# Enable registers behind clock gates, also inside the RTL's gated units.
+# The gates' test enables come tied low and are joined to scan_en in
+# layout.  The power estimate also builds the netlist without them.
+set gating [expr {![info exists ::env(SYNTH_NO_GATING)]}]
+if {$gating} {
+  set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -max_bits $clock_gate_max_bits
+}
+
 read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+
+# Port activity of a bench run, for the power estimate only
+if {[info exists ::env(SYNTH_ACTIVITY)]} {
+  read_activity -scope gunsan_fec_tb/dut -clock core_clk $::env(SYNTH_ACTIVITY)
+}
 
 # ----------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------
 
 synthesize -stages $out/stages
+if {$gating} {
+  write_hints $out/hints
+}
+write_register_record -flat $out/registers.tsv
 report_results
 report_results > $out/results.rpt
+if {[info exists ::env(SYNTH_ACTIVITY)]} {
+  report_results -power > $out/power.rpt
+  report_power >> $out/power.rpt
+}
 report_cell_usage > $out/cells.rpt
 report_checks -path_delay max -group_path_count 10 > $out/paths.rpt
 write_netlist -flat -paths $out/$design_top.v

@@ -9,9 +9,9 @@ SYNTH_RUN := gatesyn
 PNR_RUN    = laypnr -exit -no_splash -threads $(THREADS)
 EQ_RUN    := eqcheck
 
-# $(call synthesize,RTL files,result folder)
+# $(call synthesize,RTL files,result folder[,environment])
 synthesize = mkdir -p $(2) && \
-  SYNTH_FILES="$(1)" SYNTH_OUT=$(2) $(SYNTH_RUN) tools/synth.tcl > $(2)/synth.log 2>&1 \
+  SYNTH_FILES="$(1)" SYNTH_OUT=$(2) $(3) $(SYNTH_RUN) tools/synth.tcl > $(2)/synth.log 2>&1 \
   || { tail -n 40 $(2)/synth.log; false; }
 
 # Options that only laypnr takes reach the layout stages from this file.
@@ -69,7 +69,7 @@ equivalence: $(BUILD)/place/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).v
 	  --threads $(THREADS) -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -n 40 $(EQ_DIR)/ref.log; false; }
 	$(call layout,tools/eqcheck_netlist.tcl,$(BUILD)/place/$(DESIGN).odb,$(EQ_DIR)/in)
-	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	cp -r $(BUILD)/synth/hints $(EQ_DIR)/in/hints
 	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(LIBERTY))|' -e 's|@THREADS@|$(THREADS)|' \
 	  tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQ_RUN) --config job.yaml
@@ -77,3 +77,23 @@ equivalence: $(BUILD)/place/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).v
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# ----------------------------------------------------------------------
+# Activity of a gate-level bench run, for the power analysis
+# ----------------------------------------------------------------------
+
+# poppy runs the netlist in two states from drawn register values, with
+# the cell models but no delays, and writes the activity of every net of
+# the block as SAIF.
+ACTIVITY_RUN := poppy sim
+
+# $(call activity_sim,file list,plusargs,SAIF,log)
+activity_sim = timeout 3600 $(ACTIVITY_RUN) -f $(1) --top gunsan_fec_tb --seed 1 \
+  --threads $(THREADS) --build-threads $(THREADS) -nospecify \
+  --two-state=random:1 --two-state-module gunsan_fec $(2) \
+  --activity $(3) --activity-scope gunsan_fec_tb.dut > $(4) 2>&1
+
+# $(call rtl_vcd,file list,plusargs,VCD,log): a bench run on the RTL that
+# dumps the block's ports, for synthesis's power estimate
+rtl_vcd = timeout 600 $(ACTIVITY_RUN) -f $(1) --top gunsan_fec_tb --seed 1 --threads $(THREADS) \
+  $(2) -vcd $(3) --public-depth 2 > $(4) 2>&1
