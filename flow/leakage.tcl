@@ -17,27 +17,7 @@ set tag [dict get $corner_tags $corner]
 # Open
 # ----------------------------------------------------------------------
 
-set_thread_count $::env(THREADS)
-
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  set path [string map [list _SS_ _${tag}_] $lib]
-  if {![file exists $path]} {
-    error "leakage: no $tag Liberty at $path"
-  }
-  read_liberty $path
-}
-foreach lib $macro_libs {
-  read_liberty $lib
-}
-
-switch [file extension $flow_in] {
-  .def    { read_def $flow_in }
-  default { read_db $flow_in }
-}
+open_corner $corner
 
 # ----------------------------------------------------------------------
 # Sum

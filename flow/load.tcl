@@ -109,13 +109,20 @@ proc free_test_ports {free {modes {func shift}}} {
 }
 
 # One corner's Liberty alone in a session, for the views and reports whose
-# fast figures must never take slow arcs
+# fast figures must never take slow arcs.  The typical corner takes the
+# TT files beside the SS ones, and the SRAMs keep their single view.
 proc open_corner {corner} {
   global tech_lef cell_lefs macro_lefs slow_libs fast_libs macro_libs flow_in platform_dir
   switch $corner {
     slow    { set libs $slow_libs }
+    typical { set libs [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }] }
     fast    { set libs $fast_libs }
-    default { error "corner $corner is neither slow nor fast" }
+    default { error "corner $corner is none of slow, typical and fast" }
+  }
+  foreach lib $libs {
+    if {![file exists $lib]} {
+      error "open_corner: no $corner Liberty at $lib"
+    }
   }
   set_thread_count $::env(THREADS)
   read_lef $tech_lef
