@@ -99,3 +99,60 @@ The review also recomputed, and left unchanged, the key-equation loop at SS
 54% utilization, the macro orientation, the hold buffers at the SRAM pins, the
 scan chain length, counter read-and-clear against updates, and odd-length
 framing.
+
+Clock Gating of Release 1.1
+===========================
+
+The plan for register clock gates (Block Specification, section 14) was
+reviewed in the same way, against the requirements and the specification,
+with the first synthesized netlist that carried the gates at hand for
+concrete cases. The reviewer worked through a register behind a gate that
+a synchronous reset must reach, the latest gate enables, scan shift and
+capture through the gates, the bridge's held words, and groups whose enable
+is nearly always on. The following table gives the findings. The bridge's
+held words and the reach of every reset in the netlist showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - CG-1
+     - The plan said that a reset written outside an enable joins the gate's enable. None of the 228 inferred gates has a reset in its enable: synthesis gives no register gate to registers whose load condition holds a reset, such as the Chien unit's psi_acc and omega_acc (392 bits, cleared by ``rst || scan_load``). A synthesis that followed the text would block a reset behind a closed gate, and nothing in the plan would notice.
+     - Moderate
+     - Section 14.2 states the real rule: such registers stay behind their unit gate alone, which the reset opens.
+     - Equivalence of the placed netlist with every gate read as the enable of its flops, which fails on a gate that blocks a reset; the testbench's ``resets`` run on the netlists; the four-state reset check on the synthesized netlist
+   * - CG-2
+     - The scheduler's decode queue and slot table (952 bits) keep a free clock and their multiplexers, though on the workload the queue is bypassed and each slot group loads once in about 620 cycles. They draw about 0.86 mW. The plan gave one reason, a late enable, for all 926 ungated bits.
+     - Moderate
+     - Section 14.5 gives the reason per group and the measured duty. Gating these groups would take an RTL change after freeze through fec_clock_gate, which is not made, since the target is met without it. It stays an open point.
+     - Power analysis on the workload (``make power``), power recovery run record
+   * - CG-3
+     - The Chien unit's scan registers (30 gates of about 30 bits) were taken to have a duty of 1.0 on the workload, where each gate would cost 0.9 µW and save nothing.
+     - Minor
+     - No change to the gates. Their measured duty is 0.87, so each saves about 3.5 µW against 0.5 µW. Section 14.2 now states the bound d < 1 − 0.55/w, which every inferred gate meets.
+     - Duty report of the power analysis (``make power-duty``), power recovery run record
+   * - CG-4
+     - Section 14.3 put every gate one buffer level above its registers. The unit gates drive up to 989 flops and up to 108 inferred gates, two levels and more, and registers behind an inferred gate in a gated unit sit behind two gates.
+     - Minor
+     - Section 14.3 gives the enable the period less the tree behind its own gate.
+     - ``make gate-checks`` on the routed layout, both modes at SS, TT and FF
+   * - CG-5
+     - Capture (scan_en 0, test_mode 1) is timed in no mode. With both clocks pulsed in one capture cycle, the bridge's crossings become same-edge paths with a hold requirement that no check sees.
+     - Moderate
+     - Section 15 sets the capture rule: the tester pulses core_clk and fab_clk in separate capture cycles. Within a domain the capture paths are the functional ones at the shift rate. The block has no capture constraint set.
+     - Not covered by a run of the block. The rule binds the chip's test program (integration notes, section 6).
+   * - CG-6
+     - The 18.8 mW of section 14.5 had no source in the specification, its bit count left out the 2,362 bits behind a unit gate alone, and synthesis's gate counts stood in no kept record.
+     - Minor
+     - Section 14.5 states the target and the bits at each gate level. The sign-off configuration holds the target as a goal, and the run record quotes synthesis's clock-gating note.
+     - Sign-off goal ``std_cell_power_mw``, power recovery run record
+   * - CG-7
+     - The reset round trips of section 12.3 each left out the register of the mask: both take 14.4 ns, not 11.9 and 13.3 ns.
+     - Minor
+     - Table corrected. The 40 ns minimum covers them 2.8 times.
+     - ``resets`` run of the testbench

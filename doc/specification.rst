@@ -581,14 +581,14 @@ Item                   Path                                               Time
 Core synchronizer      two flops and one cycle for metastability, 3 core  3.3 ns
 Gated flops            gate latch opens, one gated edge, 2 core           2.2 ns
 Fab synchronizer       two flops and one cycle for metastability, 3 fab   7.5 ns
-Core reset round trip  to the fab mask (3 fab), back to the core and      11.9 ns
-                       acknowledge toggle cleared (4 core)
-Fab reset round trip   to the core mask (3 core), back to the fab side    13.3 ns
-                       and request toggle cleared (4 fab)
+Core reset round trip  to the fab mask and its register (4 fab), back to  14.4 ns
+                       the core and acknowledge toggle cleared (4 core)
+Fab reset round trip   to the core mask and its register (4 core), back   14.4 ns
+                       to the fab side and request toggle cleared (4 fab)
 =====================  =================================================  =======
 
-The longest item is the bridge round trip of a fab reset, 13.3 ns. The
-40 ns minimum covers it three times over. The counter sweep runs after the
+The longest items are the two bridge round trips, 14.4 ns each. The
+40 ns minimum covers them 2.8 times. The counter sweep runs after the
 release and is not part of the reset length.
 
 13 Register Bridge
@@ -619,13 +619,120 @@ with ERROR while the level is low.
 14 Clock Gating
 ===============
 
-Clock gates (fec_clock_gate around ICGx1_ASAP7_75t_R, with scan_en on the
-test enable) gate the lane, the erasure unit, the Chien unit, the Forney
-unit, the syndrome and ranker pair, and the counters. Each gated unit
-reports when it has work. The gate's enable is that work OR the core reset,
-so a reset opens every gate of its domain and the synchronous resets reach
-the gated flops. The port registers, the input and output stages, the
-scheduler and the AHB slave are not gated.
+Two levels of integrated clock gates (ICGx1_ASAP7_75t_R) stop the clock of
+registers that hold. Both are latch-based gates that sample their enable
+while the clock is low, and each has scan_en on its test enable.
+
+14.1 Unit Gates
+---------------
+
+Gates in the RTL (fec_clock_gate) stop the lane, the erasure unit, the
+Chien unit, the Forney unit, the syndrome and ranker pair, and the
+counters. Each gated unit reports when it has work. The gate's enable is
+that work OR the core reset, so a reset opens every unit gate of its
+domain and the synchronous resets reach the flops behind it. The port
+registers, the input and output stages, the scheduler and the AHB slave
+have no unit gate.
+
+14.2 Register Gates
+-------------------
+
+Synthesis puts a gate in front of every group of enable registers that
+share one load enable, in every unit and also behind a unit gate. The RTL
+is not changed for this. A register loads when its enable is 1, so the gate
+passes the clock exactly in the cycles in which the register may change,
+and the feedback multiplexer of each bit is removed. Registers keep their
+names.
+
+A register whose load condition holds the core or fab reset gets no
+register gate. Its reset comes through the synchronizer and, in test mode,
+from the raw port through the bypass, and synthesis takes no enable with
+such an input path into a gate. These registers stay behind their unit
+gate alone, which the reset opens (section 14.1). A group gets a gate only
+if it has at least 4 bits, and a gate drives at most 32 registers. A larger
+group gets several gates on the same enable. Registers whose enable
+synthesis reads as late, such as the scheduler's decode queue and slot
+table, keep their multiplexer and are clocked without a register gate.
+Registers without an enable, such as the pipeline registers that load in
+every cycle and the synchronizers, are never gated.
+
+The smallest group follows from the power of the gate against that of the
+bits it stops. At TT and 900 MHz a scan flop on a free clock draws about
+1.2 µW, of which about 0.9 µW is its clock pin, and a gate draws about
+0.5 µW. A group of w bits with enable duty d saves about 0.9·w·(1 − d) µW,
+so a gate pays while d stays below 1 − 0.55/w: 0.86 for 4 bits and 0.98
+for 32. Groups below four bits gain little. Every inferred gate must meet
+this bound on the workload, which the duty report of the power analysis
+checks (section 14.5).
+
+14.3 Enable Timing
+------------------
+
+The gate samples its enable while the clock is low, so the enable must
+settle before the rising edge at the gate's clock pin and must hold until
+after it. A gate's clock edge arrives earlier than that of its registers
+by the delay of the tree behind it. For an inferred gate this is one or
+two levels of clock buffers, and for a unit gate, which drives up to 989
+flops and the inferred gates behind it, two levels and more. The enable
+therefore has the period less that delay. Both checks are timed on every
+gate in both modes at SS, TT and FF, with the same margins as the
+registers' setup and hold.
+
+14.4 Test
+---------
+
+In shift mode scan_en opens every gate, so every flop shifts, also behind
+two gates in series. In capture scan_en is 0 and each gate follows its
+functional enable, as in operation. The chains are stitched as in section
+15 and stay balanced within one flop.
+
+14.5 Power Target and Estimate
+------------------------------
+
+The standard cells must draw at most 18.8 mW at TT on the testbench's
+workload, 15% below the 22.1 mW of release 1.0. The SRAMs are not part of
+this target.
+
+The estimate was made before layout, from synthesis's own power estimate
+on the workload (seed 10, 10,800 core_clk cycles) with ideal clocks and
+no clock tree, for the netlist without and with the register gates. The
+following table gives it, and the release 1.0 layout's standard-cell power
+at TT from the sign-off power check on the same run.
+
+=============================  ==============  ==============  ==========
+Group                          Without gates   With gates      Change
+                               (mW)            (mW)
+=============================  ==============  ==============  ==========
+Registers, synthesis estimate  8.00            4.73            −41%
+Other cells and SRAMs,         22.32           22.53           +0.21
+synthesis estimate
+Release 1.0 layout: clock      4.06
+tree
+Release 1.0 layout:            9.70
+sequential
+Release 1.0 layout:            8.33
+combinational
+=============================  ==============  ==============  ==========
+
+Scaled to the layout, the sequential power falls by 41% to about 5.7 mW
+and the gates add about 0.2 mW, so the standard cells draw about 18.3 mW
+before any saving in the clock tree, against the target of 18.8 mW. The
+leaf buffers behind a gate also stop with it, which the estimate leaves
+out. Synthesis gives 228 register gates in front of 6,315 register bits.
+Of these, 6,235 bits sit behind a unit gate as well, and another 2,362
+bits sit behind a unit gate alone. 926 bits keep their multiplexer because
+synthesis reads their enable as late or untimed, 7 bits are in groups
+below four bits, and the netlist has 8,441 cells and 729 µm² less than
+without the register gates.
+
+The duty of every gate's enable is measured on the workload by the
+project's gate-level power analysis. On the first gated layout the
+inferred gates had a duty of 0.14 weighted by their registers, and the
+highest was 0.87 (the Chien unit's scan registers, 30 bits a gate), below
+that gate's bound of 0.98. The scheduler's decode queue and slot table (952
+bits) load rarely on the workload but stay ungated, since their enable is
+late for synthesis. Gating them would take an RTL change after freeze, and
+the target is met without it.
 
 15 Scan
 =======
@@ -637,6 +744,18 @@ scan ports and ties scan_out to 0. At the estimated flop count a chain holds
 about 580 flops. A chain that passes from one clock domain to the other gets a
 lockup latch there. No chain ends on the first stage of a synchronizer. The
 reset synchronizers are kept off the chains and are bypassed by test_mode.
+Every clock gate, in the RTL or inferred by synthesis, has scan_en on its
+test enable.
+
+In capture scan_en is 0 and test_mode is 1. The tester pulses core_clk and
+fab_clk in separate capture cycles, never both in one, so no path between
+the two domains is captured on a shared edge, and the bridge's crossings
+need no hold check between the clocks. Within a domain the capture paths
+are the functional ones at the shift rate, which the functional mode times
+at full rate. The raw reset ports feed the synchronous resets and the unit
+gates' enables through the bypass in capture, and the tester holds them
+inactive. This rule binds the chip's test program. The block has no
+constraint set of its own for capture.
 
 16 Floorplan
 ============
