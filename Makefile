@@ -225,4 +225,5 @@ clean:
 
 include ci.mk
 include reports.mk
+include power.mk
 include views.mk
