@@ -206,6 +206,22 @@ sources.VSS = [
 ]
 
 # ----------------------------------------------------------------------
+# Standard-cell power
+# ----------------------------------------------------------------------
+
+# Release 1.1 takes the standard cells 15% below release 1.0's 22.1 mW at
+# TT on the workload (specification, section 14.5).  The block's total,
+# SRAMs included, is recorded beside it without a bound.
+[[goal]]
+figure = "std_cell_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 18.8
+
+[[goal]]
+figure = "block_power_mw"
+value  = "power_mw"
+
+# ----------------------------------------------------------------------
 # Committed views
 # ----------------------------------------------------------------------
 
