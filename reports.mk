@@ -95,6 +95,30 @@ gate-checks-fault: $(GATE_IN_IF_MISSING)
 	done
 
 # ----------------------------------------------------------------------
+# Clock-gate placement
+# ----------------------------------------------------------------------
+
+# Distance from each gate to the flops that its own tree clocks.  The
+# report must fail on a copy of the layout whose gate clocks nothing.
+GATE_PLACEMENT := build/reports/gate_placement
+
+.PHONY: gate-placement gate-placement-fault
+gate-placement: $(GATE_IN_IF_MISSING)
+	$(call layout,flow/gate_placement.tcl,$(GATE_CHECKS_IN),$(GATE_PLACEMENT))
+	@head -n 3 $(GATE_PLACEMENT)/gate_placement.rpt
+
+gate-placement-fault: $(GATE_IN_IF_MISSING)
+	rm -rf $(GATE_PLACEMENT)_fault
+	$(call layout,flow/cut_pins.tcl,$(GATE_CHECKS_IN),$(GATE_PLACEMENT)_fault,CUT_PINS=u_stream_gate.u_cell/GCLK)
+	@if $(call layout,flow/gate_placement.tcl,$(GATE_PLACEMENT)_fault/$(DESIGN).odb,$(GATE_PLACEMENT)_fault/report) > /dev/null; then \
+	  echo "gate-placement-fault: the report passed a gate that clocks nothing"; false; \
+	elif grep -q 'u_stream_gate.u_cell drives no flop' $(GATE_PLACEMENT)_fault/report/gate_placement.log; then \
+	  echo "gate-placement-fault: the report failed on the gate that clocks nothing, as it must"; \
+	else \
+	  echo "gate-placement-fault: the report failed, but not on the cut gate"; false; \
+	fi
+
+# ----------------------------------------------------------------------
 # Clock latency at the typical corner
 # ----------------------------------------------------------------------
 

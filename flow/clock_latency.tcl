@@ -106,7 +106,9 @@ proc takes_edge {pin} {
 
 set problems {}
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+# A register behind two gates in series is counted once.
 set behind [dict create core_clk 0 fab_clk 0]
+set counted [dict create]
 set other 0
 foreach gate $gates {
   set unclocked 0
@@ -116,6 +118,10 @@ foreach gate $gates {
       continue
     }
     set name [get_full_name $cell]
+    if {[dict exists $counted $name]} {
+      continue
+    }
+    dict set counted $name 1
     if {[dict exists $sink_clock $name]} {
       dict incr behind [dict get $sink_clock $name]
     } elseif {[takes_edge $pin]} {

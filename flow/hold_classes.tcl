@@ -79,7 +79,8 @@ proc stage_of {name} {
 # ----------------------------------------------------------------------
 
 # The fan-out is followed through buffers and logic to the pins that end
-# a timing path: register and latch inputs, SRAM inputs and output ports.
+# a timing path: register, latch and clock-gate inputs, SRAM inputs and
+# output ports.
 proc is_sequential {inst} {
   set master [$inst getMaster]
   return [expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL"}]
@@ -157,6 +158,9 @@ proc endpoint_kind {term} {
   if {[is_flop $inst] && $pin eq "D"} {
     return data
   }
+  if {[string match ICG* [[$inst getMaster] getName]] && $pin eq "ENA"} {
+    return gate
+  }
   error "hold_classes: no class for endpoint [pin_path $term] ([[$inst getMaster] getName])"
 }
 
@@ -185,6 +189,8 @@ set class_names {
   sram:register          "register to SRAM input"
   sram:port              "input port to SRAM input"
   output_port:register   "register to output port"
+  gate:register          "register to clock-gate enable"
+  gate:port              "input port to clock-gate enable"
   output_port:port       "feedthrough to output port"
 }
 
