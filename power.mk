@@ -33,18 +33,14 @@ POWER_PLUSARGS = $(shell python3 -c 'import json, sys; \
 # prerequisites, since their rules would check every stage from synthesis
 # on.  The platform gives RVT cell models only, and the LVT and SLVT cells
 # behave the same, so they take renamed copies.
-POWER_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
-
 $(POWER_DIR)/inputs.sha256: FORCE
 	@test -f $(POWER_NETLIST) || { echo "power: no $(POWER_NETLIST)"; false; }
-	@test -n "$(POWER_MODELS)" || { echo "power: no cell models in the platform"; false; }
-	$(call hash_inputs,$(POWER_NETLIST) tb/gunsan_fec_tb.sv $(POWER_MODELS) $(wildcard rtl/macros/fake*.v))
+	@test -n "$(KIT_MODELS)" || { echo "power: no cell models in the platform"; false; }
+	$(call hash_inputs,$(POWER_NETLIST) tb/gunsan_fec_tb.sv $(KIT_MODELS) $(wildcard rtl/macros/fake*.v))
 
 $(POWER_DIR)/files.f: $(POWER_DIR)/inputs.sha256
-	@for vt in L SL; do \
-	  sed -E "s/^(module [A-Za-z0-9_]+_ASAP7_75t_)R /\1$$vt /" $(POWER_MODELS) > $(POWER_DIR)/cells_$$vt.v; \
-	done
-	@printf '%s\n' $(abspath $(POWER_MODELS) $(POWER_DIR)/cells_L.v $(POWER_DIR)/cells_SL.v \
+	@$(call vt_models,$(POWER_DIR))
+	@printf '%s\n' $(abspath $(KIT_MODELS) $(POWER_DIR)/cells_L.v $(POWER_DIR)/cells_SL.v \
 	  $(wildcard rtl/macros/fake*.v) $(POWER_NETLIST) tb/gunsan_fec_tb.sv) > $@
 
 # The run starts every register at a drawn value and holds no unknown, so

@@ -57,6 +57,11 @@ own-scan-fault:
 OWN_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 
+# $(call vt_models,folder): cells_L.v and cells_SL.v, the RVT models renamed
+vt_models = for vt in L SL; do \
+  sed -E "s/^(module [A-Za-z0-9_]+_ASAP7_75t_)R /\1$$vt /" $(KIT_MODELS) > $(1)/cells_$$vt.v; \
+done
+
 # $(call reset_x,folder,more plusargs)
 define reset_x
 $(call fourstate,$(1)/files.f,reset_x_tb,$(1)/sim.log,$(2)) \
@@ -79,9 +84,7 @@ own-reset-x-synth:
 	@test -n "$(KIT_MODELS)" || { echo "own-reset-x-synth: no cell models in the platform"; false; }
 	@rm -rf $(OWN)/reset_x/synth
 	@mkdir -p $(OWN)/reset_x/synth
-	@for vt in L SL; do \
-	  sed -E "s/^(module [A-Za-z0-9_]+_ASAP7_75t_)R /\1$$vt /" $(KIT_MODELS) > $(OWN)/reset_x/synth/cells_$$vt.v; \
-	done
+	@$(call vt_models,$(OWN)/reset_x/synth)
 	@printf '%s\n' $(KIT_MODELS) $(OWN)/reset_x/synth/cells_L.v $(OWN)/reset_x/synth/cells_SL.v \
 	  rtl/macros/fake*.v $(SYNTH_NETLIST) signoff/scripts/reset_x_tb.sv > $(OWN)/reset_x/synth/files.f
 	$(call reset_x,$(OWN)/reset_x/synth)
