@@ -57,4 +57,21 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
 11   bf36427, same     sign-off      +31.5  0    7.6   0         0    12,078     signoff run --release: SIGNOFF PASS, nothing
      clone             (release)                                                 open; release 1.0, see
                                                                                  2026-12-25-release.rst
+12   832f9ff with      flow final    +45.7  0    4.8   1         .    11,423     First layout with register clock gates
+     the hold margin                                                             (hold margin 12 ps at global route):
+     at 12 ps                                                                    scan_in[0] into a gated flop at 3.4 ps
+                                                                                 after routing, so the Vt recovery swapped
+                                                                                 nothing
+13   40e2a15           global route  +45.4  0    16.1  1         .    11,464     Hold margin 16 ps at global route: 13.2 ps
+                                                                                 at FF after routing, Vt recovery 1,236
+                                                                                 swaps, 460 more hold buffers (3,861)
+13   0db93ce (layout   sign-off      +26.8  0    10.9  0         0    11,464     FAIL: record only (figures moved from
+     of 40e2a15)                                                                 release 1.0); 30 passed, standard cells
+                                                                                 17.35 mW against 18.8
+14   working change    flow final    +22.1  0    14.2  1         .    11,485     Gates moved to their flops before the
+     on 0db93ce                                                                  tree: the tree builder places them itself,
+                                                                                 393 more hold buffers; not kept
+15   e8b7490 (layout   sign-off      +26.8  0    10.9  0         0    11,464     SIGNOFF PASS, recorded in signoff.csv;
+     of 40e2a15)                                                                 release 1.1 figures, see
+                                                                                 2026-12-25-power-recovery.rst
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
