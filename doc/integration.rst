@@ -101,7 +101,7 @@ the floorplan settings, and the supply pins are given in section 3.1.
 .. include:: pins.rst
 
 ``make check-pins`` compares the table with a placed design and runs in
-CI. The placed design of commit 1107ef5 matches it in all 195 pins.
+CI. The placed design of release 1.1 matches it in all 195 pins.
 
 3 Power
 =======
@@ -151,28 +151,34 @@ their spacing rules fail.
 ----------------------
 
 The block's power was analyzed by the sign-off power and IR checks on the
-final layout of commit 1107ef5 (sign-off run 9 of the runs table), at TT in
-functional mode, with the
-activity of the testbench's workload (seed 10, 11.9 µs at 900 MHz and
-400 MHz). The SRAMs count with their typical Liberty power plus the
-specification's figures of 4 mW for each 1R1W macro and 1.5 mW for each
-single-port macro. The following table gives the result by group, for
-one instance and for eight.
+final layout of release 1.1 (sign-off run 15 of the runs table), at TT in
+functional mode, with the activity of the testbench's workload (seed 10,
+11.9 µs at 900 MHz and 400 MHz). The SRAMs count with their typical
+Liberty power plus the specification's figures of 4 mW for each 1R1W
+macro and 1.5 mW for each single-port macro. The following table gives the
+result by group, for one instance and for eight, beside release 1.0.
 
-==================================  ============  ==============
-Group                               One (mW)      Eight (mW)
-==================================  ============  ==============
-Clock tree                          4.05          32.4
-Sequential cells                    9.71          77.7
-Combinational cells                 8.33          66.6
-SRAMs, Liberty power                15.06         120.5
-SRAMs, specification's figures      11.00         88.0
-Total                               48.16         385.3
-==================================  ============  ==============
+==================================  ============  ==============  ============
+Group                               One (mW)      Eight (mW)      Release 1.0,
+                                                                  one (mW)
+==================================  ============  ==============  ============
+Clock tree                          3.46          27.7            4.05
+Sequential cells                    5.90          47.2            9.71
+Combinational cells                 7.98          63.9            8.33
+Standard cells                      17.35         138.8           22.10
+SRAMs, Liberty power                15.06         120.5           15.06
+SRAMs, specification's figures      11.00         88.0            11.00
+Total                               43.41         347.3           48.16
+==================================  ============  ==============  ============
 
-The 26.1 mW of SRAM power is therefore the 11 mW of the specification's
-figures plus 15.1 mW of the macros' Liberty power. The following table
-gives it by macro.
+The register clock gates of release 1.1 (the specification, section 14)
+take the standard cells 21% below release 1.0. A port below line rate
+draws less. The project's own power analysis of the same layout, with the
+SRAMs' Liberty power alone, gives the standard cells 17.64 mW on the
+workload, 6.73 mW on bursts without FEC and 9.22 mW with soft decision
+off, against 22.45, 8.73 and 12.20 mW for release 1.0. The 26.1 mW of SRAM
+power is the 11 mW of the specification's figures plus 15.1 mW of the
+macros' Liberty power. The following table gives it by macro.
 
 ============  ==================  ============  ==============  ===========
 Instance      Macro               Liberty (mW)  Specification   Total (mW)
@@ -185,8 +191,7 @@ u_cnt_ram_1   fakeram_256x64      2.55          1.5             4.05
 ============  ==================  ============  ==============  ===========
 
 With the feed points of section 3.2 the same run gave a static drop of
-0.94% (6.56 mV) on VDD and 1.00% (6.97 mV) on VSS, both worst over
-u_rel_ram. The figure for eight instances assumes that all eight ports
+0.94% (6.55 mV) on VDD and 0.99% (6.96 mV) on VSS. The figure for eight instances assumes that all eight ports
 carry the workload at once. The activity comes from a simulation without
 cell delays, so glitch power is not included.
 
@@ -200,30 +205,57 @@ core_clk runs at 900 MHz and fab_clk at 400 MHz, and the two are
 asynchronous. Each clock pin drives one tree inside the block.
 
 The following table gives the clock arrival at the block's registers,
-measured from the clock pin on the final layout of commit 1107ef5 (flow
+measured from the clock pin on the final layout of release 1.1 (flow
 stage final, extracted parasitics, ``make clock-latency``) with one
-corner's Liberty loaded per session. The registers are the rising-edge flops, as for the port budgets,
-and the SRAM clock pins and the clock gates are left out. The ideal-edge
-figures are taken without a driver at the pin, as the Liberty views are
-written. The BUFx4 figures are taken with
-the driver that the constraints assume at the pin, include its delay, and
-are the mean arrival that the port budgets count from.
+corner's Liberty loaded per session. The registers are the rising-edge
+flops, as for the port budgets, and the SRAM clock pins and the clock
+gates themselves are left out. Of the 10,266 core_clk flops, 8,665 are
+clocked through one or two clock gates, and their arrival counts through
+the gates. The ideal-edge figures are taken without a driver at the pin,
+as the Liberty views are written. The BUFx4 figures are taken with the
+driver that the constraints assume at the pin, include its delay, and are
+the mean arrival that the port budgets count from.
 
 ==========  ======  =========  ===========  ===========  ===============  ======
 Clock       Corner  Registers  Mean, ideal  Mean, BUFx4  Range, ideal     Spread
                                edge (ps)    (ps)         edge (ps)        (ps)
 ==========  ======  =========  ===========  ===========  ===============  ======
-core_clk    SS      10,266     288.1        325.2        280.8 to 328.9   48.0
-core_clk    FF      10,266     157.0        169.7        150.2 to 177.2   27.0
-fab_clk     SS      65         98.4         123.2        97.9 to 98.9     1.0
-fab_clk     FF      65         55.9         65.7         55.0 to 56.9     1.9
+core_clk    SS      10,266     305.9        338.7        294.5 to 341.5   47.0
+core_clk    TT      10,266     216.8        236.0        207.2 to 243.6   36.5
+core_clk    FF      10,266     166.8        178.5        157.8 to 188.0   30.2
+fab_clk     SS      65         154.7        180.5        152.5 to 155.8   3.3
+fab_clk     TT      65         109.7        124.9        108.3 to 110.6   2.3
+fab_clk     FF      65         84.0         94.1         82.9 to 85.2     2.4
 ==========  ======  =========  ===========  ===========  ===============  ======
 
 The spread is the difference between the latest and the earliest
 register, and it is the same with either edge at the pin. The latency
-itself depends on that edge. For core_clk at SS it grows by 37.1 ps from
+itself depends on that edge. For core_clk at SS it grows by 32.8 ps from
 an ideal edge to the BUFx4, so the chip should balance its tree with the
 Liberty views at the slew that it delivers to each pin.
+
+Release 1.0 had core_clk at 288.1, 204.3 and 157.0 ps and fab_clk at
+98.4, 71.3 and 55.9 ps (ideal edge, SS, TT and FF). The gates add about
+18 ps to core_clk. fab_clk grows by 56 ps at SS: 12 of its 65 flops sit
+behind the gate of the AHB request words, and the tree holds the others
+within 3.3 ps of them.
+
+The following table gives the mean clock arrival at the registers that
+each port group's paths start or end at (ideal edge). Within a group the
+arrivals spread by at most 10.1 ps (scan_in at SS), which is also the
+sign-off's port skew (sign-off run 15).
+
+=====================  =========  =========  ==========  ==========  ==========
+Ports                  Clock      Registers  Mean, SS    Mean, TT    Mean, FF
+                                             (ps)        (ps)        (ps)
+=====================  =========  =========  ==========  ==========  ==========
+pcs\_ inputs           core_clk   37         307.8       220.3       170.3
+dfr\_ outputs          core_clk   41         313.4       222.2       170.4
+ahb\_ inputs           fab_clk    20         155.3       110.1       84.6
+ahb\_ outputs          fab_clk    34         154.6       109.6       83.8
+scan_in                core_clk   11         304.1       214.9       164.8
+scan_out               core_clk   10         303.4       214.6       164.9
+=====================  =========  =========  ==========  ==========  ==========
 
 4.2 Port Budgets
 ----------------
@@ -295,20 +327,31 @@ one flop (the specification, section 15). The tester shifts them at
 from one source in phase. In functional operation scan_en and test_mode
 must be 0. The reset synchronizers are kept off the chains.
 
+Every clock gate has scan_en on its test enable: the six unit gates of the
+RTL and the 228 register gates that synthesis infers (the specification,
+section 14). scan_en = 1 therefore opens every gate, and every flop
+shifts, also where two gates stand in series. In capture, with scan_en = 0
+and test_mode = 1, each gate follows its functional enable. The test
+program must pulse core_clk and fab_clk in separate capture cycles, never
+both in one, since the bridge's crossings have no hold check between the
+two clocks (the specification, section 15). It must hold core_rst_n and
+fab_rst_n inactive in capture, because test_mode takes them past the
+synchronizers into the synchronous resets and the unit gates' enables.
+
 A chain that passes from one clock to the other does so through a lockup
 latch (DLLx1, named scan_lockup\_\ *n* after its chain, transparent low).
 The ASAP7 scan flop has only an inverting output, so a chain with an odd
 number of flops shows the shifted bit inverted at scan_out. The following
-table gives the chains of the final layout of commit 1107ef5, as ``make
+table gives the chains of the final layout of release 1.1, as ``make
 views`` traced them.
 
 =======  ================================  ==============  ========
 Chain    Flops, in shift order             Lockup latch    Inverted
 =======  ================================  ==============  ========
 0 to 2   860 core_clk                      none            no
-3        847 core_clk, 13 fab_clk          scan_lockup_3   no
-4        818 core_clk, 42 fab_clk          scan_lockup_4   no
-5        6 fab_clk, 854 core_clk           scan_lockup_5   no
+3        858 core_clk, 2 fab_clk           scan_lockup_3   no
+4        811 core_clk, 49 fab_clk          scan_lockup_4   no
+5        10 fab_clk, 850 core_clk          scan_lockup_5   no
 6 to 10  860 core_clk                      none            no
 11       859 core_clk                      none            yes
 =======  ================================  ==============  ========
@@ -322,8 +365,11 @@ table, ``build/flow/final/views/gunsan_fec_scan_chains.rpt``, traced
 through the final database and compared with that map. It gives for each
 chain its scan_in and scan_out pins, flop count, clocks in shift order,
 inversion at scan_out and lockup latches. In the same layout the shift
-mode has +2,088 ps of setup slack at SS and +7.6 ps of hold slack at FF
-(sign-off run 9).
+mode has +2,121 ps of setup slack at SS and +10.9 ps of hold slack at FF
+(sign-off run 15). The gates split the tree into more leaf nets than in
+release 1.0, so 1,378 shift steps still cross from one leaf to another
+after the reorder (589 in release 1.0), and the scan shift-in paths took
+962 of the block's 3,861 hold buffers.
 
 7 PCS and Deframer
 ==================
@@ -395,18 +441,23 @@ to time the block again before the figures above are relied on.
 9 Open Points
 =============
 
-The block is signed off on its layout of commit 1107ef5 (sign-off run 9).
+The block is signed off on its layout of release 1.1 (sign-off run 15).
 The following points remain open, and none of them fails a check:
 
-- Hold slack at FF is 7.6 ps at sign-off, on the path from the
-  scan_in[10] port, and 9.4 ps inside the block in the flow's timing.
-  Flat timing at the chip may read a few picoseconds worse.
-- The Vt recovery leaves about 1,100 core_clk endpoints with less than a
-  tenth of the period at SS, the worst at +31.5 ps at sign-off.
+- Hold slack at FF is 10.9 ps at sign-off, on the path from the
+  pcs_rel[2] port into its input register. Flat timing at the chip may
+  read a few picoseconds worse.
+- The Vt recovery leaves 1,151 core_clk endpoints with less than a tenth
+  of the period at SS in the flow's timing, against 137 before it, the
+  worst at +26.8 ps at sign-off. It saves 3.9 µW of leakage at TT.
+- The scheduler's decode queue and slot table (952 bits) are clocked in
+  every cycle, since synthesis reads their enable as late. Gating them
+  would need an RTL change (about 0.8 mW on the workload).
+- Capture (scan_en = 0, test_mode = 1) has no constraint set in the block.
+  The test program must pulse the two clocks in separate capture cycles
+  (section 6).
 - Timing and power through the SRAMs rest on their typical-only view
   (section 8).
-- The latency figures of section 4.1 were measured at SS and FF only. No
-  run has measured them at TT.
 - The PCS contract's burst gap of 32 cycles is the block's own
   requirement on the PCS. It is not derived from the recommendation's
   guard time, preamble and delimiter figures, which the project does not
