@@ -74,4 +74,7 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
 15   e8b7490 (layout   sign-off      +26.8  0    10.9  0         0    11,464     SIGNOFF PASS, recorded in signoff.csv;
      of 40e2a15)                                                                 release 1.1 figures, see
                                                                                  2026-12-25-power-recovery.rst
+16   31d9427, clean    sign-off      +26.8  0    10.9  0         0    11,464     make signoff from a clean clone beside the
+     clone                                                                       project: SIGNOFF PASS (31, lock and record
+                                                                                 compared), own checks pass
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
