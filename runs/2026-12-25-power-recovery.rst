@@ -204,7 +204,17 @@ the loss comes from the repair's buffering of that net, not from a gate.
 5 Checks and Faults
 ===================
 
-Sign-off run 15 ended SIGNOFF PASS with the record renewed. The own checks
+Sign-off run 15 ended SIGNOFF PASS with the record renewed. ``make
+signoff`` in a clean clone of 31d9427 beside the project (run 16) rebuilt
+the same layout and ended SIGNOFF PASS with 31 checks passed, the lock and
+all 19 recorded figures compared, and ``signoff run --release`` in that
+clone at 1fd129a (run 17), the release 1.1 commit, passed at the release
+bars with nothing open. In each run the sign-off RTL check leaves 398 of
+31,482 compare points of the Chien unit (u_chien.s1_root and others) to
+64 random runs of 20,000 cycles instead of a proof, as release 1.0 left
+406. CI (``bash .ci/run`` in a clean clone of 1fd129a with an empty home
+folder) passed in 9.1 minutes, its equivalence check EQUIVALENT with the
+synthesis hints and every gate read as an enable. The own checks
 passed: all 12 chains shift their length (860 flops, chain 11 859), the
 four-state reset check on the RTL and the synthesized netlist, and the Vt
 mix (SLVT 0.21%). The equivalence check of the placed netlist against the

@@ -77,4 +77,6 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
 16   31d9427, clean    sign-off      +26.8  0    10.9  0         0    11,464     make signoff from a clean clone beside the
      clone                                                                       project: SIGNOFF PASS (31, lock and record
                                                                                  compared), own checks pass
+17   1fd129a, same     sign-off      +26.8  0    10.9  0         0    11,464     signoff run --release: SIGNOFF PASS (31
+     clone             (release)                                                 passed), nothing open; release 1.1
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
