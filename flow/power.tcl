@@ -34,15 +34,12 @@ set scene [lindex [sta::scenes] 0]
 
 # Every row names a pin of an instance as the netlist writes it.  The
 # database escapes the brackets of an instance name, and a row whose
-# instance is not in the layout, or whose pin the cell has but the timer
-# cannot find, stops the run.  Rows of a model's own internal signals are
-# counted and dropped.
+# instance or pin is not in the layout stops the run.
 set table [open $pins_table]
 set duration 0.0
 set time_unit [sta::time_ui_sta 1.0]
 set unplaced  {}
 set annotated [dict create]
-set internal  0
 while {[gets $table line] >= 0} {
   if {[regexp {^# duration_s (\S+)} $line -> duration]} {
     continue
@@ -60,12 +57,8 @@ while {[gets $table line] >= 0} {
     lappend unplaced $instance_name
     continue
   }
-  if {[[$inst getMaster] findMTerm $pin_name] eq "NULL"} {
-    incr internal
-    continue
-  }
   set pin [sta::find_pin "$escaped/$pin_name"]
-  if {$pin eq "NULL" || $pin eq ""} {
+  if {[[$inst getMaster] findMTerm $pin_name] eq "NULL" || $pin eq "NULL" || $pin eq ""} {
     lappend unplaced "$instance_name/$pin_name"
     continue
   }
@@ -231,8 +224,8 @@ set lines [list \
   [format "%-16s %s" run $run_name] \
   [format "%-16s %s" layout $flow_in] \
   [format "%-16s %.1f ns" length [expr {1e9 * $duration}]] \
-  [format "%-16s %d of %d pins (%.2f %%), %d internal rows dropped" activity \
-     $hit_count $pin_count [expr {100.0 * $share}] $internal] \
+  [format "%-16s %d of %d pins (%.2f %%)" activity \
+     $hit_count $pin_count [expr {100.0 * $share}]] \
   "" \
   [format "%-16s %10s %10s %10s %10s" group internal switching leakage "total mW"]]
 foreach group {clock sequential combinational macro total} {
