@@ -195,37 +195,45 @@ x+108          A         107        0          1         0
 
 The registers sit behind a 32-bit AHB-Lite slave with a 13-bit byte address.
 Only word accesses (ahb_hsize = 2) at word-aligned addresses are served. The
-following table gives the map. Addresses 0x00C to 0xFFC are unmapped.
+following table gives the map. Addresses 0x010 to 0xFFC are unmapped.
 
-=====================  =======  ===============  ==========  =====================================
-Offset                 Name     Access           Reset       Fields
-=====================  =======  ===============  ==========  =====================================
-0x000                  CTRL     RW               0x00000001  [0] soft_enable
-0x004                  STATUS   RW1C             0x00000000  [0] framing_error, [1] slot_overflow,
-                                                             [2] queue_overflow
-0x008                  LATENCY  RO               0x00000100  [8:0] L
-0x1000 + 16·onu + 4·c  COUNT    RO, read clears  0x00000000  [31:0] count c of ONU onu
-=====================  =======  ===============  ==========  =====================================
+=====================  ==========  ===============  ==========  =====================================
+Offset                 Name        Access           Reset       Fields
+=====================  ==========  ===============  ==========  =====================================
+0x000                  CTRL        RW               0x00000001  [0] soft_enable
+0x004                  STATUS      RW1C             0x00000000  [0] framing_error, [1] slot_overflow,
+                                                                [2] queue_overflow, [3] uncorrectable
+0x008                  LATENCY     RO               0x00000100  [8:0] L
+0x00C                  UNCORR_ONU  RO, read clears  0x00000000  [7:0] onu, [8] more, [31] uncorrectable
+0x1000 + 16·onu + 4·c  COUNT       RO, read clears  0x00000000  [31:0] count c of ONU onu
+=====================  ==========  ===============  ==========  =====================================
 
 The following table describes the fields. Reserved bits read as 0 and
 ignore writes. STATUS bits are sticky. An event sets its bit, and writing 1
 to the bit clears it.
 
-========  ==============  =================================================
-Register  Field           Meaning
-========  ==============  =================================================
-CTRL      soft_enable     1 runs the five trials, 0 runs trial 0 only (hard
-                          decision). Sampled by each codeword at its start.
-STATUS    framing_error   Set when beats are discarded by a framing rule
-                          (section 3.2).
-STATUS    slot_overflow   Set when a codeword or block found no free data
-                          slot and was discarded.
-STATUS    queue_overflow  Set when an FEC codeword found the decode queue
-                          full and was output not decoded.
-LATENCY   L               The latency L in core_clk cycles (256).
-COUNT     count           c = 0 corrected symbols, 1 corrected codewords,
-                          2 uncorrectable codewords, 3 total codewords.
-========  ==============  =================================================
+==========  ==============  =================================================
+Register    Field           Meaning
+==========  ==============  =================================================
+CTRL        soft_enable     1 runs the five trials, 0 runs trial 0 only (hard
+                            decision). Sampled by each codeword at its start.
+STATUS      framing_error   Set when beats are discarded by a framing rule
+                            (section 3.2).
+STATUS      slot_overflow   Set when a codeword or block found no free data
+                            slot and was discarded.
+STATUS      queue_overflow  Set when an FEC codeword found the decode queue
+                            full and was output not decoded.
+STATUS      uncorrectable   Set by the alarm event (section 5.4). Writing 1
+                            clears the whole alarm state: this bit, more and
+                            onu.
+LATENCY     L               The latency L in core_clk cycles (256).
+UNCORR_ONU  onu             ONU index of the first alarm event since the alarm
+                            state was last cleared. 0 while no event is held.
+UNCORR_ONU  more            Set by a later event of another ONU.
+UNCORR_ONU  uncorrectable   Reads STATUS[3]. Bits 30:9 read 0.
+COUNT       count           c = 0 corrected symbols, 1 corrected codewords,
+                            2 uncorrectable codewords, 3 total codewords.
+==========  ==============  =================================================
 
 5.2 Transfers and Responses
 ---------------------------
@@ -242,9 +250,10 @@ OKAY response without wait states. Every transfer ends in one of two ways:
   is 1, in the second both are 1. The access has no effect.
 
 The slave answers with ERROR for an unmapped address, a size other than 32
-bits, an unaligned address, a write to LATENCY or COUNT, any access while the
-core is not ready (in reset, or the counter sweep after a core reset not
-finished), and an access that is pending when a core reset starts.
+bits, an unaligned address, a write to LATENCY, UNCORR_ONU or COUNT, any
+access while the core is not ready (in reset, or the counter sweep after a
+core reset not finished), and an access that is pending when a core reset
+starts.
 
 5.3 Counting Rules
 ------------------
@@ -260,6 +269,51 @@ Each FEC codeword updates the counters of its ONU at its due time:
 Every counter is 32 bits wide and saturates at 0xFFFFFFFF. Blocks without FEC
 and discarded codewords count nothing. A read of a COUNT word returns it and
 clears that word only. After a core reset all counters read as 0.
+
+5.4 Uncorrectable-Codeword Alarm
+--------------------------------
+
+The alarm lets line-card software find the ONUs with uncorrectable codewords
+without reading the 1,024 COUNT words of the port. The alarm event is the
+increment of count 2 (uncorrectable codewords) of an ONU by the counting
+rules of section 5.3, one event per uncorrectable or not decoded FEC
+codeword. A count that is already saturated still gives the event. The
+event takes place in the write cycle of the codeword's counter update. This
+is at most 8 core_clk edges after the edge at which the deframer samples the
+codeword's first beat.
+
+The alarm state is STATUS[3] and the two fields of UNCORR_ONU. The following
+table gives its next value in each core_clk cycle. A clear is a read of
+UNCORR_ONU that gets OKAY, or a write to STATUS that gets OKAY and has bit 3
+set.
+
+=====================  ===============  ==================  =============
+Condition              STATUS[3]        onu                 more
+=====================  ===============  ==================  =============
+Core reset             0                0                   0
+Event, with a clear    1                event's ONU         0
+or STATUS[3] = 0
+Event, STATUS[3] = 1,  1                kept                1 if the
+no clear                                                    event's ONU
+                                                            differs from
+                                                            onu, else kept
+Clear, no event        0                0                   0
+Neither                kept             kept                kept
+=====================  ===============  ==================  =============
+
+A read of UNCORR_ONU returns the state before its cycle and clears it in the
+same cycle, so an event in that cycle is held for the next read and no event
+is lost between a read and its clear. A read that gets ERROR, such as a byte
+read, clears nothing.
+
+Software handles the alarm in three steps:
+
+1. Read UNCORR_ONU. If bit 31 is 0 there is nothing to do.
+2. Read the four COUNT words of ONU onu.
+3. If more is set, other ONUs had uncorrectable codewords as well. Scan the
+   COUNT words of every ONU.
+
+The alarm is part of release 1.2. Release 1.1 answers 0x00C with ERROR.
 
 6 Resets
 ========
@@ -343,7 +397,8 @@ address or resource, and the outcome of input beyond the PCS contract.
 | Sub-word (HSIZE ≠ 2), unaligned  | Two-cycle ERROR. No register or counter changes, so   |
 | or unmapped access               | a byte read never clears a counter.                   |
 +----------------------------------+-------------------------------------------------------+
-| Write to LATENCY or COUNT        | Two-cycle ERROR. Nothing changes.                     |
+| Write to LATENCY, UNCORR_ONU or  | Two-cycle ERROR. Nothing changes.                     |
+| COUNT                            |                                                       |
 +----------------------------------+-------------------------------------------------------+
 | Any access while the core is in  | Two-cycle ERROR. Nothing changes.                     |
 | reset or the sweep runs          |                                                       |
@@ -372,6 +427,27 @@ address or resource, and the outcome of input beyond the PCS contract.
 +----------------------------------+-------------------------------------------------------+
 | STATUS event and a write of 1    | The bit stays set, so no event is lost.               |
 | to the same bit in one cycle     |                                                       |
++----------------------------------+-------------------------------------------------------+
+| Alarm event and a write of 1 to  | The event wins. STATUS[3] stays 1, onu takes the      |
+| STATUS[3] in one cycle           | event's ONU and more is 0.                            |
++----------------------------------+-------------------------------------------------------+
+| Alarm event in the cycle of a    | The read returns the state before the event and       |
+| clearing read of UNCORR_ONU      | clears it. The event then starts a new capture:       |
+|                                  | STATUS[3] = 1, onu = the event's ONU, more = 0.       |
++----------------------------------+-------------------------------------------------------+
+| Events of two different ONUs     | The read returns the first ONU with more = 1 and      |
+| before one read of UNCORR_ONU    | STATUS[3] = 1, and clears all three. Software then    |
+|                                  | scans every ONU.                                      |
++----------------------------------+-------------------------------------------------------+
+| Core reset with a read of        | The read ends with a two-cycle ERROR, as any access   |
+| UNCORR_ONU pending               | pending at a core reset. The reset clears the alarm   |
+|                                  | state.                                                |
++----------------------------------+-------------------------------------------------------+
+| Fab reset alone, and the alarm   | The alarm state is kept. A read of UNCORR_ONU that    |
+|                                  | the reset abandons clears the state in the core if    |
+|                                  | its request crossed before the core saw the reset,    |
+|                                  | and its value is then lost, as a COUNT read's is.     |
+|                                  | After a fab reset software scans every ONU once.      |
 +----------------------------------+-------------------------------------------------------+
 | CTRL write during a burst        | Each codeword uses the soft_enable value latched at   |
 |                                  | its start. A codeword that starts after the write's   |
