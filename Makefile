@@ -227,3 +227,5 @@ include ci.mk
 include reports.mk
 include power.mk
 include views.mk
+include eco.mk
+include tools/eco.mk

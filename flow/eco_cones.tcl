@@ -1,0 +1,178 @@
+# ----------------------------------------------------------------------
+# eco_cones.tcl   Fan-in cones of an ECO copied into the database
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scan_query.tcl]
+open_stage
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set eco_prefix $::env(ECO_PREFIX)
+
+# ----------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------
+
+set records {}
+set source [open $::env(ECO_PATCH)]
+while {[gets $source line] >= 0} {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lappend records [split $line \t]
+}
+close $source
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_cones: no instance $name in the database"
+  }
+  return $inst
+}
+
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "eco_cones: no cell $name"
+  }
+  return $master
+}
+
+# ----------------------------------------------------------------------
+# New registers and cone cells
+# ----------------------------------------------------------------------
+
+# The new registers keep their synthesized names and cells here.  They
+# become scan flops in their own step.
+set added {}
+foreach record $records {
+  lassign $record kind name master
+  if {$kind in {register cell}} {
+    if {[$block findInst $name] ne "NULL"} {
+      error "eco_cones: $name is in the database already"
+    }
+    odb::dbInst_create $block [find_master $master] $name
+    lappend added $name
+  }
+}
+
+# ----------------------------------------------------------------------
+# Nets
+# ----------------------------------------------------------------------
+
+# A patch net is a new net, or one that the database has: a register's
+# or macro's output, or an input port behind its port buffer.
+set nets [dict create]
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "eco_cones: no port $name"
+  }
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[is_repeater $inst] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[lindex [signal_iterms $inst out] 0] getNet]
+    }
+  }
+  return $net
+}
+
+proc output_net {inst_name pin} {
+  set inst  [find_inst $inst_name]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco_cones: $inst_name has no pin $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "${::eco_prefix}_[string map {. _ / _ \[ _ \] _ $ _} $inst_name]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc patch_net {ref} {
+  global nets block eco_prefix
+  if {[dict exists $nets $ref]} {
+    return [dict get $nets $ref]
+  }
+  set fields [split $ref :]
+  switch [lindex $fields 0] {
+    new     { set net [odb::dbNet_create $block "${eco_prefix}_net[lindex $fields 1]"] }
+    port    { set net [port_net [lindex $fields 1]] }
+    reg     -
+    macro   { set net [output_net [join [lrange $fields 1 end-1] :] [lindex $fields end]] }
+    default { error "eco_cones: patch net $ref is of no known kind" }
+  }
+  dict set nets $ref $net
+  return $net
+}
+
+# ----------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------
+
+foreach record $records {
+  lassign $record kind name pin ref
+  if {$kind eq "pin"} {
+    [[find_inst $name] findITerm $pin] connect [patch_net $ref]
+  }
+}
+
+# Each changed register takes its new data, and each changed gate its new
+# enable.  The old nets keep their drivers until the sweep.
+set rewired  {}
+set old_nets {}
+foreach record $records {
+  lassign $record kind name pin ref
+  switch $kind {
+    endpoint {
+      set iterm [[find_inst $name] findITerm $pin]
+    }
+    gate {
+      set clock [source_of [pin_net [find_inst $name] CLK]]
+      if {$clock eq "NULL" || ![string match *dbITerm* $clock] || ![string match ICG* [[[$clock getInst] getMaster] getName]]} {
+        error "eco_cones: $name is not clocked by a gate"
+      }
+      set iterm [[$clock getInst] findITerm $pin]
+    }
+    default {
+      continue
+    }
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    lappend old_nets [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+  $iterm connect [patch_net $ref]
+  lappend rewired "[[$iterm getInst] getName]/$pin"
+}
+
+# ----------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------
+
+set report [open [report_file cones.rpt] w]
+puts $report [format "%-24s %d" "cells added" [llength $added]]
+puts $report [format "%-24s %d" "pins rewired" [llength $rewired]]
+puts $report [format "%-24s %d" "nets added" [llength [lsearch -all -glob [dict keys $nets] new:*]]]
+foreach name $rewired {
+  puts $report "rewired  $name"
+}
+foreach name $added {
+  puts $report "added    $name"
+}
+close $report
+
+# The sweep starts from the nets that the rewired pins left.
+set list [open [report_file old_nets.txt] w]
+puts $list [join [lsort -unique $old_nets] \n]
+close $list
+puts "eco_cones  cells added [llength $added], pins rewired [llength $rewired]"
+
+save_stage

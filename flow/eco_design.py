@@ -1,0 +1,41 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# eco_design.py   Design file of an ECO's patched source copy
+# ----------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--root", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(args.design) as handle:
+        design = json.load(handle)
+
+    # RTL and bench files that the copy holds move into it.  Test data and
+    # macro models stay where they are.
+    def moved(path):
+        copy = os.path.join(args.root, path)
+        if path.startswith(("rtl/", "tb/")) and not path.startswith("rtl/macros/"):
+            if not os.path.exists(copy):
+                sys.exit(f"eco_design: {copy} is missing from the copy")
+            return copy
+        return path
+
+    design["files"] = [moved(path) for path in design["files"]]
+    design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+
+    with open(args.out, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+
+
+if __name__ == "__main__":
+    main()
