@@ -128,8 +128,8 @@ gds: final
 # ----------------------------------------------------------------------
 
 # The command judges the final files, and the project's own scripts cover
-# the targets that it does not measure.  Both run, and either failing
-# fails the target.
+# the targets that it does not measure.  All run, and any failing fails
+# the target.
 SIGNOFF_OUT   ?= build/signoff_full
 SIGNOFF_FLAGS ?=
 
@@ -140,10 +140,16 @@ own-checks:
 	@echo "own-checks: signoff/scripts.mk is missing, so the project's own checks cannot run"; false
 endif
 
-signoff: final
+# Release 1.1 is signed off first, then ECO 1 on top of it.  Each
+# configuration runs alone, since a whole run takes most of the memory.
+ECO1_SIGNOFF_OUT ?= build/signoff_eco1
+
+signoff: final eco1-final eco1-views
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco1.toml --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco1-own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------
@@ -164,13 +170,14 @@ ci-flow: $(PLACED)
 
 # The target check alone, on a layout that is already built: the placed
 # design unless CHECK_TARGETS_IN names another database or DEF.  It
-# rebuilds nothing.
-CHECK_TARGETS_IN ?= $(PLACED)
+# rebuilds nothing and reports into CHECK_TARGETS_OUT.
+CHECK_TARGETS_IN  ?= $(PLACED)
+CHECK_TARGETS_OUT ?= $(BUILD)/check/targets
 check-targets:
 	@test -f $(CHECK_TARGETS_IN) || { echo "check-targets: no $(CHECK_TARGETS_IN)"; false; }
 	@test -f $(SIZING) || { echo "check-targets: no $(SIZING)"; false; }
-	@$(call layout,flow/check_targets.tcl,$(CHECK_TARGETS_IN),$(BUILD)/check/targets,SIZING=$(SIZING)) \
-	  || { grep 'FAIL' $(BUILD)/check/targets/targets.rpt; false; }
+	@$(call layout,flow/check_targets.tcl,$(CHECK_TARGETS_IN),$(CHECK_TARGETS_OUT),SIZING=$(SIZING)) \
+	  || { grep 'FAIL' $(CHECK_TARGETS_OUT)/targets.rpt; false; }
 
 # The target check must fail on a layout off the fixed outline: copies of
 # the placed design with pcs_valid moved to the south edge, and with the
@@ -227,5 +234,5 @@ include ci.mk
 include reports.mk
 include power.mk
 include views.mk
-include eco.mk
 include tools/eco.mk
+include eco.mk

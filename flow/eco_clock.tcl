@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scan_query.tcl]
+source [file join [file dirname [info script]] eco_query.tcl]
 open_stage
 
 set block [ord::get_db_block]
@@ -12,35 +13,7 @@ set block [ord::get_db_block]
 # New flops and their reference registers
 # ----------------------------------------------------------------------
 
-set new_flops {}
-set source [open $::env(ECO_PATCH)]
-while {[gets $source line] >= 0} {
-  lassign [split $line \t] kind name
-  if {$kind eq "register"} {
-    lappend new_flops $name
-  }
-}
-close $source
-
-set references {}
-set source [open $::env(ECO_CLOCKS)]
-while {[gets $source line] >= 0} {
-  set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
-  if {[llength $words] == 2} {
-    lappend references $words
-  }
-}
-close $source
-
-proc reference_of {name} {
-  foreach pair $::references {
-    lassign $pair prefix reference
-    if {[string first $prefix $name] == 0} {
-      return $reference
-    }
-  }
-  error "eco_clock: no clock reference for $name"
-}
+set new_flops [eco_new_flops]
 
 # ----------------------------------------------------------------------
 # Leaves
@@ -91,7 +64,7 @@ proc driver_distance {net inst} {
 set joined {}
 foreach name $new_flops {
   set inst [$block findInst $name]
-  set reference [$block findInst [reference_of $name]]
+  set reference [$block findInst [eco_reference_of $name]]
   if {$inst eq "NULL" || $reference eq "NULL"} {
     error "eco_clock: $name or its reference is missing"
   }

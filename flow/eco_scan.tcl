@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scan_query.tcl]
+source [file join [file dirname [info script]] eco_query.tcl]
 open_stage
 
 set block [ord::get_db_block]
@@ -19,40 +20,12 @@ proc plain_name {inst} {
 
 # The patch lists the new registers.  Each takes the clock domain of the
 # release register named beside its name prefix in the clock file.
-set new_flops {}
-set source [open $::env(ECO_PATCH)]
-while {[gets $source line] >= 0} {
-  lassign [split $line \t] kind name
-  if {$kind eq "register"} {
-    lappend new_flops $name
-  }
-}
-close $source
-
-set references {}
-set source [open $::env(ECO_CLOCKS)]
-while {[gets $source line] >= 0} {
-  set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
-  if {[llength $words] == 2} {
-    lappend references $words
-  }
-}
-close $source
-
-proc reference_of {name} {
-  foreach pair $::references {
-    lassign $pair prefix reference
-    if {[string first $prefix $name] == 0} {
-      return $reference
-    }
-  }
-  error "eco_scan: no clock reference for $name"
-}
+set new_flops [eco_new_flops]
 
 set domain [clock_domains]
 set flop_domain [dict create]
 foreach name $new_flops {
-  set reference [[$block findInst [reference_of $name]] getName]
+  set reference [[$block findInst [eco_reference_of $name]] getName]
   dict set flop_domain $name [dict get $domain $reference]
 }
 
@@ -183,7 +156,7 @@ foreach name $order {
 
 # The scan twins are wider than the flops they replace.  Only new cells
 # may move.
-set new_cells [lmap inst [$block getInsts] { expr {[string match "*$::env(ECO_PREFIX)*" [$inst getName]] || [plain_name $inst] in $new_flops ? $inst : [continue]} }]
+set new_cells [lmap inst [$block getInsts] { expr {[is_eco_cell $inst $new_flops] ? $inst : [continue]} }]
 set held [dict create]
 foreach inst [$block getInsts] {
   if {$inst ni $new_cells} {
