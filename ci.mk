@@ -6,7 +6,7 @@ CI_OUT  := build/ci
 UNIT_OUT := build/unit
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS)
 
-.PHONY: ci ci-function ci-model unit
+.PHONY: ci ci-function ci-eco1 ci-model unit
 
 # ----------------------------------------------------------------------
 # Reference model and vectors
@@ -53,6 +53,12 @@ $(eval $(call unit_bench,fec_regs_tb,rtl/fec_sync.sv rtl/fec_reset_sync.sv rtl/f
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff
 
+# ECO 1: the same groups on the patched copy, and the early check of the
+# constraints on its synthesized netlist
+ci-eco1: eco1-synth
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff_eco1
+	signoff run signoff/$(DESIGN)_eco1.toml --early $(ECO1)/synth/$(DESIGN).v
+
 # ----------------------------------------------------------------------
 # Everything that CI runs
 # ----------------------------------------------------------------------
@@ -61,6 +67,7 @@ ci:
 	$(MAKE) ci-model
 	$(MAKE) unit
 	$(MAKE) ci-function
+	$(MAKE) ci-eco1
 	$(MAKE) ci-flow
 	$(MAKE) check-targets-fault
 	$(MAKE) check-pins
