@@ -575,17 +575,17 @@ Each reset must be held low for at least 40 ns, which is 16 fab_clk or 36
 core_clk cycles. The following table gives what the reset has to clear and
 the time each item takes, counted in cycles of the clocks involved.
 
-=====================  =================================================  =======
-Item                   Path                                               Time
-=====================  =================================================  =======
-Core synchronizer      two flops and one cycle for metastability, 3 core  3.3 ns
-Gated flops            gate latch opens, one gated edge, 2 core           2.2 ns
-Fab synchronizer       two flops and one cycle for metastability, 3 fab   7.5 ns
-Core reset round trip  to the fab mask and its register (4 fab), back to  14.4 ns
+=====================  ====================================================  =======
+Item                   Path                                                  Time
+=====================  ====================================================  =======
+Core synchronizer      two flops and one cycle for metastability, 3 core     3.3 ns
+Gated flops            gate latch opens, one gated edge, 2 core              2.2 ns
+Fab synchronizer       two flops and one cycle for metastability, 3 fab      7.5 ns
+Core reset round trip  to the fab mask and its register (4 fab), back to     14.4 ns
                        the core and acknowledge toggle cleared (4 core)
-Fab reset round trip   to the core mask and its register (4 core), back   14.4 ns
+Fab reset round trip   to the core mask and its register (4 core), back      14.4 ns
                        to the fab side and request toggle cleared (4 fab)
-=====================  =================================================  =======
+=====================  ====================================================  =======
 
 The longest items are the two bridge round trips, 14.4 ns each. The
 40 ns minimum covers them 2.8 times. The counter sweep runs after the
@@ -928,3 +928,150 @@ on no timed path, such as the clock tree, keep their flavour. The lane's
 loop sets the clock, so it keeps the worst slack that it had before the
 recovery (to 0.5 ps). Its own cells (u_kes) are not tried, and a batch
 that lowers the loop's worst slack is undone like any other.
+
+19 ECO 1 (Release 1.2)
+======================
+
+Release 1.2 adds the uncorrectable-codeword alarm of the Interface
+Specification, section 5.4, as a functional ECO on the routed database of
+release 1.1. The RTL and the flow scripts of release 1.1 stay as they are,
+so that make still rebuilds that database. The RTL change and the testbench
+change are patches (eco/eco1) that the build applies to a copy of the
+sources. The testbench patch is written from the Interface Specification,
+by someone other than the author of the RTL patch.
+
+19.1 RTL Change
+---------------
+
+The counter block gets the alarm state next to STATUS: uncorr_flag
+(STATUS[3]), uncorr_more and uncorr_onu[7:0]. The event is the write cycle
+of a counter update whose codeword counts as uncorrectable, so it comes with
+the increment of count 2 and is seen once per codeword. A read of word 3 and
+a write of STATUS with bit 3 set are the two clears, and an event in the
+cycle of a clear wins and starts a new capture. Both decoders, the bridge's
+on the fab_clk side and the counter block's on the core_clk side, map word 3
+as read-only, so a write to it gets ERROR and the unmapped range starts at
+0x010. No port, counter, latency or other register changes.
+
+The write data that crosses the bridge grows from 3 bits (request_wdata[2:0])
+to 4 bits, because STATUS[3] is written with 1 to clear. Four bits with one
+enable reach the smallest group of a register gate (section 14.2). A new gate
+would move the three unchanged bits off their clock leaf, add a clock-tree
+cell and come with its test enable tied low. The ECO's synthesis therefore
+leaves request_wdata out of clock gating, and the new bit gets a feedback
+multiplexer beside the three others on their fab_clk leaf. No clock gate is
+added.
+
+19.2 Cells Expected
+-------------------
+
+The patched RTL was synthesized with the release's script. The registers
+whose next state the patch changes were found by comparing the two
+netlists. A register or gate of the following table takes its fan-in cone
+from the patched netlist. Its cone stops at register outputs, macro outputs
+and input ports, which the database already holds.
+
+===============================  ======  ==============================================
+Register or gate                 Bits    Why its cone changes
+===============================  ======  ==============================================
+u_ahb.state                      3       word 3 is mapped and read-only
+u_ahb.hreadyout_q, hresp_q       2       follow the next state
+u_ahb.request_toggle             1       a read of word 3 is sent to the core
+gate of u_ahb.request_address    1 gate  the request registers load on a read of word 3
+u_ahb.request_wdata[3]           1       new, STATUS[3] write data
+u_ahb.response_data[8:0], [31]   10      the answer to a read of word 3 and STATUS[3]
+u_ahb.response_error             1       a read of word 3 is answered with OKAY
+u_stats.uncorr_flag, _more       2       new
+u_stats.uncorr_onu               8       new
+===============================  ======  ==============================================
+
+The comparison gives 29 pins to rewire (28 data pins and one gate enable),
+11 new flops and 231 cone cells (u_ahb 135, u_stats 31 and 65 inverters and
+gates at the top level, most of them on register outputs). The old cones
+leave 88 cells of u_ahb without loads. The plan is 260 cells added: the 242
+of the cones and the new flops and up to 18 buffers from the timing repair.
+The ECO's own target allows twice that, 520.
+
+19.3 Placement, Scan and Clocks
+-------------------------------
+
+Every cell of release 1.1 is locked, and the new cells start at the mean of
+the pins that they connect to and are legalized into free sites. No cell of
+the release moves, is resized or changes its threshold voltage. Fill is
+removed only where the ECO placed cells, because the ECO works on the
+database before fill.
+
+Each new flop is made a scan flop and is inserted in front of a flop of its
+own clock domain in an existing chain, at the link that it lengthens least.
+The chains must stay balanced within one flop, so the 11 flops go into 11
+different chains, one of them chain 11, the only one with 859 flops. The
+chains then hold 861 flops (10 chains) and 860 flops (2 chains).
+
+The new flops are hung on existing clock leaves. The alarm registers share
+the counter block's unit gate with STATUS, as a register with a reset must
+(section 14.2), and take the nearest leaf below that gate. request_wdata[3]
+takes the nearest fab_clk leaf below the clock port, beside request_wdata[2].
+No clock-tree cell is added, moved or resized.
+
+19.4 Frozen Layout
+------------------
+
+The ECO's sign-off compares its final layout with the routed release 1.1
+database before fill, which make rebuilds from the release's own scripts.
+The following table gives what is frozen and the exceptions with their
+reasons.
+
+===========  ======================================  =========================================
+Item         Kept                                    Exception
+===========  ======================================  =========================================
+ports        names, directions, widths               none
+pins         shapes and layers                       none
+pin_order    edge and order                          none
+outline      die and core                            none
+placement    place of every release cell             the 88 swept cells of the old cones
+clock_tree   cells, places and sinks                 the 11 new flops as sinks
+===========  ======================================  =========================================
+
+The netlist is not frozen, since the ECO changes the function. The
+constraints of both modes are unchanged, and the ECO adds no timing
+exception.
+
+19.5 Targets
+------------
+
+Every target of the block holds on the ECO layout: setup and hold in both
+modes at SS, TT and FF, IR drop, die area, pins, straps and macros, routing
+and DRC, latency, throughput, coverage, mutants on the patched RTL, the Vt
+mix, and equivalence of the final netlist with the patched netlist and the
+patched RTL. The following table gives the ECO's own targets.
+
+=================  =========================================================
+Figure             Bound
+=================  =========================================================
+cells_moved        0
+cells_added        at most 520, twice the planned 260
+std_cell_power_mw  at most 18.8 mW at TT on the workload, as release 1.1
+block_power_mw     recorded
+nets_rerouted      recorded
+=================  =========================================================
+
+19.6 ECO Flow
+-------------
+
+One script for each step works on the database of the step before and saves
+its own. The following table lists the steps.
+
+=========  ===================  =====================================================
+Step       Script               Work
+=========  ===================  =====================================================
+synthesis  release script       patched RTL, request_wdata kept out of gating
+cones      eco_cones            new cells and flops, rewired data and enable pins
+sweep      eco_sweep            cells left without loads by the old cones removed
+place      eco_place            new cells legalized with the release cells locked
+scan       eco_scan             new flops made scan flops and stitched
+clock      eco_clock            new flops on existing leaves, chain map written
+route      eco_route            incremental global and detailed routing
+repair     eco_repair           hold and slew repair on new cells only, then routing
+fill       fill                 as in the release
+final      final                database, netlists, views and reports
+=========  ===================  =====================================================
