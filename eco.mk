@@ -184,3 +184,14 @@ eco1-check-targets:
 
 eco1-own-checks-faults: eco1-src
 	$(MAKE) --no-print-directory own-checks-faults $(ECO1_OWN)
+
+# ----------------------------------------------------------------------
+# Reports for the run record
+# ----------------------------------------------------------------------
+
+# Leakage by flavour at TT and SS on the ECO's final layout
+.PHONY: eco1-reports
+eco1-reports: $(ECO1_FINAL)/$(DESIGN).odb flow/leakage.tcl
+	$(call layout,flow/leakage.tcl,$<,$(ECO1)/leakage/typical,LEAKAGE_CORNER=typical)
+	$(call layout,flow/leakage.tcl,$<,$(ECO1)/leakage/slow,LEAKAGE_CORNER=slow)
+	@cat $(ECO1)/leakage/*/leakage_*.rpt

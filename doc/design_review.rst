@@ -156,3 +156,61 @@ held words and the reach of every reset in the netlist showed no fault.
      - Minor
      - Table corrected. The 40 ns minimum covers them 2.8 times.
      - ``resets`` run of the testbench
+
+ECO 1 of Release 1.2
+====================
+
+The first draft of the ECO asked for the latest ONU with an uncorrectable
+codeword in a read-only register. A review of that draft, against the
+block requirements and release 1.1 as built, gave rows E-1 to E-7, and the
+plan of the Block Specification, section 19, and the Interface
+Specification, section 5.4, follow from them. The plan was then reviewed
+again by a reviewer with no part in it, who worked the alarm's meeting
+rules, the resets, scan through the new flops, the address decode and the
+registers near the copied cones through it. That review gave the rows
+that start with ER.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E-1
+     - ONU 5 and then ONU 9 have uncorrectable codewords 17 cycles apart before software's next access. A register of the latest ONU reads 9, software clears STATUS[3], and ONU 5 is never reported, so a port with several failing ONUs falls back to the scan of 1,024 words.
+     - Serious
+     - UNCORR_ONU captures the first ONU since the last clear, sets more on a later event of another ONU, reads STATUS[3] in bit 31 and is read-clear, with an event in the clearing cycle winning (Interface Specification, section 5.4).
+     - Testbench patch: two ONUs before one read, an event in the cycle of the clearing read, a read with no event
+   * - E-2
+     - STATUS[3] is written with 1 to clear, so the bridge's write data grows from 3 to 4 bits and reaches the 4-bit gating size. Synthesis puts a gate in front of all four, moves request_wdata[2:0] off their leaf, adds a clock-tree cell that the frozen table does not allow, and leaves the gate's test enable tied low, so the four bits stop shifting.
+     - Serious
+     - The ECO's synthesis keeps request_wdata out of gating, and the new bit takes a feedback multiplexer on the leaf of the three others (Block Specification, section 19.1). No gate is added.
+     - Register record of the ECO's synthesis (no gate on request_wdata), scan shift check of every chain on the ECO netlist, frozen check of the clock tree
+   * - E-3
+     - A decode that answers 0x01C to 0xFFC as well as 0x00C passes a testbench patch from the same author that drops 0xFFC from the unmapped list, and the lock still passes because tb/ is untouched. A direct edit of rtl/ passed the lock too.
+     - Serious
+     - rtl/ is part of the lock. The testbench patch is written from the Interface Specification by someone other than the RTL patch's author. It adds checks and changes only the existing checks of 0x00C, each with its reason.
+     - Lock check; the testbench patch's unmapped list keeps 0x010 and 0xFFC
+   * - E-4
+     - The update queue holds at most one update and FEC codewords end at least 17 cycles apart, so a lost update cannot be reached from the ports, and the draft defined the event in two ways.
+     - Minor
+     - The event is the increment of count 2 alone.
+     - Interface Specification, section 7 (two counter updates cannot meet)
+   * - E-5
+     - A reader took the release 1.1 README to say that the shift figures leave out the flops behind inferred gates, since plain OpenSTA passes no rising edge through a gate whose test enable is held at 1. A pending row for a timer that silently leaves paths out would fail nothing.
+     - Minor
+     - The answer is taken from the sign-off's own shift reports of release 1.1 (sign-off run 15): every register behind a gate has setup and hold checks in shift at SS, TT and FF. The README says what each timer does.
+     - Endpoint counts and worst paths from the shift reports of sign-off run 15
+   * - E-6
+     - CI ran the function groups on the ECO level but not its early check, so a constraint that matches nothing on the patched netlist would wait for the full sign-off.
+     - Minor
+     - CI runs the early check on the ECO's synthesized netlist.
+     - CI
+   * - E-7
+     - Starting the frozen comparison from the filled layout, every filler that a new cell displaces counts as a removed cell, and the placement item fails.
+     - Minor
+     - The frozen table starts from the routed release 1.1 database before fill, which the ECO reads.
+     - Frozen check of the ECO sign-off

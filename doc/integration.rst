@@ -419,6 +419,47 @@ A codeword that falls due while another one streams takes the output at
 once, and the interrupted one resumes after its last beat, so the
 deframer must separate interleaved codewords by dfr_tag.
 
+7.3 Registers and the Uncorrectable-Codeword Alarm
+--------------------------------------------------
+
+Release 1.2 adds an alarm for uncorrectable codewords, so that line-card
+software no longer reads the 1,024 COUNT words of a port to find them. The
+following table gives the register map of release 1.2. The Interface
+Specification, section 5, gives every field and the outcome where
+requests meet.
+
+=====================  ==========  ===============  ==========  =====================================
+Offset                 Name        Access           Reset       Fields
+=====================  ==========  ===============  ==========  =====================================
+0x000                  CTRL        RW               0x00000001  [0] soft_enable
+0x004                  STATUS      RW1C             0x00000000  [0] framing_error, [1] slot_overflow,
+                                                                [2] queue_overflow, [3] uncorrectable
+0x008                  LATENCY     RO               0x00000100  [8:0] L
+0x00C                  UNCORR_ONU  RO, read clears  0x00000000  [7:0] onu, [8] more, [31] uncorrectable
+0x1000 + 16·onu + 4·c  COUNT       RO, read clears  0x00000000  [31:0] count c of ONU onu
+=====================  ==========  ===============  ==========  =====================================
+
+Each uncorrectable or not decoded FEC codeword sets STATUS[3]. UNCORR_ONU
+holds the ONU of the first such codeword since the alarm was last cleared,
+and more is set when another ONU follows. A read of UNCORR_ONU returns the
+alarm and clears it, and a codeword that counts in the same cycle starts a
+new alarm, so none is lost. Writing 1 to STATUS[3] clears the same state.
+
+The slave answers with a two-cycle ERROR for a write to UNCORR_ONU, as for
+a write to LATENCY or COUNT, and for every access from 0x010 to 0xFFC. An
+access that ends with ERROR, a byte read of UNCORR_ONU among them, clears
+nothing. Release 1.1 answers every access to 0x00C with ERROR.
+
+Software handles the alarm as follows:
+
+1. Read UNCORR_ONU. If bit 31 is 0 there is nothing to do.
+2. Read the four COUNT words of ONU onu.
+3. If more is set, scan the COUNT words of every ONU.
+
+A fab reset can abandon a read of UNCORR_ONU whose request has already
+cleared the alarm in the core, so after a fab reset software scans every
+ONU once.
+
 8 Typical-Only SRAM Models
 ==========================
 

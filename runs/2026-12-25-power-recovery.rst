@@ -232,10 +232,17 @@ What went unchecked:
 - Capture with scan_en = 0 and test_mode = 1 is timed by no constraint
   set. The specification, section 15, puts the two clocks in separate
   capture cycles, which binds the chip's test program (review row CG-5).
-- Plain OpenSTA passes no rising edge through a gate whose SE is held at
-  1, so outside the router's timer the shift mode times the gated flops
-  only with scan_en set free. ``make gate-checks`` does so where needed
-  and says so in its header.
+- Shift timing of the gated registers was settled later from the reports
+  of sign-off run 15, which clock all 6,316 registers behind the 228
+  inferred gates (and the 2,362 behind the RTL gates alone) in shift, with
+  setup and hold checks at SS, TT and FF. The sign-off command's copies of
+  the sequential Liberty let a gate whose test enable is held at 1 pass
+  the rising edge. The worst of these registers read +2,121.2, +2,221.8
+  and +2,275.3 ps of setup (lockup latches into u_ahb.request_address) and
+  +20.6, +15.8 and +11.1 ps of hold (scan_in ports into u_output and
+  u_chien). The router's timer clocks them as well. Only a plain OpenSTA
+  session with the platform's stock Liberty leaves them unclocked, which
+  the earlier text of this record took for the flow's own behaviour.
 - The own power analysis runs without cell delays, so glitch power is
   not counted, as in the sign-off power check.
 - The scheduler's decode queue and slot table stay ungated (row CG-2).
