@@ -10,6 +10,9 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set eco_prefix $::env(ECO_PREFIX)
 
+# The cell of the release's input buffers
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
 # ----------------------------------------------------------------------
 # Patch
 # ----------------------------------------------------------------------
@@ -46,6 +49,13 @@ proc find_master {name} {
 
 # The new registers keep their synthesized names and cells here.  They
 # become scan flops in their own step.
+# The database keeps the brackets of a register's name escaped, as the
+# release's instances have them, so that netlists and parasitics written
+# from it name the new ones alike.
+proc db_name {name} {
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
 set added {}
 foreach record $records {
   lassign $record kind name master
@@ -53,7 +63,7 @@ foreach record $records {
     if {[$block findInst $name] ne "NULL"} {
       error "eco_cones: $name is in the database already"
     }
-    odb::dbInst_create $block [find_master $master] $name
+    odb::dbInst_create $block [find_master $master] [db_name $name]
     lappend added $name
   }
 }
@@ -66,8 +76,12 @@ foreach record $records {
 # or macro's output, or an input port behind its port buffer.
 set nets [dict create]
 
+# An input that the release left unread has no port buffer yet, so the
+# ECO gives it one of the release's input buffer cell.
 proc port_net {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
+  global port_buffer_cell eco_prefix
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "eco_cones: no port $name"
   }
@@ -78,6 +92,15 @@ proc port_net {name} {
     if {[is_repeater $inst] && [string match BUF* [[$inst getMaster] getName]]} {
       return [[lindex [signal_iterms $inst out] 0] getNet]
     }
+  }
+  if {[llength $loads] == 0} {
+    set tag [string map [list "\[" _ "\]" ""] $name]
+    set buffer [odb::dbInst_create $block [find_master $port_buffer_cell] "${eco_prefix}_input_$tag"]
+    set out [odb::dbNet_create $block "${eco_prefix}_input_$tag"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    lappend ::added [$buffer getName]
+    return $out
   }
   return $net
 }

@@ -51,8 +51,9 @@ foreach name $new_flops {
       [$twin findITerm $pin] connect $net
     }
   }
+  set db_name [$inst getName]
   odb::dbInst_destroy $inst
-  $twin rename $name
+  $twin rename $db_name
 }
 
 # ----------------------------------------------------------------------
