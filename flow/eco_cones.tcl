@@ -96,7 +96,7 @@ proc port_net {name} {
   if {[llength $loads] == 0} {
     set tag [string map [list "\[" _ "\]" ""] $name]
     set buffer [odb::dbInst_create $block [find_master $port_buffer_cell] "${eco_prefix}_input_$tag"]
-    set out [odb::dbNet_create $block "${eco_prefix}_input_$tag"]
+    set out [odb::dbNet_create $block "${eco_prefix}_net_$tag"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out
     lappend ::added [$buffer getName]

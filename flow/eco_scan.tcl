@@ -85,6 +85,22 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# The scan enable comes from the branch of the nearest release flop, so
+# that the new pin adds a short wire to a net that the tree already
+# drives.
+set release_flops [lmap inst [$block getInsts] { expr {[is_scan_flop $inst] && [plain_name $inst] ni $new_flops ? $inst : [continue]} }]
+
+proc nearest_scan_flop {inst} {
+  set best {}
+  foreach flop $::release_flops {
+    set cost [distance $flop $inst]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $flop]
+    }
+  }
+  return [lindex $best 1]
+}
+
 # The fab_clk flops have few chains to choose from, so they go first.
 set order [lsort -command {apply {{a b} {
   expr {([dict get $::flop_domain $a] eq "fab_clk" ? 0 : 1) - ([dict get $::flop_domain $b] eq "fab_clk" ? 0 : 1)}
@@ -143,7 +159,7 @@ foreach name $order {
     [$inst findITerm QN] connect $out
   }
   [$after findITerm SI] connect $out
-  [$inst findITerm SE] connect [pin_net $after SE]
+  [$inst findITerm SE] connect [pin_net [nearest_scan_flop $inst] SE]
 
   lset chains $k [linsert $chain $p $inst]
   lset lengths $k [expr {[lindex $lengths $k] + 1}]
