@@ -187,7 +187,7 @@ that start with ER.
    * - E-2
      - STATUS[3] is written with 1 to clear, so the bridge's write data grows from 3 to 4 bits and reaches the 4-bit gating size. Synthesis puts a gate in front of all four, moves request_wdata[2:0] off their leaf, adds a clock-tree cell that the frozen table does not allow, and leaves the gate's test enable tied low, so the four bits stop shifting.
      - Serious
-     - The ECO's synthesis keeps request_wdata out of gating, and the new bit takes a feedback multiplexer on the leaf of the three others (Block Specification, section 19.1). No gate is added.
+     - The ECO's synthesis keeps request_wdata out of gating, and the new bit takes a feedback multiplexer like the three others and joins the nearest fab_clk leaf (Block Specification, section 19.1). No gate is added and the three old bits keep their leaves.
      - Register record of the ECO's synthesis (no gate on request_wdata), scan shift check of every chain on the ECO netlist, frozen check of the clock tree
    * - E-3
      - A decode that answers 0x01C to 0xFFC as well as 0x00C passes a testbench patch from the same author that drops 0xFFC from the unmapped list, and the lock still passes because tb/ is untouched. A direct edit of rtl/ passed the lock too.

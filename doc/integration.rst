@@ -447,14 +447,19 @@ new alarm, so none is lost. Writing 1 to STATUS[3] clears the same state.
 
 The slave answers with a two-cycle ERROR for a write to UNCORR_ONU, as for
 a write to LATENCY or COUNT, and for every access from 0x010 to 0xFFC. An
-access that ends with ERROR, a byte read of UNCORR_ONU among them, clears
-nothing. Release 1.1 answers every access to 0x00C with ERROR.
+access that the slave refuses before it crosses to the core, a byte read of
+UNCORR_ONU among them, clears nothing. Release 1.1 answers every access to
+0x00C with ERROR.
 
 Software handles the alarm as follows:
 
 1. Read UNCORR_ONU. If bit 31 is 0 there is nothing to do.
 2. Read the four COUNT words of ONU onu.
 3. If more is set, scan the COUNT words of every ONU.
+
+A handler of the other STATUS bits clears them with writes that hold bit 3
+at 0, since writing back the value read from STATUS clears the alarm
+unread.
 
 A fab reset can abandon a read of UNCORR_ONU whose request has already
 cleared the alarm in the core, so after a fab reset software scans every

@@ -284,8 +284,8 @@ codeword's first beat.
 
 The alarm state is STATUS[3] and the two fields of UNCORR_ONU. The following
 table gives its next value in each core_clk cycle. A clear is a read of
-UNCORR_ONU that gets OKAY, or a write to STATUS that gets OKAY and has bit 3
-set.
+UNCORR_ONU, or a write to STATUS with bit 3 set, that the core serves. Such
+an access ends with OKAY unless a reset ends it first (section 7).
 
 =====================  ===============  ==================  =============
 Condition              STATUS[3]        onu                 more
@@ -303,8 +303,10 @@ Neither                kept             kept                kept
 
 A read of UNCORR_ONU returns the state before its cycle and clears it in the
 same cycle, so an event in that cycle is held for the next read and no event
-is lost between a read and its clear. A read that gets ERROR, such as a byte
-read, clears nothing.
+is lost between a read and its clear. An access that the slave refuses with
+ERROR before it crosses to the core (an unmapped, sub-word or unaligned
+access, a write to UNCORR_ONU, or any access while the core is not ready)
+clears nothing.
 
 Software handles the alarm in three steps:
 
@@ -312,6 +314,9 @@ Software handles the alarm in three steps:
 2. Read the four COUNT words of ONU onu.
 3. If more is set, other ONUs had uncorrectable codewords as well. Scan the
    COUNT words of every ONU.
+
+A handler of STATUS[2:0] clears those bits with writes that hold bit 3 at
+0. Writing back the value read from STATUS would clear the alarm unread.
 
 The alarm is part of release 1.2. Release 1.1 answers 0x00C with ERROR.
 
@@ -439,9 +444,13 @@ address or resource, and the outcome of input beyond the PCS contract.
 | before one read of UNCORR_ONU    | STATUS[3] = 1, and clears all three. Software then    |
 |                                  | scans every ONU.                                      |
 +----------------------------------+-------------------------------------------------------+
-| Core reset with a read of        | The read ends with a two-cycle ERROR, as any access   |
-| UNCORR_ONU pending               | pending at a core reset. The reset clears the alarm   |
-|                                  | state.                                                |
+| Core reset with a read of        | If the core served the read before the reset reached  |
+| UNCORR_ONU pending               | it, the read can still end with OKAY and return the   |
+|                                  | state that it cleared. Otherwise it ends with a       |
+|                                  | two-cycle ERROR, whether or not the core served it.   |
+|                                  | Either way the reset clears the alarm state, so the   |
+|                                  | first read after the core is ready returns 0 unless   |
+|                                  | a new event came.                                     |
 +----------------------------------+-------------------------------------------------------+
 | Fab reset alone, and the alarm   | The alarm state is kept. A read of UNCORR_ONU that    |
 |                                  | the reset abandons clears the state in the core if    |

@@ -956,11 +956,11 @@ as read-only, so a write to it gets ERROR and the unmapped range starts at
 The write data that crosses the bridge grows from 3 bits (request_wdata[2:0])
 to 4 bits, because STATUS[3] is written with 1 to clear. Four bits with one
 enable reach the smallest group of a register gate (section 14.2). A new gate
-would move the three unchanged bits off their clock leaf, add a clock-tree
+would move the three unchanged bits off their clock leaves, add a clock-tree
 cell and come with its test enable tied low. The ECO's synthesis therefore
 leaves request_wdata out of clock gating, and the new bit gets a feedback
-multiplexer beside the three others on their fab_clk leaf. No clock gate is
-added.
+multiplexer like the three others and joins the nearest fab_clk leaf. No
+clock gate is added.
 
 19.2 Cells Expected
 -------------------
@@ -988,9 +988,21 @@ u_stats.uncorr_onu               8       new
 The comparison gives 29 pins to rewire (28 data pins and one gate enable),
 11 new flops and 231 cone cells (u_ahb 135, u_stats 31 and 65 inverters and
 gates at the top level, most of them on register outputs). The old cones
-leave 88 cells of u_ahb without loads. The plan is 260 cells added: the 242
-of the cones and the new flops and up to 18 buffers from the timing repair.
-The ECO's own target allows twice that, 520.
+leave 86 cells of u_ahb without loads.
+
+The copied cones must not slow the release's paths, so three rules apply
+when they are copied in. A cone inverter on a release register's output
+shares the inverter that the release has there (24 of them). A release
+register or macro output that feeds new cells does so through one BUFx2
+of its own, placed among its other pins, so that its net gains one small
+pin (85 buffers). The copied cells are RVT, as the Vt recovery of section
+18.2 would make them, since the cones have over 180 ps of setup slack.
+ahb_hwdata[3], which release 1.1 leaves unread, gets a port buffer like
+the other inputs.
+
+The plan is therefore 320 cells added: 207 cone cells, 85 isolation
+buffers, one port buffer, 11 flops and up to 16 buffers from the timing
+repair. The ECO's own target allows twice that, 640.
 
 19.3 Placement, Scan and Clocks
 -------------------------------
@@ -1010,8 +1022,10 @@ chains then hold 861 flops (10 chains) and 860 flops (2 chains).
 The new flops are hung on existing clock leaves. The alarm registers share
 the counter block's unit gate with STATUS, as a register with a reset must
 (section 14.2), and take the nearest leaf below that gate. request_wdata[3]
-takes the nearest fab_clk leaf below the clock port, beside request_wdata[2].
-No clock-tree cell is added, moved or resized.
+takes the nearest fab_clk leaf below the clock port. No clock-tree cell is
+added, moved or resized. Each new flop's scan enable comes from the branch
+of the nearest release flop, so that the scan enable tree gains only short
+wires.
 
 19.4 Frozen Layout
 ------------------
@@ -1028,7 +1042,7 @@ ports        names, directions, widths               none
 pins         shapes and layers                       none
 pin_order    edge and order                          none
 outline      die and core                            none
-placement    place of every release cell             the 88 swept cells of the old cones
+placement    place of every release cell             the 86 swept cells of the old cones
 clock_tree   cells, places and sinks                 the 11 new flops as sinks
 ===========  ======================================  =========================================
 
@@ -1049,10 +1063,12 @@ patched RTL. The following table gives the ECO's own targets.
 Figure             Bound
 =================  =========================================================
 cells_moved        0
-cells_added        at most 520, twice the planned 260
+cells_added        at most 640, twice the planned 320
 std_cell_power_mw  at most 18.8 mW at TT on the workload, as release 1.1
 block_power_mw     recorded
 nets_rerouted      recorded
+Release paths      worst setup at SS in the flow's timing within 5 ps of
+                   release 1.1 (22.1 ps), checked in the run record
 =================  =========================================================
 
 19.6 ECO Flow
@@ -1065,7 +1081,8 @@ its own. The following table lists the steps.
 Step       Script               Work
 =========  ===================  =====================================================
 synthesis  release script       patched RTL, request_wdata kept out of gating
-cones      eco_cones            new cells and flops, rewired data and enable pins
+cones      eco_cones            new cells and flops, shared inverters, isolation
+                                buffers, rewired data and enable pins
 sweep      eco_sweep            cells left without loads by the old cones removed
 place      eco_place            new cells legalized with the release cells locked
 scan       eco_scan             new flops made scan flops and stitched

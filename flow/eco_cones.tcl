@@ -10,8 +10,20 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set eco_prefix $::env(ECO_PREFIX)
 
-# The cell of the release's input buffers
+# The cell of the release's input buffers, also used to keep new loads
+# off the release's registers
 set port_buffer_cell BUFx2_ASAP7_75t_R
+set isolation_cell   BUFx2_ASAP7_75t_R
+
+proc output_pins {master_name} {
+  set pins {}
+  foreach mterm [[find_master $master_name] getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      lappend pins [$mterm getName]
+    }
+  }
+  return $pins
+}
 
 # ----------------------------------------------------------------------
 # Patch
@@ -44,28 +56,37 @@ proc find_master {name} {
 }
 
 # ----------------------------------------------------------------------
-# New registers and cone cells
+# New registers
 # ----------------------------------------------------------------------
 
 # The new registers keep their synthesized names and cells here.  They
-# become scan flops in their own step.
-# The database keeps the brackets of a register's name escaped, as the
-# release's instances have them, so that netlists and parasitics written
-# from it name the new ones alike.
+# become scan flops in their own step.  The database keeps the brackets
+# of a register's name escaped, as the release's instances have them, so
+# that netlists and parasitics written from it name the new ones alike.
 proc db_name {name} {
   return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
 }
 
-set added {}
+set added         {}
+set new_registers {}
+set cell_master   [dict create]
+set cell_pins     [dict create]
 foreach record $records {
-  lassign $record kind name master
-  if {$kind in {register cell}} {
-    if {[$block findInst $name] ne "NULL"} {
-      error "eco_cones: $name is in the database already"
-    }
-    odb::dbInst_create $block [find_master $master] [db_name $name]
-    lappend added $name
+  lassign $record kind name first second
+  switch $kind {
+    register { lappend new_registers $name }
+    cell     { dict set cell_master $name $first }
+    pin      { dict set cell_pins $name $first $second }
   }
+}
+
+foreach name $new_registers {
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco_cones: $name is in the database already"
+  }
+  set master [lindex [lsearch -exact -inline -index 1 $records $name] 2]
+  odb::dbInst_create $block [find_master $master] [db_name $name]
+  lappend added $name
 }
 
 # ----------------------------------------------------------------------
@@ -137,12 +158,86 @@ proc patch_net {ref} {
 }
 
 # ----------------------------------------------------------------------
-# Connections
+# Loads on the release's registers
 # ----------------------------------------------------------------------
 
+# Copied cones must not slow the release's paths.  A cone inverter on a
+# release register's output takes the net of the inverter that the
+# release already has there, and a release output that takes new loads
+# feeds them through one buffer of its own, so that its net gains one
+# small pin near its other pins.
+proc is_release_output {ref} {
+  set fields [split $ref :]
+  if {[lindex $fields 0] ni {reg macro}} {
+    return 0
+  }
+  return [expr {[join [lrange $fields 1 end-1] :] ni $::new_registers}]
+}
+
+set merged [dict create]
+dict for {name master} $cell_master {
+  if {![string match INV* $master] || ![is_release_output [dict get $cell_pins $name A]]} {
+    continue
+  }
+  foreach iterm [[patch_net [dict get $cell_pins $name A]] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+      dict set nets [dict get $cell_pins $name Y] [[lindex [signal_iterms $inst out] 0] getNet]
+      dict set merged $name [$inst getName]
+      break
+    }
+  }
+}
+
+set new_loads [dict create]
+dict for {name pins} $cell_pins {
+  if {[dict exists $merged $name]} {
+    continue
+  }
+  dict for {pin ref} $pins {
+    if {$pin ni [output_pins [dict get $cell_master $name]] && [is_release_output $ref]} {
+      dict incr new_loads $ref
+    }
+  }
+}
 foreach record $records {
   lassign $record kind name pin ref
-  if {$kind eq "pin"} {
+  if {$kind in {endpoint gate} && [is_release_output $ref]} {
+    dict incr new_loads $ref
+  }
+}
+
+set isolated 0
+dict for {ref count} $new_loads {
+  set buffer [odb::dbInst_create $block [find_master $isolation_cell] "${eco_prefix}_iso_$isolated"]
+  set out [odb::dbNet_create $block "${eco_prefix}_iso_net_$isolated"]
+  [$buffer findITerm A] connect [patch_net $ref]
+  [$buffer findITerm Y] connect $out
+  dict set nets $ref $out
+  lappend added [$buffer getName]
+  incr isolated
+}
+
+# ----------------------------------------------------------------------
+# Cone cells and connections
+# ----------------------------------------------------------------------
+
+# The copied cells are RVT, as the Vt recovery of the release would swap
+# them (specification, section 18.2): the cones have slack to spare.
+dict for {name master} $cell_master {
+  if {[dict exists $merged $name]} {
+    continue
+  }
+  set rvt [string map {_ASAP7_75t_SL _ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_R} $master]
+  odb::dbInst_create $block [find_master $rvt] [db_name $name]
+  lappend added $name
+}
+
+dict for {name pins} $cell_pins {
+  if {[dict exists $merged $name]} {
+    continue
+  }
+  dict for {pin ref} $pins {
     [[find_inst $name] findITerm $pin] connect [patch_net $ref]
   }
 }
@@ -184,6 +279,8 @@ set report [open [report_file cones.rpt] w]
 puts $report [format "%-24s %d" "cells added" [llength $added]]
 puts $report [format "%-24s %d" "pins rewired" [llength $rewired]]
 puts $report [format "%-24s %d" "nets added" [llength [lsearch -all -glob [dict keys $nets] new:*]]]
+puts $report [format "%-24s %d" "inverters shared" [dict size $merged]]
+puts $report [format "%-24s %d" "isolation buffers" $isolated]
 foreach name $rewired {
   puts $report "rewired  $name"
 }

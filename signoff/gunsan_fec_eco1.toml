@@ -27,30 +27,30 @@ reason = "AHB inputs that the register map does not need: HWDATA[31:4] (no writa
 # ----------------------------------------------------------------------
 
 # The ECO starts from the routed release 1.1 database before fill, which
-# make rebuilds from the release's own scripts.  The sweep removes the 88
+# make rebuilds from the release's own scripts.  The sweep removes the 86
 # bridge cells whose only loads were the replaced cones (build/eco1/sweep
 # sweep.rpt), and the 11 new flops join existing clock leaves.
 [frozen]
 start  = "build/flow/eco/gunsan_fec.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "removed: the old fan-in cones of the bridge's state, response and decode registers, which the patched cones replace and which drive nothing after the change; added sinks: the new flops uncorr_flag, uncorr_more, uncorr_onu[7:0] below the counter block's unit gate and request_wdata[3] on the fab_clk leaf of request_wdata[2]"
+reason = "removed: the old fan-in cones of the bridge's state, response and decode registers, which the patched cones replace and which drive nothing after the change; added sinks: the new flops uncorr_flag, uncorr_more, uncorr_onu[7:0] below the counter block's unit gate and request_wdata[3] on the nearest fab_clk leaf below the clock port"
 except = [
   "u_stats.uncorr_*", "u_ahb.request_wdata[3]*",
   "u_ahb._301_", "u_ahb._302_", "u_ahb._303_", "u_ahb._304_", "u_ahb._305_", "u_ahb._306_",
   "u_ahb._307_", "u_ahb._308_", "u_ahb._309_", "u_ahb._310_", "u_ahb._311_", "u_ahb._312_",
-  "u_ahb._313_", "u_ahb._314_", "u_ahb._317_", "u_ahb._362_", "u_ahb._363_", "u_ahb._364_",
-  "u_ahb._365_", "u_ahb._366_", "u_ahb._367_", "u_ahb._368_", "u_ahb._372_", "u_ahb._373_",
-  "u_ahb._374_", "u_ahb._375_", "u_ahb._376_", "u_ahb._377_", "u_ahb._378_", "u_ahb._379_",
-  "u_ahb._380_", "u_ahb._381_", "u_ahb._382_", "u_ahb._383_", "u_ahb._384_", "u_ahb._385_",
-  "u_ahb._390_", "u_ahb._391_", "u_ahb._392_", "u_ahb._393_", "u_ahb._394_", "u_ahb._395_",
-  "u_ahb._396_", "u_ahb._397_", "u_ahb._398_", "u_ahb._399_", "u_ahb._400_", "u_ahb._401_",
-  "u_ahb._402_", "u_ahb._403_", "u_ahb._404_", "u_ahb._405_", "u_ahb._406_", "u_ahb._407_",
-  "u_ahb._408_", "u_ahb._475_", "u_ahb._476_", "u_ahb._477_", "u_ahb._510_", "u_ahb._511_",
-  "u_ahb._512_", "u_ahb._513_", "u_ahb._514_", "u_ahb._515_", "u_ahb._516_", "u_ahb._517_",
-  "u_ahb._518_", "u_ahb._519_", "u_ahb._520_", "u_ahb._521_", "u_ahb._522_", "u_ahb._523_",
-  "u_ahb._524_", "u_ahb._525_", "u_ahb._526_", "u_ahb._527_", "u_ahb._528_", "u_ahb._529_",
-  "u_ahb._530_", "u_ahb._531_", "u_ahb._534_", "u_ahb._543_", "u_ahb._544_", "u_ahb._545_",
-  "u_ahb._546_", "u_ahb._547_", "u_ahb._548_", "u_ahb._549_"
+  "u_ahb._313_", "u_ahb._362_", "u_ahb._363_", "u_ahb._364_", "u_ahb._365_", "u_ahb._366_",
+  "u_ahb._367_", "u_ahb._368_", "u_ahb._372_", "u_ahb._373_", "u_ahb._374_", "u_ahb._375_",
+  "u_ahb._376_", "u_ahb._377_", "u_ahb._378_", "u_ahb._379_", "u_ahb._380_", "u_ahb._381_",
+  "u_ahb._382_", "u_ahb._383_", "u_ahb._384_", "u_ahb._385_", "u_ahb._390_", "u_ahb._391_",
+  "u_ahb._392_", "u_ahb._393_", "u_ahb._394_", "u_ahb._395_", "u_ahb._396_", "u_ahb._397_",
+  "u_ahb._398_", "u_ahb._399_", "u_ahb._400_", "u_ahb._401_", "u_ahb._402_", "u_ahb._403_",
+  "u_ahb._404_", "u_ahb._405_", "u_ahb._406_", "u_ahb._407_", "u_ahb._408_", "u_ahb._475_",
+  "u_ahb._476_", "u_ahb._477_", "u_ahb._510_", "u_ahb._511_", "u_ahb._512_", "u_ahb._513_",
+  "u_ahb._514_", "u_ahb._515_", "u_ahb._516_", "u_ahb._517_", "u_ahb._518_", "u_ahb._519_",
+  "u_ahb._520_", "u_ahb._521_", "u_ahb._522_", "u_ahb._523_", "u_ahb._524_", "u_ahb._525_",
+  "u_ahb._526_", "u_ahb._527_", "u_ahb._528_", "u_ahb._529_", "u_ahb._530_", "u_ahb._531_",
+  "u_ahb._534_", "u_ahb._543_", "u_ahb._544_", "u_ahb._545_", "u_ahb._546_", "u_ahb._547_",
+  "u_ahb._548_", "u_ahb._549_"
 ]
 
 # ----------------------------------------------------------------------
@@ -58,7 +58,7 @@ except = [
 # ----------------------------------------------------------------------
 
 # No cell of the release moves, and the cells added stay within twice the
-# 260 that the specification plans (section 19.2).  The frozen check's
+# 320 that the specification plans (section 19.2).  The frozen check's
 # nets_rerouted is recorded with the other figures.
 [[goal]]
 figure = "cells_moved"
@@ -66,7 +66,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 520
+max    = 640
 
 # The standard cells keep release 1.1's bound at TT on the workload, and
 # the block's total is recorded beside it.
