@@ -168,7 +168,9 @@ Specification, section 5.4, follow from them. The plan was then reviewed
 again by a reviewer with no part in it, who worked the alarm's meeting
 rules, the resets, scan through the new flops, the address decode and the
 registers near the copied cones through it. That review gave the rows
-that start with ER.
+that start with ER. The alarm's RTL behaved as specified in every case
+worked, as did the decode of 0x00C and 0x010 on both sides, the scan
+chains and clocks of the new flops, and hold on their scan links.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +216,43 @@ that start with ER.
      - Minor
      - The frozen table starts from the routed release 1.1 database before fill, which the ECO reads.
      - Frozen check of the ECO sign-off
+   * - ER-1
+     - The patched copy ran the release testbench, which still counts 0x00C as unmapped: the ahb run failed with OKAY where it expected ERROR (2 errors), and none of the other 11 runs checked the alarm.
+     - Serious
+     - The testbench patch is committed beside the RTL patch and applied to the copy.
+     - The bench group of the ECO level in CI and in the sign-off
+   * - ER-2
+     - A mutant that captures only while STATUS[3] is 0, so that an event meeting a clear while an alarm is held is lost, passed the first testbench patch in all 12 runs. A monitor counted two cycles with an event and a clear together over the 12 runs, both with STATUS[3] at 0, and none with a STATUS write.
+     - Moderate
+     - The testbench patch sweeps a read of UNCORR_ONU and a write of STATUS across an event while an alarm is held, with the event shifted by 0 to 8 core_clk cycles so that the exact cycle is met.
+     - ahb run (the mutant fails it with 5 errors); the ECO's mutant check
+   * - ER-3
+     - Each copied cone added loads to release registers (op_counter[0] from 2 to 8 loads, 66 release flops in all) and its own inverter beside the release's. The flow's worst setup at SS fell from 22.1 to 17.0 ps, on word_1[0] into u_cnt_ram_1, a release path.
+     - Moderate
+     - A cone inverter on a release output shares the release's inverter (24), and every release output feeds its new loads through one BUFx2 of its own (85) (Block Specification, section 19.2). The release paths' worst setup is a plan row of section 19.5.
+     - Flow's worst setup at SS before and after (ECO run record), sign-off slack
+   * - ER-4
+     - 8 SLVT and 2 LVT cells came into the layout straight from synthesis, with 184 to 664 ps of setup slack, where the Vt recovery of section 18.2 would have swapped every one.
+     - Minor
+     - The copied cells are RVT.
+     - Vt mix of the ECO layout (own check)
+   * - ER-5
+     - The plan and the sign-off file put request_wdata[3] beside request_wdata[2] on its leaf. The three old bits are on three different fab_clk leaves, and the ECO put the new bit on the nearest one.
+     - Minor
+     - The text says the nearest fab_clk leaf. No gate is added and the old bits keep their leaves.
+     - Clock step report, frozen check of the clock tree
+   * - ER-6
+     - With a read of UNCORR_ONU pending at a core reset, 71 of 160 trials still ended with OKAY up to 5 ns after core_rst_n fell, and 36 ended with ERROR after the core had cleared the alarm, against the text that a clear is a read that gets OKAY. Every trial ended with the alarm at 0.
+     - Minor
+     - A clear is an access that the core serves. The table of section 7 gives both outcomes of a core reset with a read pending.
+     - resets runs of the testbench patch (core reset at 15 phases of a pending read)
+   * - ER-7
+     - A release 1.1 handler reads STATUS = 0x9 after a framing error and writes the value back to clear it, which also clears the alarm of ONU 5 unread. The next read of UNCORR_ONU returns 0.
+     - Minor
+     - The Interface Specification, section 5.4, and the integration notes have STATUS handlers hold bit 3 at 0.
+     - ahb run (a STATUS write that clears the alarm)
+   * - ER-8
+     - Section 19.2 planned 242 cells from the cones, but the port buffer of ahb_hwdata[3] made it 243 with no row for it.
+     - Minor
+     - Section 19.2 counts every added cell by kind, and the plan is 320 with the isolation buffers.
+     - cells_added figure of the ECO sign-off
