@@ -16,3 +16,20 @@ gunsan_fec,std_cell_power_mw,17.3495
 gunsan_fec,synth_cells,69139
 gunsan_fec,timed_endpoints,42761
 gunsan_fec,wire_length_um,432865
+gunsan_fec_eco1,bench_latency_cycles,256
+gunsan_fec_eco1,bench_throughput_mbps,11521.2
+gunsan_fec_eco1,block_power_mw,43.3317
+gunsan_fec_eco1,cell_area_um2,11485
+gunsan_fec_eco1,core_area_um2,29349.5
+gunsan_fec_eco1,die_area_um2,30936.5
+gunsan_fec_eco1,excepted_endpoints,7712
+gunsan_fec_eco1,exceptions,12
+gunsan_fec_eco1,hold_slack_ns,0.009298
+gunsan_fec_eco1,max_delays_ns,6.111
+gunsan_fec_eco1,period_ns,1.111
+gunsan_fec_eco1,power_mw,43.3317
+gunsan_fec_eco1,setup_slack_ns,0.026703
+gunsan_fec_eco1,std_cell_power_mw,17.2699
+gunsan_fec_eco1,synth_cells,69941
+gunsan_fec_eco1,timed_endpoints,42809
+gunsan_fec_eco1,wire_length_um,436997
