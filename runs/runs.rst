@@ -7,7 +7,8 @@ Gunsan-FEC Flow Runs
 =====================
 
 Each row is a run of the flow to GDS, or of the sign-off command on its
-result, that decided something. Slacks are in ps. Setup is taken at SS in
+result, that decided something. Rows from 18 on are runs of ECO 1 on the
+release 1.1 database (level gunsan_fec_eco1). Slacks are in ps. Setup is taken at SS in
 functional mode and hold at FF. Flow rows give the flow's own timing on
 global-route estimates, sign-off rows the command's timing on extracted
 parasitics. The cell area counts standard cells without fill and taps.
@@ -79,4 +80,24 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
                                                                                  compared), own checks pass
 17   1fd129a, same     sign-off      +26.8  0    10.9  0         0    11,464     signoff run --release: SIGNOFF PASS (31
      clone             (release)                                                 passed), nothing open; release 1.1
+18   ECO 1 at 8b65609  ECO final     +16.7  0    15.5  .         0    11,562     First pass of the ECO steps on the release
+     on the release                                                              database: 0 router violations, but the
+     database                                                                    repair padded about 1,100 ends that met
+                                                                                 hold narrowly; repair limited to missing
+                                                                                 ends (2c61373): 11 buffers
+19   ECO 1 at 1c75c2a  sign-off      +22.5  0    -4.4  0         0    11,480     FAIL (part of the checks): new flops named
+                       (part)                                                    with plain brackets, 41 nets without
+                                                                                 parasitics, power and IR not run
+20   ECO 1 at 33bbc79  sign-off      +22.5  0    8.2   0         0    11,480     FAIL (part): port buffer net named as the
+                       (part)                                                    buffer, scan enable slew 320.6 ps from a
+                                                                                 far chain successor
+21   ECO 1 at 324fda6  sign-off      +21.9  0    8.6   0         0    11,480     7 checks pass; review: cones loaded release
+                       (part)                                                    registers, flow setup 22.1 -> 17.0 ps
+22   ECO 1 at 8861e6e  ECO final     +20.3  0    10.7  .         0    11,485     Shared inverters, isolation buffers, RVT
+                                                                                 cones: flow setup back within 2 ps
+23   ECO 1 at 8861e6e  sign-off      +26.7  0    9.3   0         0    11,485     7 checks pass (parasitics, slack,
+                       (part)                                                    electrical, power, IR, frozen, equiv)
+24   ECO 1 at d57b5d1  sign-off      +26.7  0    9.3   0         0    11,485     SIGNOFF PASS (31), recorded in
+                                                                                 signoff.csv; cells added 309, moved 0;
+                                                                                 see 2026-12-25-eco1.rst
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
