@@ -171,6 +171,11 @@ SRAMs, specification's figures      11.00         88.0            11.00
 Total                               43.41         347.3           48.16
 ==================================  ============  ==============  ============
 
+Release 1.2 (sign-off run 24, ECO layout) draws 3.45 mW in the clock
+tree, 5.88 mW in sequential and 7.94 mW in combinational cells, 17.27 mW
+in the standard cells and 43.33 mW in all. The alarm's 11 flops sit behind
+the counter block's unit gate.
+
 The register clock gates of release 1.1 (the specification, section 14)
 take the standard cells 21% below release 1.0. A port below line rate
 draws less. The project's own power analysis of the same layout, with the
@@ -356,6 +361,13 @@ Chain    Flops, in shift order             Lockup latch    Inverted
 11       859 core_clk                      none            yes
 =======  ================================  ==============  ========
 
+In release 1.2 the ECO put one new flop each into 11 chains, all but
+chain 10. Chains 0 to 9 then hold 861 flops and show the shifted bit
+inverted at scan_out, and chains 10 and 11 hold 860 and show it as
+shifted in. Chain 4 holds 50 fab_clk flops and chain 5 holds 11. The chain
+map of the ECO layout is ``build/eco1/clock/chains.map``, and ``make
+eco1-views`` writes its chain table.
+
 The chains are stitched by location after the first global placement.
 The clock tree stage keeps each chain's flops, clocks and ends, and orders
 the flops between them by clock leaf net, so that most shift steps launch
@@ -487,12 +499,14 @@ to time the block again before the figures above are relied on.
 9 Open Points
 =============
 
-The block is signed off on its layout of release 1.1 (sign-off run 15).
-The following points remain open, and none of them fails a check:
+The block is signed off on its layout of release 1.2, ECO 1 on the
+layout of release 1.1 (sign-off run 24). The following points remain
+open, and none of them fails a check:
 
-- Hold slack at FF is 10.9 ps at sign-off, on the path from the
-  pcs_rel[2] port into its input register. Flat timing at the chip may
-  read a few picoseconds worse.
+- Hold slack at FF is 9.3 ps at sign-off, on the path from the
+  pcs_rel[2] port into its input register (10.9 ps in release 1.1; the
+  mean clock arrival that the port budgets count from moved 1.7 ps). Flat
+  timing at the chip may read a few picoseconds worse.
 - The Vt recovery leaves 1,151 core_clk endpoints with less than a tenth
   of the period at SS in the flow's timing, against 137 before it, the
   worst at +26.8 ps at sign-off. It saves 3.9 µW of leakage at TT.
@@ -512,9 +526,13 @@ The following points remain open, and none of them fails a check:
 10 Hand-off Views
 =================
 
-``make views`` builds all views from the final layout into
-``build/flow/final/views/``. The abstract and both timing models are also
-committed under ``views/``. The following table lists the views.
+``make eco1-views`` builds all views of release 1.2 from the ECO's final
+layout into ``build/eco1/final/views/``, and ``make views`` those of
+release 1.1 into ``build/flow/final/views/``. The abstract and both timing
+models are also committed, under ``views/eco1/`` for release 1.2 and
+``views/`` for release 1.1. The abstract of release 1.2 equals that of
+release 1.1, since the ECO keeps pins and outline. The following table
+lists the views.
 
 ===============================  ===================================================
 File                             Content

@@ -135,9 +135,12 @@ Vt mix, SLVT and RVT              0.21%, 99.47%   0.22%, 99.45%
 IR drop                           0.99%           0.99%
 ================================  ==============  ==============
 
-The worst hold at FF moved from the pcs_rel[2] port path (+10.9 ps) to a
-new scan link, uncorr_onu[0] into u_forney.store_omega[2][19][1]
-(+9.3 ps). The power falls slightly because the workload's activity is
+The worst hold at FF stays on the pcs_rel[2] port path and reads +9.3
+ps against +10.9 ps. The ECO placed nothing on it. The port's delay
+counts from the mean clock arrival at the registers, which moved from
+165.3 to 163.6 ps at FF with the ECO's clock loads, so the data arrives
+1.6 ps earlier (223.8 to 222.2 ps) at an unchanged capture clock. No new scan link is among the worst hold paths of the
+report. The power falls slightly because the workload's activity is
 drawn again on the new netlist. The alarm itself adds little: 11 flops
 behind the counter block's unit gate, whose enable is low in 93% of
 cycles.
