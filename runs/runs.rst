@@ -100,4 +100,9 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
 24   ECO 1 at d57b5d1  sign-off      +26.7  0    9.3   0         0    11,485     SIGNOFF PASS (31), recorded in
                                                                                  signoff.csv; cells added 309, moved 0;
                                                                                  see 2026-12-25-eco1.rst
+25   62b4fef, clean    sign-off      +26.7  0    9.3   0         0    11,485     make signoff from a clean clone beside the
+     clone             (both                                                     project: release 1.1 SIGNOFF PASS (31,
+                       levels)                                                   +26.8 / +10.9), ECO 1 SIGNOFF PASS (32,
+                                                                                 lock, frozen and record compared); own
+                                                                                 checks pass on both
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
