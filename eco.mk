@@ -124,7 +124,7 @@ eco1-final: $(ECO1_VIEWS)/$(DESIGN)_ss.lib $(ECO1_VIEWS)/$(DESIGN)_ff.lib $(ECO1
 ECO1_EQ_IN ?= $(ECO1)/clock/$(DESIGN).odb
 
 eco1-equivalence: $(ECO1_EQ_IN) $(ECO1)/synth/$(DESIGN).v
-	$(call eco_equivalence,$(ECO1_EQ_IN),$(ECO1)/synth,$(ECO1_RTL),$(shell readlink -f $(ECO1))/eqcheck)
+	$(call eco_equivalence,$(ECO1_EQ_IN),$(ECO1)/synth,$(ECO1_RTL),$(shell readlink -f $(ECO1))/equivalence)
 
 # ----------------------------------------------------------------------
 # Hand-off views of release 1.2
