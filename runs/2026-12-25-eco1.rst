@@ -159,3 +159,14 @@ cycles.
   release 1.1 left 398.
 - The clock-gate, latency and gate-placement reports of release 1.1 were
   not run again on the ECO layout. No gate or tree cell changed.
+
+6 Release Runs
+==============
+
+``make signoff`` in a clean clone of 62b4fef beside the project built the
+release 1.1 layout from its own scripts and the ECO on it, and gave
+``SIGNOFF PASS`` for both levels (run 25: 31 and 32 passed, the ECO's
+lock, frozen layout and record compared), with the own checks passing on
+both layouts. Its figures equal those of run 24. ``signoff run --release``
+in the same clone at 0285417 passed for both configurations (runs 26 and
+27), with nothing open or unrun.

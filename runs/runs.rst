@@ -105,4 +105,8 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
                        levels)                                                   +26.8 / +10.9), ECO 1 SIGNOFF PASS (32,
                                                                                  lock, frozen and record compared); own
                                                                                  checks pass on both
+26   0285417, same     sign-off      +26.8  0    10.9  0         0    11,464     signoff run --release on release 1.1:
+     clone             (release)                                                 SIGNOFF PASS (31), nothing open
+27   0285417, same     sign-off      +26.7  0    9.3   0         0    11,485     signoff run --release on ECO 1: SIGNOFF
+     clone             (release)                                                 PASS (32), nothing open; release 1.2
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
