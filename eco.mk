@@ -81,7 +81,7 @@ ECO1_ENV := ECO_PREFIX=eco1
 
 $(eval $(call eco1_stage,cones,flow/eco_cones.tcl,$(ECO1_START),$(ECO1)/cones.tsv flow/scan_query.tcl,$(ECO1_ENV) ECO_PATCH=$(ECO1)/cones.tsv))
 $(eval $(call eco1_stage,sweep,flow/eco_sweep.tcl,$(ECO1)/cones/$(DESIGN).odb,flow/scan_query.tcl,$(ECO1_ENV)))
-$(eval $(call eco1_stage,place,flow/eco_place.tcl,$(ECO1)/sweep/$(DESIGN).odb,,$(ECO1_ENV)))
+$(eval $(call eco1_stage,place,flow/eco_place.tcl,$(ECO1)/sweep/$(DESIGN).odb,flow/eco_query.tcl,$(ECO1_ENV)))
 
 ECO1_ENV += ECO_PATCH=$(ECO1)/cones.tsv ECO_CLOCKS=eco/eco1/clocks.txt
 ECO1_MORE := $(ECO1)/cones.tsv eco/eco1/clocks.txt flow/scan_query.tcl flow/eco_query.tcl

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_query.tcl]
 open_stage
 
 set block [ord::get_db_block]
@@ -75,18 +76,7 @@ if {[llength $waiting]} {
 
 # Every cell of the release is locked, so the placer moves only the new
 # ones into free sites.
-set held [dict create]
-foreach inst [$block getInsts] {
-  if {$inst ni $new_cells} {
-    dict set held [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-dict for {name status} $held {
-  [$block findInst $name] setPlacementStatus $status
-}
-check_placement
+legalize_around [release_cells $new_cells]
 
 set report [open [report_file place.rpt] w]
 puts $report [format "%-44s %-26s %9s %9s" cell master "x um" "y um"]

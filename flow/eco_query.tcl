@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco_query.tcl   New registers and new cells of an ECO
+# eco_query.tcl   Queries and placement helpers of the ECO steps
 # ----------------------------------------------------------------------
 
 # The new registers, as the patch lists them
@@ -46,4 +46,49 @@ proc eco_reference_of {name} {
 proc is_eco_cell {inst new_flops} {
   set name [string map {\\ {}} [$inst getName]]
   return [expr {[string match "*$::env(ECO_PREFIX)*" $name] || $name in $new_flops}]
+}
+
+# ----------------------------------------------------------------------
+# Placement and routing around the release
+# ----------------------------------------------------------------------
+
+# The cells to hold, as a dict of name and placement status: every cell
+# but the given new ones
+proc release_cells {new_cells} {
+  set held [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst ni $new_cells} {
+      dict set held [$inst getName] [$inst getPlacementStatus]
+    }
+  }
+  return $held
+}
+
+# Legal places for the cells that are not held.  The held ones are
+# locked for the placer and get their status back after it.
+proc legalize_around {held} {
+  set block [ord::get_db_block]
+  dict for {name status} $held {
+    [$block findInst $name] setPlacementStatus LOCKED
+  }
+  detailed_placement
+  dict for {name status} $held {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  check_placement
+}
+
+# Nets whose wires go, routed again incrementally and then in detail
+proc route_again {nets} {
+  global signal_layers
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file [report_file congestion.rpt]
+  lassign $signal_layers bottom_layer top_layer
+  detailed_route -output_drc [report_file route_drc.rpt] \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed 1 -verbose 1
 }

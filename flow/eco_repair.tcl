@@ -74,14 +74,7 @@ free_test_ports 0
 repair_timing -setup -hold -setup_margin 5 -hold_margin 8 {*}$tool_eco_repair_options
 unset_dont_touch [lmap name [dict keys $held] { get_cells -quiet [string map {\\ {}} $name] }]
 
-dict for {name status} $held {
-  [$block findInst $name] setPlacementStatus LOCKED
-}
-detailed_placement
-dict for {name status} $held {
-  [$block findInst $name] setPlacementStatus $status
-}
-check_placement
+legalize_around $held
 
 # Every net on a new or changed cell loses its wires and is routed again.
 set touched [dict create]
@@ -103,18 +96,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 puts "eco_repair  cells added or changed: $changed, nets routed again: [dict size $touched]"
-
-global_route -end_incremental -congestion_report_file [report_file congestion.rpt]
-lassign $signal_layers bottom_layer top_layer
-detailed_route -output_drc [report_file route_drc.rpt] \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed 1 -verbose 1
+route_again [dict values $touched]
 
 # ----------------------------------------------------------------------
 # Save and time

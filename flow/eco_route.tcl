@@ -49,10 +49,6 @@ foreach net [dict values $touched] {
   if {[$net getSigType] eq "CLOCK"} {
     incr clock_nets
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
 }
 puts "eco_route  nets routed again: [dict size $touched], clock nets among them: $clock_nets"
 
@@ -60,10 +56,7 @@ puts "eco_route  nets routed again: [dict size $touched], clock nets among them:
 # Route
 # ----------------------------------------------------------------------
 
-global_route -end_incremental -congestion_report_file [report_file congestion.rpt]
-lassign $signal_layers bottom_layer top_layer
-detailed_route -output_drc [report_file route_drc.rpt] \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed 1 -verbose 1
+route_again [dict values $touched]
 
 set antenna_count [check_antennas -report_file [report_file antenna.rpt]]
 puts "eco_route  antenna violations: $antenna_count"

@@ -174,18 +174,7 @@ foreach name $order {
 # The scan twins are wider than the flops they replace.  Only new cells
 # may move.
 set new_cells [lmap inst [$block getInsts] { expr {[is_eco_cell $inst $new_flops] ? $inst : [continue]} }]
-set held [dict create]
-foreach inst [$block getInsts] {
-  if {$inst ni $new_cells} {
-    dict set held [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-dict for {name status} $held {
-  [$block findInst $name] setPlacementStatus $status
-}
-check_placement
+legalize_around [release_cells $new_cells]
 
 # ----------------------------------------------------------------------
 # Report
