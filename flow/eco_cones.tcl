@@ -194,8 +194,9 @@ dict for {name pins} $cell_pins {
   if {[dict exists $merged $name]} {
     continue
   }
+  set outputs [output_pins [dict get $cell_master $name]]
   dict for {pin ref} $pins {
-    if {$pin ni [output_pins [dict get $cell_master $name]] && [is_release_output $ref]} {
+    if {$pin ni $outputs && [is_release_output $ref]} {
       dict incr new_loads $ref
     }
   }

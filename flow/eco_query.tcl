@@ -41,10 +41,15 @@ proc eco_reference_of {name} {
   error "no clock reference for $name"
 }
 
+# An instance's name without the escapes that the database keeps
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
 # A cell that the ECO added: a cone cell, which carries the prefix, or a
 # new register
 proc is_eco_cell {inst new_flops} {
-  set name [string map {\\ {}} [$inst getName]]
+  set name [plain_name $inst]
   return [expr {[string match "*$::env(ECO_PREFIX)*" $name] || $name in $new_flops}]
 }
 

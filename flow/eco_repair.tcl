@@ -65,14 +65,15 @@ foreach inst [$block getInsts] {
     dict set held $name [$inst getPlacementStatus]
   }
 }
-set_dont_touch [lmap name [dict keys $held] { get_cells -quiet [string map {\\ {}} $name] }]
+set held_cells [lmap name [dict keys $held] { get_cells -quiet [string map {\\ {}} $name] }]
+set_dont_touch $held_cells
 
 global_route -start_incremental
 free_test_ports 1
 repair_design
 free_test_ports 0
 repair_timing -setup -hold -setup_margin 5 -hold_margin 8 {*}$tool_eco_repair_options
-unset_dont_touch [lmap name [dict keys $held] { get_cells -quiet [string map {\\ {}} $name] }]
+unset_dont_touch $held_cells
 
 legalize_around $held
 

@@ -10,10 +10,6 @@ open_stage
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-proc plain_name {inst} {
-  return [string map {\\ {}} [$inst getName]]
-}
-
 # ----------------------------------------------------------------------
 # New flops and their clock domains
 # ----------------------------------------------------------------------
@@ -35,7 +31,6 @@ foreach name $new_flops {
 
 # As in the release's scan stage: the twin is made anew under the same
 # name, in the same place, and takes over the nets.
-set scan_en [$block findNet scan_en]
 foreach name $new_flops {
   set inst   [$block findInst $name]
   set master [[$inst getMaster] getName]
