@@ -49,7 +49,12 @@ if {$gating} {
   set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -max_bits $clock_gate_max_bits
 }
 
-read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+# The level's functional constraints: FUNC_SDC, or the 900 MHz ones
+set func_sdc $root/constraints/func.sdc
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  set func_sdc [file join $root $::env(FUNC_SDC)]
+}
+read_sdc -read_dir /opt/signoff $func_sdc
 
 # Port activity of a bench run, for the power estimate only
 if {[info exists ::env(SYNTH_ACTIVITY)]} {
@@ -60,7 +65,12 @@ if {[info exists ::env(SYNTH_ACTIVITY)]} {
 # Build
 # ----------------------------------------------------------------------
 
-synthesize -stages $out/stages
+# The level's effort, or gatesyn's default
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize -stages $out/stages {*}$effort
 if {$gating} {
   write_hints $out/hints
 }

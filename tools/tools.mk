@@ -9,9 +9,15 @@ SYNTH_RUN := gatesyn
 PNR_RUN    = laypnr -exit -no_splash -threads $(THREADS)
 EQ_RUN    := eqcheck
 
+# The 1 GHz grade synthesizes at gatesyn's high effort, which builds at
+# medium too and keeps the better netlist; the 900 MHz level keeps the
+# default (medium) that release 1.1 was built with.
+SYNTH_EFFORT_gunsan_fec_1ghz := high
+SYNTH_EFFORT := $(SYNTH_EFFORT_$(LEVEL))
+
 # $(call synthesize,RTL files,result folder[,environment])
 synthesize = mkdir -p $(2) && \
-  SYNTH_FILES="$(1)" SYNTH_OUT=$(2) $(3) $(SYNTH_RUN) tools/synth.tcl > $(2)/synth.log 2>&1 \
+  SYNTH_FILES="$(1)" SYNTH_OUT=$(2) SYNTH_EFFORT=$(SYNTH_EFFORT) $(3) $(SYNTH_RUN) tools/synth.tcl > $(2)/synth.log 2>&1 \
   || { tail -n 40 $(2)/synth.log; false; }
 
 # Options that only laypnr takes reach the layout stages from this file.
