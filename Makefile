@@ -3,10 +3,47 @@
 # ----------------------------------------------------------------------
 
 DESIGN    := gunsan_fec
-BUILD     := build/flow
 THREADS   ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export THREADS FLOW_HOME
+
+# ----------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------
+
+# The flow below builds one level a call.  gunsan_fec is the 900 MHz
+# block of release 1.1 and the default; gunsan_fec_1ghz is the 1 GHz
+# grade of release 1.3, built from ECO 1's patched sources (grade.mk).
+# ECO 1 (gunsan_fec_eco1) is a set of stages on the 900 MHz database
+# (eco.mk).  Each level has its own build folder, functional constraints,
+# design file, committed views and layout picture; the shift constraints,
+# the settings and the scripts are shared.
+LEVEL ?= gunsan_fec
+
+ifeq ($(LEVEL),gunsan_fec)
+BUILD          := build/flow
+FUNC_SDC       := constraints/func.sdc
+DESIGN_FILE    := design.json
+VIEWS_DIR      := views
+LAYOUT_PICTURE := doc/layout.png
+OWN_OUT        := build/ownchecks
+else ifeq ($(LEVEL),gunsan_fec_1ghz)
+BUILD          := build/flow_1ghz
+FUNC_SDC       := constraints/func_1ghz.sdc
+DESIGN_FILE    := $(BUILD)/src/design.json
+VIEWS_DIR      := views/1ghz
+LAYOUT_PICTURE := doc/layout_1ghz.png
+OWN_OUT        := build/ownchecks_1ghz
+ifeq ($(wildcard $(DESIGN_FILE)),)
+$(error $(DESIGN_FILE) is missing: the grade's targets run as make grade-TARGET, which makes it first)
+endif
+else
+$(error LEVEL is $(LEVEL): it must be gunsan_fec or gunsan_fec_1ghz)
+endif
+export LEVEL FUNC_SDC
+
+# The layout choices of the level, over the 900 MHz block's
+LEVEL_FILES := $(sort flow/levels/gunsan_fec.tcl flow/levels/$(LEVEL).tcl)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place \
@@ -19,10 +56,10 @@ all: place
 # Sources
 # ----------------------------------------------------------------------
 
-# The RTL list is design.json's.  The macro models in rtl/macros are for
-# simulation only and never synthesized.
+# The RTL list is the level's design file's.  The macro models in
+# rtl/macros are for simulation only and never synthesized.
 RTL_FILES := $(shell python3 -c 'import json, glob, os; \
-  files = json.load(open("design.json"))["files"] if os.path.exists("design.json") \
+  files = json.load(open("$(DESIGN_FILE)"))["files"] if os.path.exists("$(DESIGN_FILE)") \
     else sorted(glob.glob("rtl/*.sv"), key=lambda f: (not f.endswith("_pkg.sv"), f)); \
   print(" ".join(f for f in files if not f.startswith("rtl/macros/")))')
 
@@ -38,7 +75,7 @@ include tools/tools.mk
 # whatever the files' dates or the build folder's name.  Each keeps the
 # hash of its inputs' contents, and the hash file is rewritten only when
 # it differs.
-COMMON := flow/settings.tcl flow/load.tcl tools/tools.mk tools/layout_options.tcl
+COMMON := flow/settings.tcl flow/load.tcl $(LEVEL_FILES) tools/tools.mk tools/layout_options.tcl
 
 define hash_inputs
 @mkdir -p $(@D)
@@ -47,7 +84,7 @@ define hash_inputs
 endef
 
 $(BUILD)/synth/inputs.sha256: FORCE
-	$(call hash_inputs,$(RTL_FILES) $(wildcard design.json) tools/synth.tcl constraints/func.sdc $(COMMON))
+	$(call hash_inputs,$(RTL_FILES) $(wildcard $(DESIGN_FILE)) tools/synth.tcl $(FUNC_SDC) $(COMMON))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 	$(call synthesize,$(RTL_FILES),$(BUILD)/synth)
@@ -68,14 +105,25 @@ endef
 $(eval $(call stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/$(DESIGN).v))
 $(eval $(call stage,scan_swap,flow/scan_swap.tcl,$(BUILD)/floorplan/$(DESIGN).odb,flow/scan_query.tcl))
 $(eval $(call stage,pdn,flow/pdn.tcl,$(BUILD)/scan_swap/$(DESIGN).odb))
-$(eval $(call stage,global_place,flow/global_place.tcl,$(BUILD)/pdn/$(DESIGN).odb,constraints/func.sdc))
+# The 1 GHz grade plans the lane's broadcast trees before placement and
+# gives the lane's loop SLVT after it.
+ifeq ($(LEVEL),gunsan_fec_1ghz)
+$(eval $(call stage,lane_tree,flow/lane_tree.tcl,$(BUILD)/pdn/$(DESIGN).odb,flow/scan_query.tcl flow/report.tcl))
+$(eval $(call stage,lane_vt,flow/lane_vt.tcl,$(BUILD)/place/$(DESIGN).odb,$(FUNC_SDC) flow/scan_query.tcl flow/report.tcl))
+GLOBAL_PLACE_FROM := lane_tree
+CTS_FROM          := lane_vt
+else
+GLOBAL_PLACE_FROM := pdn
+CTS_FROM          := place
+endif
+$(eval $(call stage,global_place,flow/global_place.tcl,$(BUILD)/$(GLOBAL_PLACE_FROM)/$(DESIGN).odb,$(FUNC_SDC)))
 $(eval $(call stage,scan_stitch,flow/scan_stitch.tcl,$(BUILD)/global_place/$(DESIGN).odb,flow/scan_query.tcl))
-$(eval $(call stage,place,flow/place.tcl,$(BUILD)/scan_stitch/$(DESIGN).odb,constraints/func.sdc))
+$(eval $(call stage,place,flow/place.tcl,$(BUILD)/scan_stitch/$(DESIGN).odb,$(FUNC_SDC)))
 
 # From the clock tree on, every stage times both modes at both corners.
-SCENES := constraints/func.sdc constraints/shift.sdc flow/report.tcl
+SCENES := $(FUNC_SDC) constraints/shift.sdc flow/report.tcl
 
-$(eval $(call stage,cts,flow/cts.tcl,$(BUILD)/place/$(DESIGN).odb,$(SCENES) flow/scan_query.tcl))
+$(eval $(call stage,cts,flow/cts.tcl,$(BUILD)/$(CTS_FROM)/$(DESIGN).odb,$(SCENES) flow/scan_query.tcl))
 $(eval $(call stage,global_route,flow/global_route.tcl,$(BUILD)/cts/$(DESIGN).odb,$(SCENES)))
 $(eval $(call stage,detail_route,flow/detail_route.tcl,$(BUILD)/global_route/$(DESIGN).odb,$(SCENES) $(BUILD)/global_route/$(DESIGN).guide))
 
@@ -104,10 +152,10 @@ $(foreach stage,detail_route vt_recover,$(foreach corner,typical slow,$(eval $(c
 FINAL := $(BUILD)/final
 VIEWS := $(FINAL)/views
 
-$(VIEWS)/$(DESIGN)_ss.lib: $(FINAL)/$(DESIGN).odb flow/timing_model.tcl constraints/func.sdc
+$(VIEWS)/$(DESIGN)_ss.lib: $(FINAL)/$(DESIGN).odb flow/timing_model.tcl $(FUNC_SDC)
 	$(call timing_model,flow/timing_model.tcl,$<,$(VIEWS),slow)
 
-$(VIEWS)/$(DESIGN)_ff.lib: $(FINAL)/$(DESIGN).odb flow/timing_model.tcl constraints/func.sdc
+$(VIEWS)/$(DESIGN)_ff.lib: $(FINAL)/$(DESIGN).odb flow/timing_model.tcl $(FUNC_SDC)
 	$(call timing_model,flow/timing_model.tcl,$<,$(VIEWS),fast)
 
 $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds_merge.py
@@ -116,10 +164,10 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds_merge.py
 $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).odb flow/layout_image.tcl
 	$(call draw_layout,$(FINAL)/$(DESIGN).def,$@,480)
 
-doc/layout.png: $(FINAL)/$(DESIGN).png
+$(LAYOUT_PICTURE): $(FINAL)/$(DESIGN).png
 	cp $< $@
 
-final: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(FINAL)/$(DESIGN).gds doc/layout.png
+final: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(FINAL)/$(DESIGN).gds $(LAYOUT_PICTURE)
 
 gds: final
 
@@ -140,16 +188,20 @@ own-checks:
 	@echo "own-checks: signoff/scripts.mk is missing, so the project's own checks cannot run"; false
 endif
 
-# Release 1.1 is signed off first, then ECO 1 on top of it.  Each
-# configuration runs alone, since a whole run takes most of the memory.
-ECO1_SIGNOFF_OUT ?= build/signoff_eco1
+# Release 1.1 is signed off first, then ECO 1 on top of it, then the
+# 1 GHz grade.  Each configuration runs alone, since a whole run takes
+# most of the memory.
+ECO1_SIGNOFF_OUT  ?= build/signoff_eco1
+GRADE_SIGNOFF_OUT ?= build/signoff_1ghz
 
-signoff: final eco1-final eco1-views
+signoff: final eco1-final eco1-views grade-final grade-views
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco1.toml --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco1-own-checks || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_1ghz.toml --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) grade-own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------
@@ -217,7 +269,7 @@ check-pins: doc/pins.rst
 # Mean clock arrival at the registers, one corner a session, from an ideal
 # edge at the clock pin and from the BUFx4 that the port budgets assume
 LATENCY := $(BUILD)/latency
-clock-latency: $(FINAL)/$(DESIGN).odb flow/clock_latency.tcl constraints/func.sdc
+clock-latency: $(FINAL)/$(DESIGN).odb flow/clock_latency.tcl $(FUNC_SDC)
 	$(call layout,flow/clock_latency.tcl,$<,$(LATENCY)/slow_ideal,LATENCY_CORNER=slow)
 	$(call layout,flow/clock_latency.tcl,$<,$(LATENCY)/fast_ideal,LATENCY_CORNER=fast)
 	$(call layout,flow/clock_latency.tcl,$<,$(LATENCY)/slow_driven,LATENCY_CORNER=slow LATENCY_DRIVEN=1)
@@ -225,7 +277,7 @@ clock-latency: $(FINAL)/$(DESIGN).odb flow/clock_latency.tcl constraints/func.sd
 	cat $(LATENCY)/*/clock_latency_*.rpt
 
 early: $(PLACED)
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/$(DESIGN).def
 
 clean:
 	rm -rf $(BUILD)
@@ -236,3 +288,6 @@ include power.mk
 include views.mk
 include tools/eco.mk
 include eco.mk
+ifeq ($(LEVEL),gunsan_fec)
+include grade.mk
+endif

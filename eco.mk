@@ -35,6 +35,11 @@ eco1-src: $(ECO1_DESIGN)
 ECO1_RTL = $(shell python3 -c 'import json; \
   print(" ".join(f for f in json.load(open("$(ECO1_DESIGN)"))["files"] if "/rtl/macros/" not in f))' 2>/dev/null)
 
+# The stages below build on the 900 MHz database and its constraints, so
+# they exist only at that level.  The 1 GHz grade takes the patched copy
+# alone.
+ifeq ($(LEVEL),gunsan_fec)
+
 # ----------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------
@@ -196,3 +201,21 @@ eco1-reports: $(ECO1_FINAL)/$(DESIGN).odb flow/leakage.tcl
 	$(call layout,flow/leakage.tcl,$<,$(ECO1)/leakage/typical,LEAKAGE_CORNER=typical)
 	$(call layout,flow/leakage.tcl,$<,$(ECO1)/leakage/slow,LEAKAGE_CORNER=slow)
 	@cat $(ECO1)/leakage/*/leakage_*.rpt
+
+# Cells that the release database before fill lacks are marked on the
+# final layout.  As with the placement picture, the layouts are read as
+# they stand and the stages are asked for only when the final one is
+# missing.
+ECO1_PICTURE := $(ECO1)/picture
+
+.PHONY: eco1-picture
+eco1-picture: $(if $(wildcard $(ECO1_FINAL)/$(DESIGN).odb),,$(ECO1_FINAL)/$(DESIGN).odb)
+	mkdir -p $(ECO1_PICTURE)
+	$(GDS_RUN) -r flow/eco_image.py -rd def_file=$(ECO1_FINAL)/$(DESIGN).def \
+	  -rd base_def=$(ECO1_START:.odb=.def) -rd patch_file=$(ECO1)/cones.tsv -rd prefix=eco1 \
+	  -rd lef_files="$(GDS_LEFS)" -rd out_file=$(ECO1_PICTURE)/eco1_layout.png -rd width=1000 \
+	  > $(ECO1_PICTURE)/eco_image.log 2>&1 || { tail -n 20 $(ECO1_PICTURE)/eco_image.log; false; }
+	@cat $(ECO1_PICTURE)/eco_image.log
+	cp $(ECO1_PICTURE)/eco1_layout.png doc/eco1_layout.png
+
+endif

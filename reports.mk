@@ -2,7 +2,7 @@
 # reports.mk   Reports and report checks on the final layout
 # ----------------------------------------------------------------------
 
-REPORTS  ?= build/paths
+REPORTS  ?= $(if $(filter gunsan_fec,$(LEVEL)),build/paths,$(BUILD)/paths)
 FINAL_DB := $(BUILD)/final/$(DESIGN).odb
 
 # Both targets read the final layout as it stands.  The stages are asked
@@ -151,3 +151,17 @@ clock-latency-fault: $(FINAL_IF_MISSING)
 	else \
 	  echo "clock-latency-fault: the report failed on the gate and on the scan inputs, as it must"; \
 	fi
+
+# ----------------------------------------------------------------------
+# Setup endpoints by path class
+# ----------------------------------------------------------------------
+
+# Endpoints under ENDPOINT_LIMIT ps on the routed stage ENDPOINT_STAGE,
+# with the level's constraints
+ENDPOINT_STAGE ?= detail_route
+ENDPOINT_LIMIT ?= 0
+
+.PHONY: endpoint-classes
+endpoint-classes: $(BUILD)/$(ENDPOINT_STAGE)/$(DESIGN).odb flow/endpoint_classes.tcl
+	$(call layout,flow/endpoint_classes.tcl,$<,$(REPORTS)/endpoints_$(ENDPOINT_STAGE),ENDPOINT_LIMIT=$(ENDPOINT_LIMIT))
+	@cat $(REPORTS)/endpoints_$(ENDPOINT_STAGE)/endpoint_classes.rpt

@@ -79,10 +79,10 @@ views-scan-fault: $(FINAL)/$(DESIGN).odb $(SCAN_MAP)
 # Committed copies
 # ----------------------------------------------------------------------
 
-# Sign-off's rebuilt check compares views/ with the built files, so the
-# copies are taken only from a finished build.
+# Sign-off's rebuilt check compares the level's committed folder with the
+# built files, so the copies are taken only from a finished build.
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib
 
 views-update: views
-	mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/

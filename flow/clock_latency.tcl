@@ -20,7 +20,7 @@ set label [dict get {slow SS typical TT fast FF} $corner]
 # hold the modelled BUFx4 and its slower edge, as the port budgets do.
 set driven [expr {[info exists ::env(LATENCY_DRIVEN)] && $::env(LATENCY_DRIVEN)}]
 set pin_drive [expr {$driven ? "driven" : "ideal"}]
-set sdc_file [file join $project_root constraints func.sdc]
+set sdc_file [constraints_file func]
 if {!$driven} {
   set sdc_file [report_file func_undriven.sdc]
   write_undriven_sdc $sdc_file

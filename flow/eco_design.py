@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# eco_design.py   Design file of an ECO's patched source copy
+# eco_design.py   Design file of a patched source copy or grade
 # ----------------------------------------------------------------------
 
 import argparse
@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--root", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--core-period-ns", type=float)
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -31,6 +32,15 @@ def main():
 
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+
+    # A speed grade sets core_clk's period and target, which the bench
+    # takes as its own period too.
+    if args.core_period_ns is not None:
+        clocks = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]
+        if len(clocks) != 1:
+            sys.exit("eco_design: the design file has no single core_clk entry")
+        clocks[0]["period_ns"] = args.core_period_ns
+        clocks[0]["target_ns"] = args.core_period_ns
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)

@@ -4,6 +4,10 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# The level's own choices, over the 900 MHz block's defaults
+set level [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "" ? $::env(LEVEL) : "gunsan_fec"}]
+source [file join [file dirname [info script]] levels $level.tcl]
+
 # Options that only the team's router takes are set in a file of the tool
 # layer, which the make include names.  Without it the stages run with
 # OpenROAD's options alone.
@@ -59,12 +63,22 @@ proc open_stage {{corners slow}} {
 # Constraints
 # ----------------------------------------------------------------------
 
+# The functional constraints are the level's: FUNC_SDC names them, and
+# without it they are the 900 MHz constraints, constraints/func.sdc.  The
+# shift constraints are one file for every level.
+proc constraints_file {mode} {
+  global project_root
+  if {$mode eq "func" && [info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+    return [file join $project_root $::env(FUNC_SDC)]
+  }
+  return [file join $project_root constraints $mode.sdc]
+}
+
 # Stages after the clock tree pass 1, so that port budgets count from the
 # mean arrival of the built tree.
 proc read_constraints {mode {tree_built 0}} {
-  global project_root
   set ::clock_tree_built $tree_built
-  read_sdc [file join $project_root constraints $mode.sdc]
+  read_sdc [constraints_file $mode]
 }
 
 # Four scenes: each mode at the slow corner for setup and the fast one
@@ -74,10 +88,10 @@ proc read_constraints {mode {tree_built 0}} {
 set scene_names {func_slow func_fast shift_slow shift_fast}
 
 proc read_scenes {{tree_built 0}} {
-  global project_root slow_libs fast_libs macro_libs
+  global slow_libs fast_libs macro_libs
   set ::clock_tree_built $tree_built
   foreach mode {func shift} {
-    read_sdc -mode $mode [file join $project_root constraints $mode.sdc]
+    read_sdc -mode $mode [constraints_file $mode]
   }
   if {[llength [sta::scenes]] < 4} {
     foreach mode {func shift} {
@@ -143,8 +157,7 @@ proc open_corner {corner} {
 # The functional constraints without their driving cells, for views and
 # figures that start from an ideal edge at the ports
 proc write_undriven_sdc {path} {
-  global project_root
-  set source [open [file join $project_root constraints func.sdc]]
+  set source [open [constraints_file func]]
   set sdc_text [read $source]
   close $source
   set target [open $path w]

@@ -14,7 +14,7 @@ set libs  [dict get [list slow $slow_libs fast $fast_libs] $corner]
 
 set ::clock_tree_built 1
 foreach mode {func shift} {
-  read_sdc -mode $mode [file join $project_root constraints $mode.sdc]
+  read_sdc -mode $mode [constraints_file $mode]
 }
 foreach mode {func shift} {
   define_scene ${mode}_$corner -mode $mode -liberty [concat $libs $macro_libs]
@@ -285,6 +285,19 @@ if {$corner eq "slow"} {
   set ends [require [find_timing_paths -path_delay max -scenes func_$corner \
     -from [registers $delta_zero] -to $state -sort_by_slack -group_path_count 1] "the loop from delta_0"]
   loop_breakdown [lindex $ends 0]
+
+  # The lane's cells, and the planned broadcast trees where a level has
+  # them, by threshold flavour
+  section "Lane cells by flavour"
+  set flavours [dict create R 0 L 0 SL 0]
+  foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    if {([string match u_kes.* $name] || [string match lane_buf_* $name])
+        && [regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+      dict incr flavours $flavour
+    }
+  }
+  say [format "RVT %d  LVT %d  SLVT %d" [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL]]
 }
 
 # ----------------------------------------------------------------------

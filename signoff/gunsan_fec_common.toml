@@ -6,10 +6,7 @@
 # Modes
 # ----------------------------------------------------------------------
 
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
+# Each level names its functional mode in a file of its own.
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
@@ -72,22 +69,6 @@ input_ns = [0.0, 1.0]
 name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 1.0]
-
-# ----------------------------------------------------------------------
-# Ports, scan ports in functional mode
-# ----------------------------------------------------------------------
-
-# The chains carry nothing in this mode.  A fifth of the core period
-# keeps their ends near the pins.
-[[timing.port]]
-name     = "scan_in*"
-modes    = ["func"]
-input_ns = [0.0, 0.222]
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0.0, 0.222]
 
 # ----------------------------------------------------------------------
 # Scan, added in layout

@@ -5,16 +5,16 @@
 # Included by the Makefile after tools/tools.mk.  The checks read the
 # final layout; OWN_STAGE=place runs them on the placed design instead.
 
-OWN         := build/ownchecks
+OWN         := $(OWN_OUT)
 OWN_STAGE   ?= final
 OWN_THREADS ?= 4
 OWN_TIMEOUT ?= 1800
 export OWN_THREADS OWN_TIMEOUT
 
-OWN_NETLIST   = build/flow/$(OWN_STAGE)/gunsan_fec.v
-OWN_DEF       = build/flow/$(OWN_STAGE)/gunsan_fec.def
-CHAIN_MAP     = build/flow/cts/chains.map
-SYNTH_NETLIST = build/flow/synth/gunsan_fec.v
+OWN_NETLIST   = $(BUILD)/$(OWN_STAGE)/gunsan_fec.v
+OWN_DEF       = $(BUILD)/$(OWN_STAGE)/gunsan_fec.def
+CHAIN_MAP     = $(BUILD)/cts/chains.map
+SYNTH_NETLIST = $(BUILD)/synth/gunsan_fec.v
 
 include tools/fourstate.mk
 
@@ -54,7 +54,7 @@ own-scan-fault:
 # Four-state reset
 # ----------------------------------------------------------------------
 
-OWN_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+OWN_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 
 # $(call vt_models,folder): cells_L.v and cells_SL.v, the RVT models renamed
@@ -132,7 +132,7 @@ own-vt-mix-fault: own-vt-swap
 
 # The sign-off faults put this layout in place of the placed one.  It is
 # read straight from the build, so that no flow stage is made again.
-OWN_PLACED = build/flow/place/gunsan_fec.odb
+OWN_PLACED = $(BUILD)/place/gunsan_fec.odb
 
 own-pin-move:
 	@test -f $(OWN_PLACED) || { echo "own-pin-move: no $(OWN_PLACED)"; false; }
