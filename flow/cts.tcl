@@ -106,7 +106,77 @@ foreach pin $macro_clock_pins {
   dict lappend pins_of [list [[$iterm getInst] getName] $root_name] $iterm
 }
 
+# A level may plan each SRAM's clock against the registers that launch
+# into it: the buffer is then fed from the tree net whose arrival comes
+# closest to sram_clock_lead ps (SS) before their mean, among the nets
+# that pass within sram_clock_reach um of the pins.  Otherwise it is fed
+# beside the nearest leaf.
+proc tree_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+        lappend nets [[lindex [signal_iterms [$iterm getInst] out] 0] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc rise_arrival {pin_name} {
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    error "cts: no clock arrival at $pin_name"
+  }
+  return $arrival
+}
+
+proc launch_arrival {macro_name} {
+  set pins {}
+  foreach iterm [signal_iterms [[ord::get_db_block] findInst $macro_name] in] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend pins [get_pins "$macro_name/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set arrivals {}
+  foreach cell [get_fanin -to $pins -startpoints_only -only_cells] {
+    set cell_name [get_full_name $cell]
+    if {$cell_name eq ""} {
+      continue
+    }
+    set clock_pin [get_pins -quiet "$cell_name/CLK"]
+    if {[llength $clock_pin]} {
+      lappend arrivals [rise_arrival [get_full_name $clock_pin]]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "cts: no register launches into $macro_name"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+}
+
+proc net_reach {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [center [[$iterm getInst] getBBox]] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+if {$sram_clock_lead ne ""} {
+  read_scenes 1
+  estimate_parasitics -placement
+}
+
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set plan_lines {}
 dict for {key iterms} $pins_of {
   lassign $key macro_name root_name
   set xs {}
@@ -134,6 +204,30 @@ dict for {key iterms} $pins_of {
   set leaf_buffer [[net_driver $leaf] getInst]
   set feed [[lindex [signal_iterms $leaf_buffer in] 0] getNet]
 
+  if {$sram_clock_lead ne ""} {
+    set leaf_in  [rise_arrival "[$leaf_buffer getName]/[[[lindex [signal_iterms $leaf_buffer in] 0] getMTerm] getName]"]
+    set leaf_out [rise_arrival "[$leaf_buffer getName]/[[[lindex [signal_iterms $leaf_buffer out] 0] getMTerm] getName]"]
+    set buffer_delay [expr {$leaf_out - $leaf_in}]
+    lassign [launch_arrival $macro_name] launch launchers
+    set target [expr {$launch - $sram_clock_lead - $buffer_delay}]
+    set best_error ""
+    foreach net [tree_nets [$block findNet $root_name]] {
+      set driver [net_driver $net]
+      if {![string match *dbITerm* $driver] || [net_reach $net $px $py] > $sram_clock_reach * $dbu} {
+        continue
+      }
+      set arrival [rise_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      set error [expr {abs($arrival - $target)}]
+      if {$best_error eq "" || $error < $best_error} {
+        set best_error $error
+        set feed $net
+        set feed_arrival $arrival
+      }
+    }
+    lappend plan_lines [format "%-22s launchers %5d  mean %6.1f ps  target feed %6.1f ps  fed from %s at %6.1f ps" \
+      $macro_name $launchers $launch $target [$feed getName] $feed_arrival]
+  }
+
   # The buffer stands two halo widths east of the pins, in the hold strip.
   regsub -all {[^A-Za-z0-9]+} $macro_name _ label
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$label]
@@ -151,6 +245,13 @@ dict for {key iterms} $pins_of {
 }
 global_connect
 detailed_placement
+if {[llength $plan_lines]} {
+  set plan [open [report_file sram_clock.rpt] w]
+  puts $plan "SRAM clock plan, lead $sram_clock_lead ps at SS, reach $sram_clock_reach um"
+  puts $plan [join $plan_lines \n]
+  close $plan
+  puts [join $plan_lines \n]
+}
 
 # ----------------------------------------------------------------------
 # Scan chains along the leaves
@@ -181,6 +282,7 @@ proc leaf_order {stretch} {
   }
   set leaf      [[pin_net $first CLK] getName]
   set last_leaf [[pin_net $last CLK] getName]
+  global chain_order
   set tail {}
   if {$last_leaf ne $leaf && [dict exists $groups $last_leaf]} {
     set tail [dict get $groups $last_leaf]
@@ -195,7 +297,12 @@ proc leaf_order {stretch} {
       dict unset groups $leaf
     } elseif {[dict size $groups]} {
       set best ""
+      set gate [expr {$chain_order eq "gate" ? [gate_of $leaf] : ""}]
+      set same_gate [expr {$chain_order eq "gate" && [llength [dict filter $groups script {name flops} { expr {[gate_of $name] eq $gate} }]]}]
       dict for {name flops} $groups {
+        if {$same_gate && [gate_of $name] ne $gate} {
+          continue
+        }
         foreach flop $flops {
           lassign $location($flop) x y
           set distance [expr {abs($x - $px) + abs($y - $py)}]
@@ -231,6 +338,25 @@ proc leaf_order {stretch} {
     }
   }
   return [concat $order [list $last]]
+}
+
+# The clock gate above a leaf net, or the clock port for a leaf on no
+# gate.  With chain_order gate, a stretch finishes the leaves of one
+# gate before it moves to another, since a step between gates crosses
+# the most skew.
+set gate_of_leaf [dict create]
+proc gate_of {leaf_name} {
+  global gate_of_leaf
+  if {[dict exists $gate_of_leaf $leaf_name]} {
+    return [dict get $gate_of_leaf $leaf_name]
+  }
+  set driver [net_driver [[ord::get_db_block] findNet $leaf_name]]
+  while {[string match *dbITerm* $driver] && [is_repeater [$driver getInst]]} {
+    set driver [net_driver [[lindex [signal_iterms [$driver getInst] in] 0] getNet]]
+  }
+  set gate [expr {[string match *dbITerm* $driver] ? [[$driver getInst] getName] : [$driver getName]}]
+  dict set gate_of_leaf $leaf_name $gate
+  return $gate
 }
 
 # Leaf changes and Manhattan length of the shift steps of a stretch

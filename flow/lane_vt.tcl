@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------
+# lane_vt.tcl   SLVT on the lane's loop after placement
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scan_query.tcl]
+source [file join [file dirname [info script]] report.tcl]
+open_stage
+read_constraints func
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------
+
+# The lane's combinational cells under lane_slvt_slack ps of setup slack
+# take their SLVT twin, so that the loop is fast before repair works on
+# any other path.  Flops and clock gates stay RVT, and the Vt recovery
+# leaves the lane's cells alone.
+proc worst_output_slack {inst} {
+  set worst ""
+  foreach iterm [signal_iterms $inst out] {
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set before [sta::worst_slack -max]
+set chosen {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match u_kes.* [$inst getName]] || [$master isBlock] || [is_flop $inst]
+      || [$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
+    continue
+  }
+  set twin [$db findMaster ${stem}SL]
+  set slack [worst_output_slack $inst]
+  if {$twin ne "NULL" && $slack ne "" && $slack < $lane_slvt_slack} {
+    lappend chosen [list $inst $twin]
+  }
+}
+foreach pair $chosen {
+  lassign $pair inst twin
+  $inst swapMaster $twin
+}
+
+estimate_parasitics -placement
+set after [sta::worst_slack -max]
+lassign [vt_shares [vt_mix]] total slvt lvt rvt
+
+set report [open [report_file lane_vt.rpt] w]
+puts $report [format "%-32s %d" "lane cells made SLVT" [llength $chosen]]
+puts $report [format "%-32s %.1f ps" "slack bound" $lane_slvt_slack]
+puts $report [format "%-32s %.1f ps before, %.1f ps after" "worst setup (placement)" $before $after]
+puts $report [format "%-32s SLVT %.1f %%  LVT %.1f %%  RVT %.1f %%  of %d" "Vt mix" $slvt $lvt $rvt $total]
+close $report
+puts "lane_vt  [llength $chosen] lane cells made SLVT; worst setup $before -> $after ps"
+
+save_stage
+write_verilog [report_file $design_top.v]
