@@ -18,8 +18,8 @@ estimate_parasitics -placement
 
 # The lane's combinational cells under lane_slvt_slack ps of setup slack
 # take their SLVT twin, so that the loop is fast before repair works on
-# any other path.  Flops and clock gates stay RVT, and the Vt recovery
-# leaves the lane's cells alone.
+# any other path.  Cells with a clock pin (flops, clock gates) stay RVT,
+# and the Vt recovery leaves the lane's cells alone.
 proc worst_output_slack {inst} {
   set worst ""
   foreach iterm [signal_iterms $inst out] {
@@ -39,7 +39,7 @@ set before [sta::worst_slack -max]
 set chosen {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![string match u_kes.* [$inst getName]] || [$master isBlock] || [is_flop $inst]
+  if {![string match u_kes.* [$inst getName]] || [$master isBlock] || [$master findMTerm CLK] ne "NULL"
       || [$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
     continue
   }

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] gunsan_fec.tcl]
 # ----------------------------------------------------------------------
 
 # Each bit of gamma and delta_0 leaves an SLVT INVx8 for one SLVT
-# BUFx12f per seven elements (about 63 loads each), and the lane's cells
+# BUFx12f per seven elements (49 to 70 loads each), and the lane's cells
 # under 60 ps of slack after placement take SLVT (specification,
 # section 20.4).
 set lane_tree_elements 7
