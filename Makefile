@@ -26,6 +26,7 @@ FUNC_SDC       := constraints/func.sdc
 DESIGN_FILE    := design.json
 VIEWS_DIR      := views
 LAYOUT_PICTURE := doc/layout.png
+PLACE_PICTURE  := doc/placement.png
 OWN_OUT        := build/ownchecks
 else ifeq ($(LEVEL),gunsan_fec_1ghz)
 BUILD          := build/flow_1ghz
@@ -33,6 +34,7 @@ FUNC_SDC       := constraints/func_1ghz.sdc
 DESIGN_FILE    := $(BUILD)/src/design.json
 VIEWS_DIR      := views/1ghz
 LAYOUT_PICTURE := doc/layout_1ghz.png
+PLACE_PICTURE  := doc/placement_1ghz.png
 OWN_OUT        := build/ownchecks_1ghz
 ifeq ($(wildcard $(DESIGN_FILE)),)
 $(error $(DESIGN_FILE) is missing: the grade's targets run as make grade-TARGET, which makes it first)

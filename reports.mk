@@ -2,7 +2,10 @@
 # reports.mk   Reports and report checks on the final layout
 # ----------------------------------------------------------------------
 
-REPORTS  ?= $(if $(filter gunsan_fec,$(LEVEL)),build/paths,$(BUILD)/paths)
+# The 900 MHz level keeps release 1.1's report folders, another level
+# reports under its own build folder.
+REPORTS     ?= $(if $(filter gunsan_fec,$(LEVEL)),build/paths,$(BUILD)/paths)
+REPORT_ROOT := $(if $(filter gunsan_fec,$(LEVEL)),build/reports,$(BUILD)/reports)
 FINAL_DB := $(BUILD)/final/$(DESIGN).odb
 
 # Both targets read the final layout as it stands.  The stages are asked
@@ -33,7 +36,7 @@ placement-picture: $(FINAL_IF_MISSING)
 	$(GDS_RUN) -r flow/placement_image.py -rd def_file=$(BUILD)/final/$(DESIGN).def \
 	  -rd lef_files="$(GDS_LEFS)" -rd out_file=$(REPORTS)/placement.png -rd width=800 \
 	  > $(REPORTS)/placement_image.log 2>&1 || { tail -n 20 $(REPORTS)/placement_image.log; false; }
-	cp $(REPORTS)/placement.png doc/placement.png
+	cp $(REPORTS)/placement.png $(PLACE_PICTURE)
 
 # ----------------------------------------------------------------------
 # Hold buffers by class
@@ -51,7 +54,7 @@ hold-classes: $(FINAL_IF_MISSING) flow/hold_classes.tcl
 # ENA and SE of every clock gate, both modes at the three corners.  The
 # six sessions run three at a time with GATE_THREADS each, and the table
 # is printed even when one of them fails.
-GATE_CHECKS    ?= build/reports/gate_checks
+GATE_CHECKS    ?= $(REPORT_ROOT)/gate_checks
 GATE_CHECKS_IN ?= $(FINAL_DB)
 GATE_THREADS   ?= 4
 GATE_MODES     := func shift
@@ -77,7 +80,7 @@ $(GATE_SESSIONS): gate-check-%:
 
 # The check must fail on a copy of the layout with the ENA of one gate
 # cut, in each mode, and shift must first set the test ports free.
-GATE_FAULT := build/reports/gate_checks_fault
+GATE_FAULT := $(REPORT_ROOT)/gate_checks_fault
 
 gate-checks-fault: $(GATE_IN_IF_MISSING)
 	rm -rf $(GATE_FAULT)
@@ -100,7 +103,7 @@ gate-checks-fault: $(GATE_IN_IF_MISSING)
 
 # Distance from each gate to the flops that its own tree clocks.  The
 # report must fail on a copy of the layout whose gate clocks nothing.
-GATE_PLACEMENT := build/reports/gate_placement
+GATE_PLACEMENT := $(REPORT_ROOT)/gate_placement
 
 .PHONY: gate-placement gate-placement-fault
 gate-placement: $(GATE_IN_IF_MISSING)
@@ -137,7 +140,7 @@ $(LATENCY_TYPICAL): latency-typical-%:
 
 # The latency report must fail on a copy of the layout with the clock of
 # one gate cut and the scan inputs without loads.
-LATENCY_FAULT := build/reports/clock_latency_fault
+LATENCY_FAULT := $(REPORT_ROOT)/clock_latency_fault
 
 clock-latency-fault: $(FINAL_IF_MISSING)
 	rm -rf $(LATENCY_FAULT)
