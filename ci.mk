@@ -6,7 +6,7 @@ CI_OUT  := build/ci
 UNIT_OUT := build/unit
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS)
 
-.PHONY: ci ci-function ci-eco1 ci-model unit
+.PHONY: ci ci-function ci-eco1 ci-grade ci-base ci-levels ci-model unit
 
 # ----------------------------------------------------------------------
 # Reference model and vectors
@@ -59,18 +59,39 @@ ci-eco1: eco1-synth
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff_eco1
 	signoff run signoff/$(DESIGN)_eco1.toml --early $(ECO1)/synth/$(DESIGN).v
 
+# 1 GHz grade: its sign-off groups on the grade's design file (the bench
+# at 1.0 ns), its flow through placement with the flow checks, the pin
+# table and the equivalence proof, and the early check of its placed
+# design
+ci-grade: grade-src
+	signoff run signoff/$(DESIGN)_1ghz.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/signoff_1ghz
+	$(GRADE_MAKE) ci-flow
+	$(GRADE_MAKE) check-pins
+	$(GRADE_MAKE) equivalence
+	$(GRADE_MAKE) early
+
 # ----------------------------------------------------------------------
 # Everything that CI runs
 # ----------------------------------------------------------------------
 
-ci:
-	$(MAKE) ci-model
-	$(MAKE) unit
+# The levels run side by side, each on its share of the threads.  Their
+# build folders and sign-off outputs are their own, and the patched copy
+# that ECO 1 and the grade share is made before they start.
+CI_LEVEL_THREADS ?= 5
+
+ci-base:
 	$(MAKE) ci-function
-	$(MAKE) ci-eco1
 	$(MAKE) ci-flow
 	$(MAKE) check-targets-fault
 	$(MAKE) check-pins
 	$(MAKE) equivalence
 	$(MAKE) early
+
+ci-levels: ci-base ci-eco1 ci-grade
+
+ci:
+	$(MAKE) ci-model
+	$(MAKE) unit
+	$(MAKE) grade-src
+	$(MAKE) -j3 --output-sync=recurse THREADS=$(CI_LEVEL_THREADS) ci-levels
 	@echo "ci: passed"
