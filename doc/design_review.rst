@@ -256,3 +256,36 @@ chains and clocks of the new flops, and hold on their scan links.
      - Minor
      - Section 19.2 counts every added cell by kind, and the plan is 320 with the isolation buffers.
      - cells_added figure of the ECO sign-off
+
+1 GHz Grade of Release 1.3
+==========================
+
+The plan of the 1 GHz grade was reviewed against the block requirements,
+the draft limits of the grade and the released project. The review found
+no serious fault. Its three minor findings changed the plan as the
+following table gives, and the limits needed no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G-1
+     - The shared sign-off include tied the func mode to the 900 MHz constraints and set the func scan-port budgets to 0.222 ns. Includes cannot override each other, so the grade would be timed at 1,111 ps. The bench takes its period from the design file's first clock (1.111 ns), so the workload's power would miss the 1% match with the 1.0 ns constraints. Synthesis, the flow's loader and the clock-latency step read the func constraints by a fixed path, so a new file touched inputs of every existing stage.
+     - Minor
+     - The grade has its own func constraints, design file (period and target 1.0 ns) and func mode rows. Shared files are selected by a level variable whose default is today's choice. The 900 MHz and ECO 1 databases, SPEF and views are rebuilt byte-identical (Block Specification, section 20.7).
+     - Byte comparison of the outputs of both released levels after the change (run record of the grade, section on the released levels), the power and sdc checks of the grade in sign-off
+   * - G-2
+     - The draft let the macros move while keeping the M7 straps. A west-edge RAM moved under one regular strap pair at 1 GHz (about 10 mW) roughly doubles the current per strap, about 12 mV or 1.7%, above the block's 1.5% share. The target check fails on any macro away from its set place. Only the die area goal held the outline, so a drifted pin would pass.
+     - Minor
+     - The macro places stay those of release 1.2. Outline, pins, straps and macro places come from the same settings, the target and pin checks run on the grade, and a frozen table holds it to the final layout of release 1.2 (Block Specification, section 20.3).
+     - ``check-targets`` and ``check-pins`` on the placed and final layouts of the grade, the frozen check of its sign-off, the pin-move fault of the own checks
+   * - G-3
+     - Release 1.1's gated netlist had +48.1 ps before recovery at 1,111 ps with 137 endpoints under 111.1 ps, so at 1,000 ps it starts 63 ps short. The clock-gate enables (+24.0 ps after recovery) lose the same 111 ps. The draft named only the lane loop and the counter SRAM write data.
+     - Minor
+     - The plan starts from release 1.2's detailed-route database timed at 1,000 ps before recovery and groups the failing endpoints by class, gate enables included (Block Specification, sections 20.4 and 20.5).
+     - Run record of the grade with that endpoint list (``make grade-start-endpoints``). It gives 136 endpoints under 0 ps by class (counter SRAM inputs 89 with the worst at −62.9 ps, scheduler cone 14 at −47.5 ps, erasure 3 at −37.5 ps, Forney 22 at −31.9 ps, lane loop 5 at −20.2 ps, Chien 3 at −12.1 ps) and the gate enables at +16.7 ps with 41 under 100 ps.

@@ -1092,3 +1092,228 @@ repair     eco_repair           hold and slew repair on new cells only, then rou
 fill       fill                 as in the release
 final      final                database, netlists, views and reports
 =========  ===================  =====================================================
+
+20 1 GHz Grade (Release 1.3)
+============================
+
+20.1 Grade
+----------
+
+Release 1.3 adds a faster grade of the block. It has the function of
+release 1.2, which is the copy of rtl/ with the ECO 1 patch applied
+(section 19), and is closed with core_clk at 1,000 ps at SS 0.63 V 100 °C,
+with hold also checked at FF. The grade is a drop-in for release 1.2 in the
+same chip floorplan. It has its own level name, gunsan_fec_1ghz, and is
+built by the full flow from synthesis. The RTL is not changed for the
+grade, so the latency stays 256 cycles and the lane still runs one loop
+iteration per cycle. The 900 MHz level and ECO 1 are not changed.
+
+Throughput follows the clock. The workload run measured 11,521 Mb/s at
+900 MHz, which scales by 1,111/1,000 to about 12.8 Gb/s at 1 GHz against
+the line rate of 9,953.28 Mb/s. The run record of the grade states the
+bench figure at 1 GHz. The testbench runs with its core period at 1.0 ns,
+so the AHB crossing is exercised at a clock ratio of 2.5.
+
+20.2 Constraints and Budgets
+----------------------------
+
+Only the functional mode changes. The functional constraints of the grade
+are those of section 18.1 with the core_clk period and every bound derived
+from it set again for 1,000 ps. The following table gives the changed
+values.
+
+=========================  ==========  ==========
+Item                       900 MHz     1 GHz
+=========================  ==========  ==========
+core_clk period            1,111 ps    1,000 ps
+Clock crossing max delay   1,111 ps    1,000 ps
+Reset inputs max delay     1,111 ps    1,000 ps
+Scan ports in func mode    222 ps      200 ps
+=========================  ==========  ==========
+
+The crossing is bounded by one period of core_clk, the shorter of the two
+clock periods, so that a held word has settled before its toggle is
+sampled. The reset inputs are bounded by one core_clk period as well,
+which limits their skew between the synchronizers of the two domains. The
+scan ports keep a fifth of the core period on each side in functional
+mode, which is 200 ps at 1,000 ps.
+
+The following table gives the values that stay as in section 18.1. The
+port budgets are absolute delays in the PCS, the deframer and the AHB
+fabric, which do not scale with the block's clock.
+
+=======================  ==================================================
+Item                     Value
+=======================  ==================================================
+Uncertainty, core_clk    setup 33 ps, hold 8 ps
+fab_clk                  2,500 ps, uncertainty setup 75 ps and hold 8 ps
+Derates                  0.95 and 1.05 on cells and nets, 0.90 and 1.10 on
+                         the SRAMs
+pcs\_ inputs             input delay 400 ps
+dfr\_ outputs            output delay 555 ps
+ahb\_ ports              input delay 1,250 ps, output delay 1,100 ps
+Shift mode               both clocks at 200 MHz, 12 balanced chains
+Drivers and loads        BUFx4 on every input, loads as in the constraints
+=======================  ==================================================
+
+20.3 Layout
+-----------
+
+The outline (227.07 × 136.24 µm, an L with the northeast notch), the pins
+with their layer, place and order, the M7 straps and the four macro places
+are read from the same floorplan settings as in release 1.2
+(flow/settings.tcl), not from a copy. The pins and outline of the grade's
+LEF are therefore equal to those of release 1.2.
+
+The macros stay in place because the integration notes give their places
+to the chip as fixed, and because the extra M7 strap pair stands over the
+west SRAM column. A west SRAM moved under one regular strap pair would draw
+about 10 mW at 1 GHz through it. That roughly doubles the current per
+strap and gives about 12 mV or 1.7% of drop, above the block's 1.5% share.
+
+The target and pin checks run on the placed and final layouts of the
+grade. Its sign-off configuration holds ports, pins, pin order and outline
+against the final layout of release 1.2 in a frozen table. The following
+table gives what may change against release 1.2. Each change needs a
+reason from a run of the grade.
+
+===================  =====================  ====================================
+Item                 In the grade           Run that gives the reason
+===================  =====================  ====================================
+Placement            built anew             new netlist and lane trees
+                                            (section 20.4)
+Core grid below M7   unchanged              static IR drop at the scaled SRAM
+                                            power (section 20.6)
+Clock tree           built anew             SRAM clock plan (section 20.5)
+Scan order           ordered by clock gate  shift hold buffers (section 20.5)
+===================  =====================  ====================================
+
+20.4 Lane Loop
+--------------
+
+At RVT the lane's iteration loop had about +150 ps of setup slack at
+1,111 ps in release 1.0, and +90.8 ps in release 1.1 after the repair
+buffered the broadcast. At 1,000 ps it is near zero or failing. Release
+1.2's routed database timed at 1,000 ps gives −20.2 ps on the loop, with 5
+failing loop endpoints. Synthesis leaves each of the 16 broadcast bits
+(gamma[7:0] and delta_0[7:0]) as one net of about 430 loads behind an
+inverter, which placement would buffer for slew alone.
+
+The grade plans the broadcast as a tree before global placement. The
+driving inverter of each bit becomes an SLVT INVx8, which feeds one SLVT
+BUFx12f for each group of seven lane elements. The 49 elements fall into
+seven equal groups, and placement puts each group's buffer at the centre of
+its loads. The following table gives the tree.
+
+============  ====================  =====  ===================
+Level         Cell                  Count  Loads each
+============  ====================  =====  ===================
+Root          INVx8_ASAP7_75t_SL    16     7 buffers
+Group         BUFx12f_ASAP7_75t_SL  112    49 to 70
+============  ====================  =====  ===================
+
+The tree's nets and cells are marked do-not-touch, so placement and repair
+neither rebuffer nor resize them. After placement every combinational cell
+of the lane (u_kes) with less than 60 ps of setup slack takes its SLVT
+twin. Flops and clock gates stay RVT. The Vt recovery of section 18.2
+leaves the lane's cells alone, as in release 1.1.
+
+20.5 SRAM Clocks and Scan Order
+-------------------------------
+
+Before leakage recovery the worst setup paths of release 1.0 were the
+counter SRAM write data. Hold buffers stand behind the last multiplexer of
+these paths, because the SRAM's clock pin sees the clock after the counter
+registers at FF and the SRAM asks for 50 ps of hold. The grade clocks each
+SRAM from the clock-tree net whose arrival comes closest to 50 ps (SS)
+before the mean arrival of the registers that launch into the SRAM. Only
+tree nets within 20 µm of its clock pins are candidates. The hold
+requirement is then met without buffers on the long path.
+
+The lead is derived at FF, where the SRAM asks for 50 ps of hold plus 8 ps
+of uncertainty. The launching flop's clock-to-output (about 47 to 56 ps)
+and the last multiplexer and inverter (about 20 to 30 ps) cover this only
+if the SRAM clock arrives no later than the launching registers. In
+release 1.2 the SRAM clock came about 20 ps after them at FF. The grade
+asks for a lead of about 25 ps at FF, which is about 50 ps at SS, the
+corner at which the clock plan is timed.
+
+Each stretch of a scan chain is ordered by leaf net, as in release 1.1.
+In the grade a stretch also finishes the leaves of one clock gate before
+it moves to the next gate. A shift step between gates crosses the most
+skew, and such steps took most of the shift hold buffers. The following
+table gives both choices at each level.
+
+===============  =============================  =============================
+Choice           900 MHz levels                 1 GHz grade
+===============  =============================  =============================
+SRAM clock feed  beside the nearest leaf        50 ps (SS) before the launch
+                                                mean, from a net within 20 µm
+Scan order       by leaf net                    by leaf net, one gate at a
+                                                time
+===============  =============================  =============================
+
+20.6 Power, Vt and Hold Targets
+-------------------------------
+
+Every target of the block holds on the grade. The following table gives
+the grade's own bounds and the figures that scale with the clock.
+
+===========================  ==================  ===================================
+Figure                       Bound               Derivation
+===========================  ==================  ===================================
+Standard-cell power, TT,     at most 20.9 mW     release 1.1's 18.8 mW × 1,111/1,000
+workload at 1 GHz activity
+Block power                  recorded
+SRAM power for IR, 1R1W      4.5 mW              4.0 mW scaled with the clock
+register files
+SRAM power for IR,           1.7 mW              1.5 mW scaled with the clock
+single-port counter RAMs
+Static IR drop               block grid within   the chip's budget in the
+                             1.5%                integration notes
+Vt mix after recovery        SLVT at most 25%,   as section 18.2
+                             RVT at least 35%
+Hold buffers                 at most 3,864       release 1.2, counted by class
+Cells                        below 100,000       the block's ceiling
+===========================  ==================  ===================================
+
+The sign-off limit of static IR drop stays 3% on each rail. The Vt mix is
+measured by the project's own Vt-mix check. The SRAM figures are rounded
+up. Synthesis runs at high effort for the grade, which also builds the
+netlist at medium effort and keeps the better of the two. The 900 MHz
+level keeps medium effort, with which release 1.1 was built.
+
+20.7 Levels and Sign-off
+------------------------
+
+One make variable, LEVEL, selects the level that the flow builds:
+gunsan_fec (the default) or gunsan_fec_1ghz. ECO 1 remains a set of stages
+on the 900 MHz database. The grade's targets run as make grade-TARGET (for
+example grade-final and grade-own-checks), which first makes its design
+file. The following table gives the files that each level owns.
+
+=======================  ==============================  ===================================
+Item                     gunsan_fec                      gunsan_fec_1ghz
+=======================  ==============================  ===================================
+Build folder             build/flow                      build/flow_1ghz
+Functional constraints   constraints/func.sdc            constraints/func_1ghz.sdc
+Design file              design.json                     the ECO 1 copy's, with core_clk
+                                                         period and target at 1.0 ns
+Committed views          views                           views/1ghz
+Layout picture           doc/layout.png                  doc/layout_1ghz.png
+Layout choices           flow/levels/gunsan_fec.tcl      flow/levels/gunsan_fec_1ghz.tcl
+                                                         over flow/levels/gunsan_fec.tcl
+Sign-off configuration   signoff/gunsan_fec.toml         signoff/gunsan_fec_1ghz.toml
+=======================  ==============================  ===================================
+
+The testbench takes its period from the design file of the grade. The
+sign-off configuration of the grade holds its own functional mode and
+scan-port rows, and the two 900 MHz levels share theirs in
+signoff/gunsan_fec_900mhz.toml. Files that the levels share default to the
+900 MHz choices. The 900 MHz and ECO 1 databases, SPEF and views are
+rebuilt byte-identical after the change, as the run record of the grade
+shows.
+
+A run of make signoff builds and signs off the three levels one after the
+other. CI adds the lock, design, bench and early checks of the grade, and
+its flow through global placement with the equivalence proof.
