@@ -14,11 +14,12 @@ GRADE_MAKE       = $(MAKE) --no-print-directory LEVEL=gunsan_fec_1ghz
 .PHONY: grade-src grade-own-checks
 
 # The grade's design file is the patched copy's with core_clk's period
-# and target at 1.0 ns, which the bench also takes as its period.
+# and target at 1.0 ns, which the bench also takes as its period, and
+# with the grade's functional constraints.
 $(GRADE_DESIGN): $(ECO1_DESIGN) flow/eco_design.py grade.mk
 	mkdir -p $(@D)
 	python3 flow/eco_design.py --design $(ECO1_DESIGN) --root $(ECO1_SRC) \
-	  --core-period-ns $(GRADE_PERIOD_NS) --out $@.new
+	  --core-period-ns $(GRADE_PERIOD_NS) --func-sdc constraints/func_1ghz.sdc --out $@.new
 	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
 
 grade-src: $(GRADE_DESIGN)

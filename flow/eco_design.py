@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--root", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--core-period-ns", type=float)
+    parser.add_argument("--func-sdc")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -41,6 +42,13 @@ def main():
             sys.exit("eco_design: the design file has no single core_clk entry")
         clocks[0]["period_ns"] = args.core_period_ns
         clocks[0]["target_ns"] = args.core_period_ns
+
+    # and names its own functional constraints in place of the 900 MHz ones
+    if args.func_sdc is not None:
+        sdc = design["flow"]["sdc"]
+        if "constraints/func.sdc" not in sdc:
+            sys.exit("eco_design: the design file's flow names no constraints/func.sdc")
+        design["flow"]["sdc"] = [args.func_sdc if path == "constraints/func.sdc" else path for path in sdc]
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)

@@ -298,6 +298,28 @@ if {$corner eq "slow"} {
     }
   }
   say [format "RVT %d  LVT %d  SLVT %d" [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL]]
+
+  # Hold buffers that the worst setup path into each write-data pin of
+  # the counter SRAMs passes, the cost of their 50 ps hold on setup
+  section "Counter SRAM write data, func"
+  set pins [get_pins {u_cnt_ram_*.u_macro/wd_in[*]}]
+  set buffers 0
+  set worst ""
+  foreach pin $pins {
+    set end [lindex [find_timing_paths -path_delay max -scenes func_$corner -to $pin] 0]
+    foreach point [$end points] {
+      set driver [$point pin]
+      if {[$driver is_driver] && [string match hold* [get_full_name [$driver instance]]]} {
+        incr buffers
+      }
+    }
+    if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+      set worst $end
+    }
+  }
+  say [format "%d write-data pins, %d hold buffers on their worst setup paths" [llength $pins] $buffers]
+  path_header
+  say [path_line $worst]
 }
 
 # ----------------------------------------------------------------------

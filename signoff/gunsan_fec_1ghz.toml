@@ -16,12 +16,18 @@ def   = "build/flow_1ghz/final/gunsan_fec.def"
 gds   = "build/flow_1ghz/final/gunsan_fec.gds"
 
 # ----------------------------------------------------------------------
-# Functional mode
+# Modes
 # ----------------------------------------------------------------------
 
+# The functional mode comes first, since sign-off takes the first as the
+# main mode.  Shift is the 900 MHz levels' own.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func_1ghz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
 
 # The chains carry nothing in this mode.  A fifth of the 1.0 ns core
 # period keeps their ends near the pins.

@@ -1,13 +1,17 @@
 # ----------------------------------------------------------------------
-# gunsan_fec_900mhz.toml   Functional mode of the 900 MHz levels
+# gunsan_fec_900mhz.toml   Modes of the 900 MHz levels
 # ----------------------------------------------------------------------
 
-# Included by gunsan_fec.toml and gunsan_fec_eco1.toml.  The 1 GHz grade
-# has its own.
+# Included by gunsan_fec.toml and gunsan_fec_eco1.toml ahead of the
+# shared file.  The 1 GHz grade names its own.
 
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------
 # Ports, scan ports in functional mode

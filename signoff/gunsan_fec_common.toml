@@ -6,10 +6,8 @@
 # Modes
 # ----------------------------------------------------------------------
 
-# Each level names its functional mode in a file of its own.
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
+# Each level names its modes in a file of its own, the functional mode
+# first, since sign-off takes the first as the main mode (power, IR).
 
 # ----------------------------------------------------------------------
 # Macros
