@@ -16,6 +16,23 @@ gunsan_fec,std_cell_power_mw,17.3495
 gunsan_fec,synth_cells,69139
 gunsan_fec,timed_endpoints,42761
 gunsan_fec,wire_length_um,432865
+gunsan_fec_1ghz,bench_latency_cycles,256
+gunsan_fec_1ghz,bench_throughput_mbps,12800
+gunsan_fec_1ghz,block_power_mw,48.2009
+gunsan_fec_1ghz,cell_area_um2,11445
+gunsan_fec_1ghz,core_area_um2,29349.5
+gunsan_fec_1ghz,die_area_um2,30936.5
+gunsan_fec_1ghz,excepted_endpoints,7698
+gunsan_fec_1ghz,exceptions,12
+gunsan_fec_1ghz,hold_slack_ns,0.01243
+gunsan_fec_1ghz,max_delays_ns,6
+gunsan_fec_1ghz,period_ns,1
+gunsan_fec_1ghz,power_mw,48.2009
+gunsan_fec_1ghz,setup_slack_ns,0.023746
+gunsan_fec_1ghz,std_cell_power_mw,19.1237
+gunsan_fec_1ghz,synth_cells,68318
+gunsan_fec_1ghz,timed_endpoints,42804
+gunsan_fec_1ghz,wire_length_um,445091
 gunsan_fec_eco1,bench_latency_cycles,256
 gunsan_fec_eco1,bench_throughput_mbps,11521.2
 gunsan_fec_eco1,block_power_mw,43.3317
