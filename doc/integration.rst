@@ -560,3 +560,62 @@ not counted twice. The models' setup and hold arcs agree with the block's
 own timing to 0.1 ps, but their output delay arcs carry no derate, so the
 chip must apply its own on-chip variation to them. ASAP7 has one set of
 extraction rules, so the two SPEF files hold the same parasitics.
+
+11 The 1 GHz Grade
+==================
+
+Release 1.3 adds a second grade of the block, ``gunsan_fec_1ghz``, for a
+chip whose core clock runs at 1.0 GHz. It has the function, ports,
+register map and latency of release 1.2 (256 cycles) and takes the place
+of release 1.2 in the same floorplan. Its abstract (``views/1ghz/
+gunsan_fec.lef``) is byte-identical to release 1.2's, so outline, notch,
+pins, pin order, supply pins and M7 straps are those of sections 1 to 3,
+and the four SRAMs stand where section 1.2 places them. fab_clk stays at
+400 MHz, and the port budgets of section 4.2 are unchanged, since they
+are the neighbours' own delays.
+
+11.1 What Differs for the Chip
+------------------------------
+
+The grade's layout inside the outline is its own, built from synthesis at
+1,000 ps, so the chip must use the grade's own timing models, parasitics
+and netlist, never release 1.2's. The following table gives the figures
+that differ, from sign-off run 33 and the grade's flow reports on the
+same layout (runs table, run 31).
+
+======================================  ==============  ==============
+Figure                                  Release 1.2     1 GHz grade
+======================================  ==============  ==============
+core_clk                                900 MHz         1.0 GHz
+Standard-cell power, workload, TT       17.27 mW        19.12 mW
+SRAM power (Liberty and added figures)  26.06 mW        29.08 mW
+Block power, workload, TT               43.33 mW        48.20 mW
+Leakage of the standard cells, TT       11.70 µW        16.33 µW
+Leakage of the standard cells, SS       146.8 µW        174.0 µW
+Static IR drop, VDD / VSS               0.94 / 0.99%    1.04 / 1.11%
+core_clk mean arrival, ideal edge,      305.9 / 216.8   325.7 / 230.2
+SS / TT / FF (ps)                       / 166.8         / 176.6
+core_clk arrival spread, SS (ps)        47.0            63.6
+fab_clk mean arrival, ideal edge, SS    154.7 ps        156.0 ps
+dfr_valid clock-to-output, SS model     448.9 ps        464.6 ps
+pcs_valid hold, SS model                213.5 ps        195.1 ps
+======================================  ==============  ==============
+
+The release 1.2 columns of clock arrival are release 1.1's (section
+4.1), since the ECO kept the tree. The SRAM power for the IR analysis is
+the specification's figures scaled with the clock, 4.5 mW for each 1R1W
+macro and 1.7 mW for each single-port macro. The drop stays within the
+block's 1.5% share of the chip budget. The grade's core_clk arrives about
+20 ps later than release 1.2's at SS, so a chip that balances its tree to
+the block must take the latency from the grade's Liberty views, and the
+dfr\_ and ahb\_ clock-to-output arcs move by the same amount.
+
+11.2 Hand-off Views of the Grade
+--------------------------------
+
+``make grade-views`` builds the views of section 10 from the grade's
+final layout into ``build/flow_1ghz/final/views/``. The abstract and the
+timing models at SS and FF are committed in ``views/1ghz/`` and compared
+with the rebuilt ones by the grade's sign-off. The scan chains are 12
+balanced chains of 860 to 861 flops as in section 6, but their order is
+the grade's own and is given by its scan chain table.
