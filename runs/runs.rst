@@ -7,8 +7,9 @@ Gunsan-FEC Flow Runs
 =====================
 
 Each row is a run of the flow to GDS, or of the sign-off command on its
-result, that decided something. Rows from 18 on are runs of ECO 1 on the
-release 1.1 database (level gunsan_fec_eco1). Slacks are in ps. Setup is taken at SS in
+result, that decided something. Rows 18 to 27 are runs of ECO 1 on the
+release 1.1 database (level gunsan_fec_eco1), rows from 28 on runs of
+the 1 GHz grade (level gunsan_fec_1ghz, core_clk at 1,000 ps). Slacks are in ps. Setup is taken at SS in
 functional mode and hold at FF. Flow rows give the flow's own timing on
 global-route estimates, sign-off rows the command's timing on extracted
 parasitics. The cell area counts standard cells without fill and taps.
@@ -109,4 +110,19 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
      clone             (release)                                                 SIGNOFF PASS (31), nothing open
 27   0285417, same     sign-off      +26.7  0    9.3   0         0    11,485     signoff run --release on ECO 1: SIGNOFF
      clone             (release)                                                 PASS (32), nothing open; release 1.2
+28   ac5ea65 on the    timing only   -62.9  yes  .     .         .    11,464     Release 1.2's routed database before
+     release 1.2                                                                 recovery at 1,000 ps: 136 endpoints under
+     database                                                                    0 ps (counter SRAM 89, lane loop 5), TNS
+                                                                                 -3,892 ps; see 2026-12-25-grade-1ghz.rst
+29   scratch copy of   flow final    +22.0  0    13.3  2         0    11,390     Grade with release 1.1's choices: closes,
+     ac5ea65                                                                     but 4,181 hold buffers, lane loop +92.9
+30   ac5ea65           flow final    +22.0  0    14.1  2         0    11,383     First grade run: +93.8 before recovery;
+                                                                                 five lane clock gates made SLVT, own scan
+                                                                                 check could not build them
+31   043a64c           flow final    +22.1  0    12.6  4         0    11,445     Grade as released: lane loop +154.4,
+                                                                                 3,189 hold buffers, SLVT 0.33 %
+32   043a64c           sign-off      +23.7  0    12.4  4         0    11,445     FAIL: power and crossings, ERROR IR and
+                                                                                 goals; shift taken as the main mode
+33   66f2f4c (layout   sign-off      +23.7  0    12.4  4         0    11,445     SIGNOFF PASS (31), recorded in
+     of 043a64c)                                                                 signoff.csv; 19.12 mW, IR 1.11 %
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
