@@ -124,6 +124,17 @@ u_forney.slot_pointer), and the lane's loop is::
     select         88.1   11.4%
     data path     771.5
 
+The placement differs from release 1.1's (``doc/placement_1ghz.png``,
+made by ``make grade-placement-picture``). The placer split the lane
+between the southeast leg and a band along the north edge, with the
+erasure unit and the syndromes below that band and the Chien unit in the
+middle. Each group buffer of the broadcast sits among its seven elements,
+so the split costs the tree's root net its length across the die but
+not the loop its margin.
+
+.. image:: ../doc/placement_1ghz.png
+   :width: 600
+
 The lane holds 138 SLVT cells (the 112 group buffers, 16 root inverters
 and 10 more), 173 LVT and 18,149 RVT. The 34 gate enables under 100 ps
 have +22.6 ps at worst. No router violation was left, and global routing
