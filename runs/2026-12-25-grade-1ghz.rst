@@ -212,6 +212,17 @@ on the placed and the final layout, and the pin table equals both. The
 gate checks (``make grade-gate-checks``) give the 235 enables +22.6 ps of
 setup at SS and +65.1 ps of hold at FF.
 
+Run 34 built and signed off all three levels from a clean clone of
+14919f3 with ``make signoff SIGNOFF_FLAGS=--release`` in 60.5 minutes:
+release 1.1 ``SIGNOFF PASS`` (31 passed), ECO 1 (32) and the grade (32),
+each at the release bars with nothing open or unrun, the lock and the
+record compared, and the own checks passing on each layout. Its 900 MHz
+and ECO 1 builds equalled release 1.2's file for file (170 stage files),
+and its grade build equalled run 31's (49 files). CI in another clean
+clone of the same commit, with an empty home folder, passed in 9.7
+minutes with the three levels side by side, on the same machine as run
+34.
+
 5 Not Done
 ==========
 

@@ -125,4 +125,9 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
                                                                                  goals; shift taken as the main mode
 33   66f2f4c (layout   sign-off      +23.7  0    12.4  4         0    11,445     SIGNOFF PASS (31), recorded in
      of 043a64c)                                                                 signoff.csv; 19.12 mW, IR 1.11 %
+34   14919f3, clean    sign-off      +23.7  0    12.4  4         0    11,445     make signoff SIGNOFF_FLAGS=--release from
+     clone             (three                                                    a clean clone: release 1.1 PASS (31), ECO 1
+                       levels,                                                   PASS (32), grade PASS (32), all at the
+                       release)                                                  release bars; own checks pass on all three;
+                                                                                 layouts byte-identical to runs 25 and 31
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
