@@ -110,7 +110,7 @@ $(eval $(call stage,pdn,flow/pdn.tcl,$(BUILD)/scan_swap/$(DESIGN).odb))
 # The 1 GHz grade plans the lane's broadcast trees before placement and
 # gives the lane's loop SLVT after it.
 ifeq ($(LEVEL),gunsan_fec_1ghz)
-$(eval $(call stage,lane_tree,flow/lane_tree.tcl,$(BUILD)/pdn/$(DESIGN).odb,flow/scan_query.tcl flow/report.tcl))
+$(eval $(call stage,lane_tree,flow/lane_tree.tcl,$(BUILD)/pdn/$(DESIGN).odb,flow/scan_query.tcl))
 $(eval $(call stage,lane_vt,flow/lane_vt.tcl,$(BUILD)/place/$(DESIGN).odb,$(FUNC_SDC) flow/scan_query.tcl flow/report.tcl))
 GLOBAL_PLACE_FROM := lane_tree
 CTS_FROM          := lane_vt

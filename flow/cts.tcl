@@ -68,19 +68,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$t
 # leaf's own registers keep their slew.
 proc leaf_nets {port} {
   set leaves {}
-  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
+  foreach net [repeater_nets [[[ord::get_db_block] findBTerm $port] getNet]] {
     set is_leaf 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      if {[$iterm isInputSignal] && [is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
         set is_leaf 1
-      } elseif {[is_repeater $inst]} {
-        lappend nets [[lindex [signal_iterms $inst out] 0] getNet]
       }
     }
     set driver [net_driver $net]
@@ -111,20 +103,6 @@ foreach pin $macro_clock_pins {
 # closest to sram_clock_lead ps (SS) before their mean, among the nets
 # that pass within sram_clock_reach um of the pins.  Otherwise it is fed
 # beside the nearest leaf.
-proc tree_nets {root} {
-  set found {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
-        lappend nets [[lindex [signal_iterms [$iterm getInst] out] 0] getNet]
-      }
-    }
-  }
-  return $found
-}
 
 proc rise_arrival {pin_name} {
   set arrival [get_property [get_pins $pin_name] arrival_max_rise]
@@ -211,7 +189,7 @@ dict for {key iterms} $pins_of {
     lassign [launch_arrival $macro_name] launch launchers
     set target [expr {$launch - $sram_clock_lead - $buffer_delay}]
     set best_error ""
-    foreach net [tree_nets [$block findNet $root_name]] {
+    foreach net [repeater_nets [$block findNet $root_name]] {
       set driver [net_driver $net]
       if {![string match *dbITerm* $driver] || [net_reach $net $px $py] > $sram_clock_reach * $dbu} {
         continue
@@ -347,16 +325,11 @@ proc leaf_order {stretch} {
 set gate_of_leaf [dict create]
 proc gate_of {leaf_name} {
   global gate_of_leaf
-  if {[dict exists $gate_of_leaf $leaf_name]} {
-    return [dict get $gate_of_leaf $leaf_name]
+  if {![dict exists $gate_of_leaf $leaf_name]} {
+    set source [source_of [[ord::get_db_block] findNet $leaf_name]]
+    dict set gate_of_leaf $leaf_name [expr {[string match *dbITerm* $source] ? [[$source getInst] getName] : [$source getName]}]
   }
-  set driver [net_driver [[ord::get_db_block] findNet $leaf_name]]
-  while {[string match *dbITerm* $driver] && [is_repeater [$driver getInst]]} {
-    set driver [net_driver [[lindex [signal_iterms [$driver getInst] in] 0] getNet]]
-  }
-  set gate [expr {[string match *dbITerm* $driver] ? [[$driver getInst] getName] : [$driver getName]}]
-  dict set gate_of_leaf $leaf_name $gate
-  return $gate
+  return [dict get $gate_of_leaf $leaf_name]
 }
 
 # Leaf changes and Manhattan length of the shift steps of a stretch

@@ -4,7 +4,6 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scan_query.tcl]
-source [file join [file dirname [info script]] report.tcl]
 open_stage
 
 set block [ord::get_db_block]
@@ -23,20 +22,11 @@ set db    [ord::get_db]
 proc broadcast_nets {flop} {
   global lane_tree_elements
   set found {}
-  set nets [list [pin_net $flop QN]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} {
-      continue
-    }
+  foreach net [repeater_nets [pin_net $flop QN]] {
     set loads 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      incr loads
-      if {[is_repeater [$iterm getInst]]} {
-        lappend nets [[lindex [signal_iterms [$iterm getInst] out] 0] getNet]
+      if {[$iterm isInputSignal]} {
+        incr loads
       }
     }
     if {$loads > 8 * $lane_tree_elements} {

@@ -20,21 +20,6 @@ estimate_parasitics -placement
 # take their SLVT twin, so that the loop is fast before repair works on
 # any other path.  Cells with a clock pin (flops, clock gates) stay RVT,
 # and the Vt recovery leaves the lane's cells alone.
-proc worst_output_slack {inst} {
-  set worst ""
-  foreach iterm [signal_iterms $inst out] {
-    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "" || $pin eq "NULL"} {
-      continue
-    }
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
 set before [sta::worst_slack -max]
 set chosen {}
 foreach inst [$block getInsts] {
@@ -44,7 +29,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set twin [$db findMaster ${stem}SL]
-  set slack [worst_output_slack $inst]
+  set slack [output_slack $inst]
   if {$twin ne "NULL" && $slack ne "" && $slack < $lane_slvt_slack} {
     lappend chosen [list $inst $twin]
   }

@@ -50,6 +50,29 @@ proc scene_slacks {} {
   return $result
 }
 
+# Worst setup slack over the cell's outputs, in every scene, which bounds
+# every path through the cell.  Empty when no timed path passes.
+proc output_slack {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack > 1e6} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # ----------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------

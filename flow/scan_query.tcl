@@ -81,6 +81,26 @@ proc is_scan_flop {inst} {
   return [expr {[is_flop $inst] && [[$inst getMaster] findMTerm SI] ne "NULL"}]
 }
 
+# A net and every net behind it through buffers and inverters, nearest
+# first.
+proc repeater_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+        set out [[lindex [signal_iterms [$iterm getInst] out] 0] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Loads of a net, followed forward through buffers and inverters, as a
 # list of {iterm or bterm, inversions on the way}.
 proc forward_loads {net {inverted 0}} {
