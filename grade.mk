@@ -48,10 +48,12 @@ grade-own-checks: $(GRADE_DESIGN)
 # Release 1.2's routed database before leakage recovery, timed with the
 # grade's constraints: every setup endpoint under 0 ps and under 100 ps,
 # by path class.
+# The database is asked for only when it is missing, so that the grade's
+# constraints never reach the 900 MHz stages' input hashes.
 GRADE_START := $(BUILD)/detail_route/$(DESIGN).odb
 
 .PHONY: grade-start-endpoints
-grade-start-endpoints: $(GRADE_START) flow/endpoint_classes.tcl constraints/func_1ghz.sdc
+grade-start-endpoints: $(if $(wildcard $(GRADE_START)),,$(GRADE_START))
 	$(call layout,flow/endpoint_classes.tcl,$(GRADE_START),$(GRADE)/start/failing,FUNC_SDC=constraints/func_1ghz.sdc ENDPOINT_LIMIT=0)
 	$(call layout,flow/endpoint_classes.tcl,$(GRADE_START),$(GRADE)/start/near,FUNC_SDC=constraints/func_1ghz.sdc ENDPOINT_LIMIT=100)
 	@cat $(GRADE)/start/failing/endpoint_classes.rpt $(GRADE)/start/near/endpoint_classes.rpt

@@ -160,11 +160,12 @@ clock-latency-fault: $(FINAL_IF_MISSING)
 # ----------------------------------------------------------------------
 
 # Endpoints under ENDPOINT_LIMIT ps on the routed stage ENDPOINT_STAGE,
-# with the level's constraints
+# with the level's constraints, read as it stands like the reports above
 ENDPOINT_STAGE ?= detail_route
 ENDPOINT_LIMIT ?= 0
 
 .PHONY: endpoint-classes
-endpoint-classes: $(BUILD)/$(ENDPOINT_STAGE)/$(DESIGN).odb flow/endpoint_classes.tcl
-	$(call layout,flow/endpoint_classes.tcl,$<,$(REPORTS)/endpoints_$(ENDPOINT_STAGE),ENDPOINT_LIMIT=$(ENDPOINT_LIMIT))
+ENDPOINT_DB := $(BUILD)/$(ENDPOINT_STAGE)/$(DESIGN).odb
+endpoint-classes: $(if $(wildcard $(ENDPOINT_DB)),,$(ENDPOINT_DB))
+	$(call layout,flow/endpoint_classes.tcl,$(ENDPOINT_DB),$(REPORTS)/endpoints_$(ENDPOINT_STAGE),ENDPOINT_LIMIT=$(ENDPOINT_LIMIT))
 	@cat $(REPORTS)/endpoints_$(ENDPOINT_STAGE)/endpoint_classes.rpt
