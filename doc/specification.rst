@@ -1227,8 +1227,9 @@ these paths, because the SRAM's clock pin sees the clock after the counter
 registers at FF and the SRAM asks for 50 ps of hold. The grade clocks each
 SRAM from the clock-tree net whose arrival comes closest to 50 ps (SS)
 before the mean arrival of the registers that launch into the SRAM. Only
-tree nets within 20 µm of its clock pins are candidates. The hold
-requirement is then met without buffers on the long path.
+tree nets within 20 µm of its clock pins are candidates. The lead, not
+buffers behind the last multiplexer, then meets the hold requirement, as
+far as a tree net within reach gives it.
 
 The lead is derived at FF, where the SRAM asks for 50 ps of hold plus 8 ps
 of uncertainty. The launching flop's clock-to-output (about 47 to 56 ps)
