@@ -9,7 +9,6 @@ open_stage
 read_constraints func
 
 set block [ord::get_db_block]
-set db    [ord::get_db]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
@@ -25,10 +24,10 @@ set chosen {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match u_kes.* [$inst getName]] || [$master isBlock] || [$master findMTerm CLK] ne "NULL"
-      || [$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
+      || [$inst isDoNotTouch] || ![regexp {_ASAP7_75t_(R|L)$} [$master getName]]} {
     continue
   }
-  set twin [$db findMaster ${stem}SL]
+  set twin [twin $master SL]
   set slack [output_slack $inst]
   if {$twin ne "NULL" && $slack ne "" && $slack < $lane_slvt_slack} {
     lappend chosen [list $inst $twin]

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] report.tcl]
 
 # Each corner is timed in a session of its own with only its Liberty
 # loaded, and both modes are scenes of that corner.  Setup is read at
@@ -289,14 +290,7 @@ if {$corner eq "slow"} {
   # The lane's cells, and the planned broadcast trees where a level has
   # them, by threshold flavour
   section "Lane cells by flavour"
-  set flavours [dict create R 0 L 0 SL 0]
-  foreach inst [$block getInsts] {
-    set name [plain [$inst getName]]
-    if {([string match u_kes.* $name] || [string match lane_buf_* $name])
-        && [regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
-      dict incr flavours $flavour
-    }
-  }
+  set flavours [vt_mix {u_kes.* lane_buf_*}]
   say [format "RVT %d  LVT %d  SLVT %d" [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL]]
 
   # Hold buffers that the worst setup path into each write-data pin of

@@ -6,13 +6,25 @@
 # Threshold voltage mix
 # ----------------------------------------------------------------------
 
-# Standard cells by threshold flavour, from the master's suffix.  Fill,
-# taps, decaps and macros are not counted.
-proc vt_mix {} {
+# Standard cells by threshold flavour, from the master's suffix, of the
+# instances whose plain name matches one of the patterns.  Fill, taps,
+# decaps and macros are not counted.
+proc vt_mix {{patterns *}} {
   set mix [dict create R 0 L 0 SL 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ni {CORE}} {
+      continue
+    }
+    set plain [string map {\\ {}} [$inst getName]]
+    set kept 0
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        set kept 1
+        break
+      }
+    }
+    if {!$kept} {
       continue
     }
     set name [$master getName]
@@ -24,6 +36,19 @@ proc vt_mix {} {
     }
   }
   return $mix
+}
+
+# The same function in another flavour, with the same footprint and pins,
+# or NULL
+proc twin {master flavour} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem]} {
+    return NULL
+  }
+  set other [[ord::get_db] findMaster $stem$flavour]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  return $other
 }
 
 proc vt_shares {mix} {

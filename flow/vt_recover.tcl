@@ -8,7 +8,6 @@ open_stage {slow fast}
 read_scenes 1
 read_input_parasitics
 
-set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------
@@ -125,18 +124,6 @@ if {!$recover} {
 # The _R, _L and _SL cells of one function share footprint and pins, so
 # swapMaster changes no wire.  Cells on no timed path (clock tree, tie
 # and constant nets) keep their flavour.
-proc twin {master flavour} {
-  global db
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem]} {
-    return NULL
-  }
-  set other [$db findMaster $stem$flavour]
-  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
-    return NULL
-  }
-  return $other
-}
-
 set candidates {}
 set untimed    0
 foreach inst [$block getInsts] {
