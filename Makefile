@@ -13,7 +13,9 @@ export THREADS FLOW_HOME
 
 # The flow below builds one level a call.  gunsan_fec is the 900 MHz
 # block of release 1.1 and the default; gunsan_fec_1ghz is the 1 GHz
-# grade of release 1.3, built from ECO 1's patched sources (grade.mk).
+# grade of release 1.3, built from ECO 1's patched sources (grade.mk);
+# gunsan_fec_spare is the spare-cell base of release 1.4, the same
+# sources at 900 MHz with spare cells (spare.mk).
 # ECO 1 (gunsan_fec_eco1) is a set of stages on the 900 MHz database
 # (eco.mk).  Each level has its own build folder, functional constraints,
 # design file, committed views and layout picture; the shift constraints,
@@ -39,8 +41,19 @@ OWN_OUT        := build/ownchecks_1ghz
 ifeq ($(wildcard $(DESIGN_FILE)),)
 $(error $(DESIGN_FILE) is missing: the grade's targets run as make grade-TARGET, which makes it first)
 endif
+else ifeq ($(LEVEL),gunsan_fec_spare)
+BUILD          := build/flow_spare
+FUNC_SDC       := constraints/func.sdc
+DESIGN_FILE    := build/eco1/src/design.json
+VIEWS_DIR      := views/spare
+LAYOUT_PICTURE := doc/layout_spare.png
+PLACE_PICTURE  := doc/placement_spare.png
+OWN_OUT        := build/ownchecks_spare
+ifeq ($(wildcard $(DESIGN_FILE)),)
+$(error $(DESIGN_FILE) is missing: the base's targets run as make spare-TARGET, which makes it first)
+endif
 else
-$(error LEVEL is $(LEVEL): it must be gunsan_fec or gunsan_fec_1ghz)
+$(error LEVEL is $(LEVEL): it must be gunsan_fec, gunsan_fec_1ghz or gunsan_fec_spare)
 endif
 export LEVEL FUNC_SDC
 
@@ -119,7 +132,16 @@ GLOBAL_PLACE_FROM := pdn
 CTS_FROM          := place
 endif
 $(eval $(call stage,global_place,flow/global_place.tcl,$(BUILD)/$(GLOBAL_PLACE_FROM)/$(DESIGN).odb,$(FUNC_SDC)))
-$(eval $(call stage,scan_stitch,flow/scan_stitch.tcl,$(BUILD)/global_place/$(DESIGN).odb,flow/scan_query.tcl))
+
+# The spare-cell base sets its spare modules on their grid after the
+# first placement, so that the chains take in the spare flops.
+ifeq ($(LEVEL),gunsan_fec_spare)
+$(eval $(call stage,spare_insert,flow/spare_insert.tcl,$(BUILD)/global_place/$(DESIGN).odb,flow/scan_query.tcl))
+STITCH_FROM := spare_insert
+else
+STITCH_FROM := global_place
+endif
+$(eval $(call stage,scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(STITCH_FROM)/$(DESIGN).odb,flow/scan_query.tcl))
 $(eval $(call stage,place,flow/place.tcl,$(BUILD)/scan_stitch/$(DESIGN).odb,$(FUNC_SDC)))
 
 # From the clock tree on, every stage times both modes at both corners.
@@ -293,3 +315,4 @@ include eco.mk
 ifeq ($(LEVEL),gunsan_fec)
 include grade.mk
 endif
+include spare.mk
