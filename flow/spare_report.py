@@ -1,0 +1,684 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# spare_report.py   Spare modules, their wiring and their reach
+# ----------------------------------------------------------------------
+
+import argparse
+import math
+import re
+import statistics
+import sys
+import textwrap
+from collections import Counter, defaultdict
+from pathlib import Path
+
+DESIGN = "gunsan_fec"
+STAGES = ["spare_insert", "scan_stitch", "place", "cts", "global_route", "detail_route",
+          "vt_recover", "eco", "fill", "final"]
+
+REACH         = 20.0
+OUTLIER_SHARE = 0.05
+GROUP_MIN     = 8
+GROUP_UNITS   = ("u_stats", "u_ahb")
+SCAN_ENABLE   = "scan_en"
+TIE_CELLS     = {"TIELO": "low", "TIEHI": "high"}
+
+FAMILY  = re.compile(r"^(.+?)(?:x\d+(?:p\d+)?f?|xp\d+)_ASAP7_75t_[A-Z]+$")
+UNIT    = re.compile(r"^(u_[^.]+)\.")
+SKIPPED = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+PLACED  = ("PLACED", "FIXED", "COVER")
+SWAPPED = ("E", "W", "FE", "FW")
+
+faults = []
+
+
+def fail(text):
+    faults.append(f"spare_report  FAIL  {text}")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def family(master):
+    match = FAMILY.match(master)
+    return match.group(1) if match else master
+
+
+# ----------------------------------------------------------------------
+# Cell library
+# ----------------------------------------------------------------------
+
+class Master:
+    def __init__(self, name):
+        self.name  = name
+        self.block = False
+        self.size  = (0.0, 0.0)
+        self.pins  = {}
+
+    def signal_pins(self, direction):
+        return [pin for pin, (way, use) in self.pins.items()
+                if way == direction and use in ("SIGNAL", "CLOCK")]
+
+    def is_flop(self):
+        return not self.block and "CLK" in self.pins and "GCLK" not in self.pins
+
+    def is_repeater(self):
+        if self.block or self.name.startswith("ICG"):
+            return False
+        return len(self.signal_pins("INPUT")) == 1 and len(self.signal_pins("OUTPUT")) == 1
+
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        if not Path(path).is_file():
+            fail(f"no cell library {path}")
+            continue
+        master = None
+        pin = None
+        with open(path) as text:
+            for line in text:
+                fields = line.split()
+                if not fields:
+                    continue
+                key = fields[0]
+                if key == "MACRO":
+                    master = Master(fields[1])
+                    masters[master.name] = master
+                    pin = None
+                elif master is None:
+                    continue
+                elif key == "PIN":
+                    pin = fields[1]
+                    master.pins[pin] = ["INPUT", "SIGNAL"]
+                elif key == "END" and len(fields) > 1:
+                    if fields[1] == pin:
+                        pin = None
+                    elif fields[1] == master.name:
+                        master = None
+                elif pin is None and key == "CLASS":
+                    master.block = fields[1] == "BLOCK"
+                elif pin is None and key == "SIZE":
+                    master.size = (float(fields[1]), float(fields[3]))
+                elif pin is not None and key == "DIRECTION":
+                    master.pins[pin][0] = fields[1]
+                elif pin is not None and key == "USE":
+                    master.pins[pin][1] = fields[1]
+    return masters
+
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+class Layout:
+    def __init__(self, path, masters):
+        self.path       = path
+        self.masters    = masters
+        self.units      = None
+        self.components = {}
+        self.ports      = {}
+        self.members    = defaultdict(list)
+        self.net_of     = {}
+
+    def master(self, inst):
+        component = self.components.get(inst)
+        return self.masters.get(component[0]) if component else None
+
+    def box(self, inst):
+        name, x, y, orient = self.components[inst]
+        width, height = self.masters[name].size if name in self.masters else (0.0, 0.0)
+        if orient in SWAPPED:
+            width, height = height, width
+        x, y = x / self.units, y / self.units
+        return x, y, x + width, y + height
+
+    def centre(self, inst):
+        x0, y0, x1, y1 = self.box(inst)
+        return (x0 + x1) / 2, (y0 + y1) / 2
+
+    # A port drives its net when it is an input of the block.
+    def direction(self, inst, pin):
+        if inst == "PIN":
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(self.ports.get(pin))
+        master = self.master(inst)
+        if master is None or pin not in master.pins:
+            return None
+        return master.pins[pin][0]
+
+    def drivers(self, net):
+        return [member for member in self.members.get(net, ()) if self.direction(*member) == "OUTPUT"]
+
+    def loads(self, net):
+        return [member for member in self.members.get(net, ()) if self.direction(*member) == "INPUT"]
+
+    def trace(self, net):
+        """Source of a net through buffers and inverters, as (name, inversions, problem)."""
+        inversions = 0
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            drivers = self.drivers(net)
+            if len(drivers) != 1:
+                return None, inversions, f"{len(drivers)} drivers on {plain(net)}"
+            inst, pin = drivers[0]
+            if inst == "PIN":
+                return pin, inversions, None
+            master = self.master(inst)
+            if not master.is_repeater():
+                return plain(inst), inversions, None
+            if master.name.startswith("INV"):
+                inversions += 1
+            net = self.net_of.get((inst, master.signal_pins("INPUT")[0]))
+            if net is None:
+                return None, inversions, f"{plain(inst)} has an open input"
+        return None, inversions, f"loop through {plain(net)}"
+
+
+def statements(text, section):
+    tokens = []
+    for line in text:
+        stripped = line.strip()
+        if stripped.startswith("END " + section):
+            return
+        tokens.extend(stripped.split())
+        if tokens and tokens[-1] == ";":
+            yield tokens
+            tokens = []
+    raise EOFError(section)
+
+
+def read_components(text, layout, declared, keep):
+    count = 0
+    for tokens in statements(text, "COMPONENTS"):
+        if tokens[0] != "-":
+            continue
+        count += 1
+        if not keep(tokens[1]):
+            continue
+        x = y = 0
+        orient = "N"
+        for i, token in enumerate(tokens):
+            if token in PLACED:
+                x, y, orient = int(tokens[i + 2]), int(tokens[i + 3]), tokens[i + 5]
+                break
+        layout.components[tokens[1]] = (tokens[2], x, y, orient)
+    if count != declared:
+        fail(f"{layout.path}: COMPONENTS holds {count} cells, {declared} declared")
+
+
+def read_pins(text, layout, declared):
+    count = 0
+    for tokens in statements(text, "PINS"):
+        if tokens[0] != "-":
+            continue
+        count += 1
+        layout.ports[tokens[1]] = tokens[tokens.index("DIRECTION") + 1] if "DIRECTION" in tokens else "INPUT"
+    if count != declared:
+        fail(f"{layout.path}: PINS holds {count} pins, {declared} declared")
+
+
+# Only the connections ahead of a net's first '+' are read.  The routing
+# after them is passed over line by line, since the final layout's NETS
+# runs to millions of lines.
+def read_nets(text, layout, declared):
+    count = 0
+    net = None
+    for line in text:
+        stripped = line.lstrip()
+        if stripped.startswith("- "):
+            tokens = stripped.split()
+            net = tokens[1]
+            count += 1
+            tokens = tokens[2:]
+        elif net is not None:
+            tokens = stripped.split()
+        elif stripped.startswith("END NETS"):
+            break
+        else:
+            continue
+
+        i = 0
+        while i < len(tokens):
+            token = tokens[i]
+            if token == "(":
+                inst, pin = tokens[i + 1], tokens[i + 2]
+                if inst != "*":
+                    layout.members[net].append((inst, pin))
+                    layout.net_of[(inst, pin)] = net
+                i = tokens.index(")", i) + 1
+            elif token in ("+", ";"):
+                net = None
+                break
+            else:
+                i += 1
+    else:
+        raise EOFError("NETS")
+    if count != declared:
+        fail(f"{layout.path}: NETS holds {count} nets, {declared} declared")
+
+
+def skip_section(text, section):
+    for line in text:
+        if line.startswith("END " + section):
+            return
+    raise EOFError(section)
+
+
+def read_def(path, masters, full):
+    """COMPONENTS, and with full also PINS and NETS, or None when unreadable."""
+    if not Path(path).is_file():
+        fail(f"no {path}")
+        return None
+    layout = Layout(path, masters)
+    wanted = {"COMPONENTS", "PINS", "NETS"} if full else {"COMPONENTS"}
+    keep = (lambda name: True) if full else (lambda name: name.startswith("spare_"))
+    found = set()
+    try:
+        with open(path) as text:
+            for line in text:
+                fields = line.split(None, 2)
+                key = fields[0] if fields else ""
+                if key == "UNITS":
+                    layout.units = int(line.split()[3])
+                elif key == "COMPONENTS":
+                    read_components(text, layout, int(fields[1]), keep)
+                    found.add(key)
+                    if not full:
+                        break
+                elif key == "PINS" and full:
+                    read_pins(text, layout, int(fields[1]))
+                    found.add(key)
+                elif key == "NETS" and full:
+                    read_nets(text, layout, int(fields[1]))
+                    found.add(key)
+                elif key == "SPECIALNETS":
+                    skip_section(text, key)
+    except EOFError as error:
+        fail(f"{path}: {error} has no end")
+        return None
+    except (ValueError, IndexError) as error:
+        fail(f"{path}: unparsed text ({error})")
+        return None
+
+    for section in sorted(wanted - found):
+        fail(f"{path}: no {section}")
+    if layout.units is None:
+        fail(f"{path}: no UNITS DISTANCE MICRONS")
+    if wanted - found or layout.units is None:
+        return None
+
+    if full:
+        unknown = [inst for inst, _ in layout.net_of if inst != "PIN" and inst not in layout.components]
+        if unknown:
+            fail(f"{path}: nets name {len(unknown)} pins of missing cells, first {plain(unknown[0])}")
+        missing = sorted({entry[0] for entry in layout.components.values() if entry[0] not in masters})
+        if missing:
+            fail(f"{path}: {len(missing)} cells are in no library, first {missing[0]}")
+    return layout
+
+
+# ----------------------------------------------------------------------
+# Base inputs
+# ----------------------------------------------------------------------
+
+def read_cell_table(path):
+    """{role: (cell, row, tie)} of the level's spare_cells."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+        return {}
+    match = re.search(r"^set spare_cells\s*\{(.*?)\}", text, re.S | re.M)
+    tokens = match.group(1).split() if match else []
+    if not tokens or len(tokens) % 4:
+        fail(f"{path}: no spare_cells table of role, cell, row and tie")
+        return {}
+    return {tokens[i]: (tokens[i + 1], tokens[i + 2], tokens[i + 3]) for i in range(0, len(tokens), 4)}
+
+
+def read_spares(path, cell_table):
+    modules = {}
+    if not path.is_file():
+        fail(f"no {path}")
+        return modules
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 10:
+            fail(f"{path}:{number}: unparsed line")
+            continue
+        roles = fields[9].split(",")
+        for role in roles:
+            if role not in cell_table:
+                fail(f"{path}:{number}: role {role} is not in spare_cells")
+        modules[fields[0]] = {"clock_source": fields[6], "roles": [role for role in roles if role in cell_table]}
+    if not modules:
+        fail(f"{path}: no spare modules")
+    return modules
+
+
+def read_chains(path):
+    """{instance: [(chain, position)]} of a chain map, or None without one."""
+    if not path.is_file():
+        fail(f"no {path}")
+        return None
+    places = defaultdict(list)
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 6 or not fields[0].isdigit() or not fields[1].isdigit():
+            fail(f"{path}:{number}: unparsed line")
+            continue
+        places[fields[2]].append((int(fields[0]), int(fields[1])))
+    if not places:
+        fail(f"{path}: no chain elements")
+    return places
+
+
+# ----------------------------------------------------------------------
+# Wiring checks
+# ----------------------------------------------------------------------
+
+def check_input(layout, inst, pin, wanted):
+    net = layout.net_of.get((inst, pin))
+    if net is None:
+        fail(f"{inst} {pin} unconnected, not on {wanted}")
+    elif net != wanted:
+        fail(f"{inst} {pin} on {plain(net)}, not {wanted}")
+
+
+def check_tie(layout, module, tie, cell):
+    net = f"{module}_{tie}"
+    master = layout.master(cell)
+    outputs = master.signal_pins("OUTPUT")
+    drivers = layout.drivers(net)
+    if drivers != [(cell, pin) for pin in outputs]:
+        shown = ", ".join(f"{plain(inst)} {pin}" for inst, pin in drivers) or "nothing"
+        fail(f"{net} driven by {shown}, not {cell}")
+    for pin in outputs:
+        driven = layout.net_of.get((cell, pin))
+        if driven is None or not layout.loads(driven):
+            fail(f"{cell} {pin} drives nothing")
+
+
+def check_gate(layout, inst, wanted):
+    master = layout.master(inst)
+    for pin in master.signal_pins("INPUT"):
+        check_input(layout, inst, pin, wanted)
+    for pin in master.signal_pins("OUTPUT"):
+        net = layout.net_of.get((inst, pin))
+        if net is not None:
+            fail(f"{inst} output {pin} on {plain(net)}")
+
+
+def check_flop(layout, inst, wanted, clock_source, chains):
+    check_input(layout, inst, "D", wanted)
+    for pin in ("CLK", "SE", "SI"):
+        if (inst, pin) not in layout.net_of:
+            fail(f"{inst} {pin} unconnected")
+
+    enable = layout.net_of.get((inst, "SE"))
+    if enable is not None:
+        source, inversions, problem = layout.trace(enable)
+        if problem:
+            fail(f"{inst} SE has no source, {problem}")
+        elif source != SCAN_ENABLE or inversions % 2:
+            fail(f"{inst} SE comes from {source}{' inverted' if inversions % 2 else ''}, not {SCAN_ENABLE}")
+
+    clock = layout.net_of.get((inst, "CLK"))
+    source = "-"
+    if clock is not None:
+        source, _, problem = layout.trace(clock)
+        if problem:
+            fail(f"{inst} CLK has no source, {problem}")
+            source = "-"
+        elif source != clock_source:
+            fail(f"{inst} clocked from {source}, from {clock_source} in spares.tsv")
+
+    places = chains.get(inst, []) if chains is not None else []
+    on = sorted({chain for chain, _ in places})
+    if chains is not None and not places:
+        fail(f"{inst} on no chain")
+    elif len(on) > 1:
+        fail(f"{inst} on {len(on)} chains ({' '.join(map(str, on))})")
+    elif len(places) > 1:
+        fail(f"{inst} on chain {on[0]} {len(places)} times")
+    chain, position = places[0] if len(places) == 1 else ("-", "-")
+    return [inst, layout.components[inst][0], plain(clock) if clock else "-", source, chain, position]
+
+
+# ----------------------------------------------------------------------
+# Reach of units and register groups
+# ----------------------------------------------------------------------
+
+def body(layout, cells):
+    """Box of the cells less the share farthest from their median point."""
+    centres = [layout.centre(cell) for cell in cells]
+    middle_x = statistics.median(x for x, _ in centres)
+    middle_y = statistics.median(y for _, y in centres)
+    ranked = sorted(zip(cells, centres), key=lambda item: math.hypot(item[1][0] - middle_x, item[1][1] - middle_y))
+    kept = [layout.box(cell) for cell, _ in ranked[:len(ranked) - int(len(ranked) * OUTLIER_SHARE)]]
+    return (min(b[0] for b in kept), min(b[1] for b in kept), max(b[2] for b in kept), max(b[3] for b in kept))
+
+
+def distance(point, box):
+    x, y = point
+    return math.hypot(max(box[0] - x, 0.0, x - box[2]), max(box[1] - y, 0.0, y - box[3]))
+
+
+def unit_cells(layout):
+    units = defaultdict(list)
+    groups = defaultdict(list)
+    for inst, (name, _, _, _) in layout.components.items():
+        match = UNIT.match(plain(inst))
+        master = layout.masters.get(name)
+        if not match or master is None or master.block or SKIPPED.match(name):
+            continue
+        units[match.group(1)].append(inst)
+        if match.group(1) in GROUP_UNITS and master.is_flop():
+            group = re.split(r"[\[$]", plain(inst), 1)[0]
+            groups[re.sub(r"_reg$", "", group)].append(inst)
+    return units, {group: cells for group, cells in groups.items() if len(cells) >= GROUP_MIN}
+
+
+# ----------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------
+
+def table(header, rows):
+    rows = [header] + rows
+    widths = [max(len(str(row[i])) for row in rows) for i in range(len(header))]
+    lines = []
+    for row in rows:
+        cells = [str(value).rjust(width) if isinstance(value, int) else str(value).ljust(width)
+                 for value, width in zip(row, widths)]
+        lines.append("  ".join(cells).rstrip())
+    return lines
+
+
+def heading(title):
+    return ["", title, "-" * len(title)]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Report and check the spare cells of the base.")
+    parser.add_argument("--build", required=True, type=Path)
+    parser.add_argument("--stage", required=True, choices=STAGES[2:])
+    parser.add_argument("--def", dest="layout", help="layout in place of the stage's own")
+    parser.add_argument("--cells", required=True, help="level file with spare_cells")
+    parser.add_argument("--lef", required=True, nargs="+")
+    parser.add_argument("--out", required=True, type=Path)
+    args = parser.parse_args()
+
+    checked = args.layout or str(args.build / args.stage / f"{DESIGN}.def")
+    stages = STAGES[:STAGES.index(args.stage) + 1]
+    chain_stage = "cts" if "cts" in stages else "scan_stitch"
+
+    masters = read_lefs(args.lef)
+    cell_table = read_cell_table(args.cells)
+    modules = read_spares(args.build / "spare_insert" / "spares.tsv", cell_table)
+    chains = read_chains(args.build / chain_stage / "chains.map")
+
+    # Roles by kind
+    for role, (name, _, _) in cell_table.items():
+        if name not in masters:
+            fail(f"spare cell {name} of {role} is in no library")
+    kinds = {}
+    for role, (name, _, _) in cell_table.items():
+        if name in masters and masters[name].is_flop():
+            kinds[role] = "flop"
+        elif family(name) in TIE_CELLS:
+            kinds[role] = "tie"
+        else:
+            kinds[role] = "gate"
+    tie_role = {TIE_CELLS[family(name)]: role for role, (name, _, _) in cell_table.items() if kinds[role] == "tie"}
+    gate_families = list(dict.fromkeys(family(name) for role, (name, _, _) in cell_table.items()
+                                       if kinds[role] == "gate"))
+    expected = {f"{module}_{role}": (module, role) for module, entry in modules.items() for role in entry["roles"]}
+
+    # Presence at every stage
+    counts = {stage: Counter() for stage in stages}
+    layout = None
+    for stage in stages:
+        path = checked if stage == args.stage else str(args.build / stage / f"{DESIGN}.def")
+        found = read_def(path, masters, stage == args.stage)
+        if found is None:
+            continue
+        if stage == args.stage:
+            layout = found
+        for inst, (module, role) in sorted(expected.items()):
+            inserted = cell_table[role][0]
+            if inst not in found.components:
+                fail(f"{inst} ({inserted}) missing at {stage}")
+                continue
+            name = found.components[inst][0]
+            if kinds[role] == "flop" and family(name) != family(inserted):
+                fail(f"{inst} is {name} at {stage}, no {family(inserted)} flop")
+            elif kinds[role] != "flop" and name != inserted:
+                fail(f"{inst} is {name} at {stage}, inserted as {inserted}")
+            else:
+                counts[stage][role] += 1
+
+    # Wiring at the checked stage
+    flop_rows = []
+    if layout:
+        for module, entry in sorted(modules.items()):
+            for tie, role in sorted(tie_role.items()):
+                if f"{module}_{role}" in layout.components and tie in {cell_table[r][2] for r in entry["roles"]}:
+                    check_tie(layout, module, tie, f"{module}_{role}")
+            for role in entry["roles"]:
+                inst = f"{module}_{role}"
+                wanted = f"{module}_{cell_table[role][2]}"
+                if inst not in layout.components:
+                    continue
+                if kinds[role] == "gate":
+                    check_gate(layout, inst, wanted)
+                elif kinds[role] == "flop":
+                    flop_rows.append(check_flop(layout, inst, wanted, entry["clock_source"], chains))
+
+    # Modules and cells
+    lines = [f"spare_report  {DESIGN}_spare at {args.stage}, {checked}"]
+    lines += heading("Modules and cells")
+    by_cell = Counter()
+    broken = set()
+    for inst, (module, role) in expected.items():
+        if layout and inst in layout.components:
+            by_cell[layout.components[inst][0]] += 1
+        else:
+            broken.add(module)
+    roles_of = defaultdict(list)
+    for role, (name, _, _) in cell_table.items():
+        roles_of[name].append(role)
+    lines.append(f"modules      {len(modules)} in spares.tsv, {len(modules) - len(broken)} whole at {args.stage}")
+    lines.append(f"spare cells  {sum(by_cell.values())} of {len(expected)}")
+    lines.append("")
+    lines += table(["cell", "roles", "count"],
+                   [[name, " ".join(roles_of.get(name, ["resized"])), count] for name, count in sorted(by_cell.items())])
+
+    # Cells at every stage
+    lines += heading("Spare cells after each stage")
+    inserted = Counter(role for _, role in expected.values())
+    rows = []
+    for role, (name, _, _) in cell_table.items():
+        shown = f"{family(name)}x*" if kinds[role] == "flop" else name
+        rows.append([role, shown] + [counts[stage][role] for stage in stages] + [inserted[role]])
+    rows.append(["total", ""] + [sum(counts[stage].values()) for stage in stages] + [len(expected)])
+    lines += table(["role", "cell"] + stages + ["inserted"], rows)
+
+    # Spare flops
+    lines += heading(f"Spare flops on the chains of {chain_stage}")
+    lines += table(["flop", "cell", "clock net", "clock source", "chain", "position"], flop_rows)
+    lines.append("")
+    by_source = defaultdict(set)
+    for row in flop_rows:
+        by_source[row[3]].add(row[0])
+    lines += table(["clock source", "flops", "modules"],
+                   [[source, len(flops), len({flop.rsplit("_", 1)[0] for flop in flops})]
+                    for source, flops in sorted(by_source.items())])
+
+    # Units and register groups
+    if layout:
+        module_points = defaultdict(list)
+        flop_points = []
+        for inst, (module, role) in expected.items():
+            if inst in layout.components:
+                module_points[module].append(layout.centre(inst))
+                if kinds[role] == "flop":
+                    flop_points.append(layout.centre(inst))
+        centres = {module: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+                   for module, points in module_points.items()}
+        gates_of = {module: Counter(family(cell_table[role][0]) for role in entry["roles"]
+                                    if kinds[role] == "gate" and f"{module}_{role}" in layout.components)
+                    for module, entry in modules.items()}
+        units, groups = unit_cells(layout)
+        small = []
+
+        def reach_rows(sets):
+            rows = []
+            for label, cells in sorted(sets.items()):
+                box = body(layout, cells)
+                width, height = box[2] - box[0], box[3] - box[1]
+                near = sorted(module for module, point in centres.items() if distance(point, box) <= REACH)
+                gates = sum((gates_of[module] for module in near), Counter())
+                flops = sum(1 for point in flop_points if distance(point, box) <= REACH)
+                mark = ""
+                if max(width, height) < REACH:
+                    mark = "small"
+                    small.append((label, near))
+                rows.append([label, len(cells), f"{width:.1f} x {height:.1f}", len(near)] +
+                            [gates[name] for name in gate_families] + [flops, mark])
+            return rows
+
+        columns = ["cells", "body um", "modules"] + gate_families + ["flops", ""]
+        lines += heading(f"Spare cells within {REACH:g} um of each unit")
+        lines += table(["unit"] + columns, reach_rows(units))
+        lines += heading(f"Register groups of {' and '.join(GROUP_UNITS)}, {GROUP_MIN} flops or more")
+        lines += table(["group"] + columns, reach_rows(groups))
+        lines.append("")
+        lines += textwrap.wrap(
+            f"A body is the box of the cells less the {OUTLIER_SHARE:.0%} farthest from their median point. "
+            f"A module counts when the mean of its cells lies within {REACH:g} um of the box, and a flop "
+            f"when its own centre does. Small bodies are under {REACH:g} um both ways, and these modules "
+            f"are near them.", 76)
+        lines.append("")
+        lines += table(["body", "modules"], [[label, " ".join(near) or "none"] for label, near in small])
+
+    # Verdict
+    lines += heading("Checks")
+    lines.append(f"checked  {len(expected)} spare cells at {len(stages)} stages, "
+                 f"the wiring of {len(modules)} modules at {args.stage}")
+    lines += faults
+    lines.append("spare_report  FAIL" if faults else "spare_report  pass")
+
+    args.out.mkdir(parents=True, exist_ok=True)
+    (args.out / "spare_report.rpt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
