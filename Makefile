@@ -213,12 +213,13 @@ own-checks:
 endif
 
 # Release 1.1 is signed off first, then ECO 1 on top of it, then the
-# 1 GHz grade.  Each configuration runs alone, since a whole run takes
-# most of the memory.
+# 1 GHz grade and the spare-cell base.  Each configuration runs alone,
+# since a whole run takes most of the memory.
 ECO1_SIGNOFF_OUT  ?= build/signoff_eco1
 GRADE_SIGNOFF_OUT ?= build/signoff_1ghz
+SPARE_SIGNOFF_OUT ?= build/signoff_spare
 
-signoff: final eco1-final eco1-views grade-final grade-views
+signoff: final eco1-final eco1-views grade-final grade-views spare-final spare-views
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -226,6 +227,8 @@ signoff: final eco1-final eco1-views grade-final grade-views
 	$(MAKE) eco1-own-checks || status=1; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN)_1ghz.toml --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_spare.toml --out $(SPARE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) spare-own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------
