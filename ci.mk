@@ -6,7 +6,7 @@ CI_OUT  := build/ci
 UNIT_OUT := build/unit
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS)
 
-.PHONY: ci ci-function ci-eco1 ci-grade ci-base ci-levels ci-model unit
+.PHONY: ci ci-function ci-eco1 ci-grade ci-spare ci-base ci-levels ci-model unit
 
 # ----------------------------------------------------------------------
 # Reference model and vectors
@@ -70,14 +70,27 @@ ci-grade: grade-src
 	$(GRADE_MAKE) equivalence
 	$(GRADE_MAKE) early
 
+# Spare-cell base: its sign-off groups on the patched copy, its flow
+# through placement with the spares inserted and the flow checks, the pin
+# table, the spare report, the equivalence proof and the early check
+ci-spare: $(ECO1_DESIGN)
+	signoff run signoff/$(DESIGN)_spare.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/signoff_spare
+	$(SPARE_MAKE) ci-flow
+	$(SPARE_MAKE) check-pins
+	$(SPARE_MAKE) spare-report
+	$(SPARE_MAKE) spare-report-fault
+	$(SPARE_MAKE) equivalence
+	$(SPARE_MAKE) early
+
 # ----------------------------------------------------------------------
 # Everything that CI runs
 # ----------------------------------------------------------------------
 
 # The levels run side by side, each on its share of the threads.  Their
 # build folders and sign-off outputs are their own, and the patched copy
-# that ECO 1 and the grade share is made before they start.
-CI_LEVEL_THREADS ?= 5
+# that ECO 1, the grade and the spare-cell base share is made before
+# they start.
+CI_LEVEL_THREADS ?= 4
 
 ci-base:
 	$(MAKE) ci-function
@@ -87,11 +100,11 @@ ci-base:
 	$(MAKE) equivalence
 	$(MAKE) early
 
-ci-levels: ci-base ci-eco1 ci-grade
+ci-levels: ci-base ci-eco1 ci-grade ci-spare
 
 ci:
 	$(MAKE) ci-model
 	$(MAKE) unit
 	$(MAKE) grade-src
-	$(MAKE) -j3 --output-sync=recurse THREADS=$(CI_LEVEL_THREADS) ci-levels
+	$(MAKE) -j4 --output-sync=recurse THREADS=$(CI_LEVEL_THREADS) ci-levels
 	@echo "ci: passed"
