@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+import pya
+
 # KLayout leaves the script's own folder off the module path, so it is
 # added here to find the shared drawing code.
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -43,6 +45,8 @@ UNITS = [
 ]
 COLOR = {unit: color for unit, color, _ in UNITS}
 MACRO_UNITS = {"u_data_ram", "u_rel_ram", "u_cnt_ram_0", "u_cnt_ram_1"}
+SPARE_MODULE = re.compile(r"^(spare_c[0-9]+_r[0-9]+)_")
+SPARE_COLOR  = 0x000000
 
 
 def unit_of(name):
@@ -68,8 +72,12 @@ layers = {unit: drawing.layer(index + 10) for index, (unit, _, _) in enumerate(U
 counts = {unit: 0 for unit in COLOR}
 sums = {unit: [0.0, 0.0] for unit in COLOR}
 macro_boxes = {}
+spare_boxes = {}
 for name, master, x, y, orient in components:
     box = drawing.footprint(master, x, y, orient)
+    spare = SPARE_MODULE.match(name)
+    if spare:
+        spare_boxes[spare.group(1)] = spare_boxes.get(spare.group(1), pya.Box()) + box
     unit = unit_of(name)
     drawing.top.shapes(layers[unit]).insert(box)
     counts[unit] += 1
@@ -81,6 +89,15 @@ for name, master, x, y, orient in components:
 missing = sorted(MACRO_UNITS - set(macro_boxes))
 if missing:
     fail("no macro placed for " + ", ".join(missing))
+
+# A spare module is two rows of small cells, so a ring far larger than
+# the module marks its place.
+spare_layer = drawing.layer(40)
+spare_radius = int(2.6 * units_per_um)
+for box in spare_boxes.values():
+    center = box.center()
+    ring = pya.Box(center.x - spare_radius, center.y - spare_radius, center.x + spare_radius, center.y + spare_radius)
+    drawing.top.shapes(spare_layer).insert(pya.Polygon.ellipse(ring, 24))
 
 drawing.outline(die, blockages)
 
@@ -94,6 +111,8 @@ entries = []
 for unit, _, title in UNITS:
     label = title if unit in ("hold", "other") else "%s  %s" % (unit, title)
     entries.append((layers[unit], label, False))
+if spare_boxes:
+    entries.append((spare_layer, "spare modules (%d)" % len(spare_boxes), True))
 drawing.legend(entries, 6)
 
 # ----------------------------------------------------------------------
@@ -105,6 +124,8 @@ styles = [
     (drawing.notch_layer,   0xE8E8E8, 0xA0A0A0, 5, 0),
 ]
 styles += [(layers[unit], color, color, 0, 0) for unit, color, _ in UNITS]
+if spare_boxes:
+    styles.append((spare_layer, SPARE_COLOR, SPARE_COLOR, 1, 3))
 styles += [
     (drawing.text_layer,    0x000000, 0x000000, 0, 0),
     (drawing.label_layer,   0xFFFFFF, 0xFFFFFF, 0, 0),
