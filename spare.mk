@@ -40,7 +40,7 @@ endif
 
 ifeq ($(LEVEL),gunsan_fec_spare)
 
-.PHONY: spare-report spare-report-fault
+.PHONY: spare-report spare-report-cut spare-report-fault
 
 # The placed base by default, the final one with SPARE_REPORT_STAGE=final.
 # Every stage from the insertion up to it is read, and nothing is rebuilt.
@@ -51,14 +51,16 @@ SPARE_REPORT        = python3 flow/spare_report.py --build $(BUILD) --cells flow
 spare-report:
 	@$(SPARE_REPORT) --stage $(SPARE_REPORT_STAGE) --out $(BUILD)/check/spare_$(SPARE_REPORT_STAGE)
 
-# A copy of the placed base loses one module's nand0, and its inv0 input
-# moves from the high tie net to the low one.
+# A copy of the placed base (or of SPARE_FAULT_STAGE's) loses one
+# module's nand0, and its inv0 input moves from the high tie net to the
+# low one.
 SPARE_FAULT        := $(BUILD)/fault/spare
+SPARE_FAULT_STAGE  ?= place
 SPARE_FAULT_MODULE := spare_c05_r00
 SPARE_FAULT_REPORT := $(SPARE_FAULT)/check/spare_report.rpt
 
-spare-report-fault:
-	@test -f $(BUILD)/place/$(DESIGN).def || { echo "spare-report-fault: no $(BUILD)/place/$(DESIGN).def"; false; }
+spare-report-cut:
+	@test -f $(BUILD)/$(SPARE_FAULT_STAGE)/$(DESIGN).def || { echo "spare-report-cut: no $(BUILD)/$(SPARE_FAULT_STAGE)/$(DESIGN).def"; false; }
 	@rm -rf $(SPARE_FAULT)
 	@mkdir -p $(SPARE_FAULT)
 	awk -v gone=$(SPARE_FAULT_MODULE)_nand0 -v moved=$(SPARE_FAULT_MODULE)_inv0 -v low=$(SPARE_FAULT_MODULE)_low ' \
@@ -66,10 +68,12 @@ spare-report-fault:
 	  $$1 == "-" && $$2 == gone { next } \
 	  { gsub("\\( " gone " [A-Z0-9]+ \\) ?", ""); sub("\\( " moved " A \\) ?", "") } \
 	  $$1 == "-" && $$2 == low { sub(low, low " ( " moved " A )") } \
-	  { print }' $(BUILD)/place/$(DESIGN).def > $(SPARE_FAULT)/$(DESIGN).def
-	@if $(SPARE_REPORT) --stage place --def $(SPARE_FAULT)/$(DESIGN).def --out $(SPARE_FAULT)/check > /dev/null; then \
+	  { print }' $(BUILD)/$(SPARE_FAULT_STAGE)/$(DESIGN).def > $(SPARE_FAULT)/$(DESIGN).def
+
+spare-report-fault: spare-report-cut
+	@if $(SPARE_REPORT) --stage $(SPARE_FAULT_STAGE) --def $(SPARE_FAULT)/$(DESIGN).def --out $(SPARE_FAULT)/check > /dev/null; then \
 	  echo "spare-report-fault: the report passed a base with a gate gone and an input off its tie"; false; \
-	elif grep -qx 'spare_report  FAIL  $(SPARE_FAULT_MODULE)_nand0 (NAND2x1_ASAP7_75t_R) missing at place' $(SPARE_FAULT_REPORT) \
+	elif grep -qx 'spare_report  FAIL  $(SPARE_FAULT_MODULE)_nand0 (NAND2x1_ASAP7_75t_R) missing at $(SPARE_FAULT_STAGE)' $(SPARE_FAULT_REPORT) \
 	  && grep -qx 'spare_report  FAIL  $(SPARE_FAULT_MODULE)_inv0 A on $(SPARE_FAULT_MODULE)_low, not $(SPARE_FAULT_MODULE)_high' $(SPARE_FAULT_REPORT) \
 	  && test $$(grep -c '^spare_report  FAIL  ' $(SPARE_FAULT_REPORT)) -eq 2; then \
 	  echo "spare-report-fault: the report failed on the missing gate and the moved input alone, as it must"; \

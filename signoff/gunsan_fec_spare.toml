@@ -22,6 +22,13 @@ what   = "unread_input"
 names  = ["ahb_htrans[0]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "AHB inputs that the register map does not need: HWDATA[31:4] (no writable bit there) and HTRANS[0] (NONSEQ and SEQ are treated alike)"
 
+# A chain may end on a spare flop of fab_clk, as on a bridge flop.
+[[crossing]]
+scheme = "other"
+from   = ["spare_*"]
+to     = ["scan_out"]
+reason = "spare flops reach scan_out only along their chain; scan_out carries data only in shift mode, where one tester clock drives both clock ports in phase, and in functional mode the port is unused"
+
 # ----------------------------------------------------------------------
 # Abstract of release 1.2
 # ----------------------------------------------------------------------
@@ -108,3 +115,16 @@ build   = "make spare-own-pin-move THREADS=4 && mv build/ownchecks_spare/faults/
 command = "make spare-check-targets THREADS=4"
 says    = "check_targets  FAIL  pin pcs_valid"
 needs   = ["build/flow_spare/place/gunsan_fec.odb"]
+
+# One spare gate is removed from the base's final layout, and one spare
+# input moves to the other tie net.  The report reads every stage's DEF.
+[[fault]]
+name    = "spare_gate_removed"
+build   = "make spare-spare-report-cut SPARE_FAULT_STAGE=final && mv build/flow_spare/fault/spare/gunsan_fec.def build/flow_spare/final/gunsan_fec.def"
+command = "make spare-spare-report SPARE_REPORT_STAGE=final"
+says    = "spare_report  FAIL  spare_c05_r00_nand0 (NAND2x1_ASAP7_75t_R) missing at final"
+needs   = ["build/flow_spare/spare_insert/gunsan_fec.def", "build/flow_spare/scan_stitch/gunsan_fec.def",
+           "build/flow_spare/place/gunsan_fec.def", "build/flow_spare/cts/gunsan_fec.def",
+           "build/flow_spare/global_route/gunsan_fec.def", "build/flow_spare/detail_route/gunsan_fec.def",
+           "build/flow_spare/vt_recover/gunsan_fec.def", "build/flow_spare/eco/gunsan_fec.def",
+           "build/flow_spare/fill/gunsan_fec.def", "build/flow_spare/final/gunsan_fec.def"]
