@@ -9,9 +9,11 @@ source [file join [file dirname [info script]] gunsan_fec.tcl]
 # ----------------------------------------------------------------------
 
 # The 1 GHz grade's SRAM clock plan and chain order (specification,
-# section 20.5).
+# section 20.5), with twice the reach: within 20 um the data SRAM's best
+# tree net came 47 ps late of its 50 ps lead, within 40 um every SRAM's
+# comes within 10 ps (specification, section 21.4).
 set sram_clock_lead  50
-set sram_clock_reach 20
+set sram_clock_reach 40
 set chain_order      gate
 
 # ----------------------------------------------------------------------
