@@ -134,10 +134,13 @@ endif
 $(eval $(call stage,global_place,flow/global_place.tcl,$(BUILD)/$(GLOBAL_PLACE_FROM)/$(DESIGN).odb,$(FUNC_SDC)))
 
 # The spare-cell base sets its spare modules on their grid after the
-# first placement, so that the chains take in the spare flops.
+# first placement, so that the chains take in the spare flops, and sets
+# the spare flops free after placement.
 ifeq ($(LEVEL),gunsan_fec_spare)
 $(eval $(call stage,spare_insert,flow/spare_insert.tcl,$(BUILD)/global_place/$(DESIGN).odb,flow/scan_query.tcl))
+$(eval $(call stage,spare_free,flow/spare_free.tcl,$(BUILD)/place/$(DESIGN).odb,flow/scan_query.tcl))
 STITCH_FROM := spare_insert
+CTS_FROM    := spare_free
 else
 STITCH_FROM := global_place
 endif

@@ -348,8 +348,8 @@ foreach module $modules {
 close $table
 
 # Spare gates and ties are kept from sizing, buffering and Vt recovery.
-# The flops stay free, since the clock tree builder stops on a flop that
-# it may not touch.
+# The flops are not, since the clock-tree builder stops on a flop that it
+# may not touch.
 foreach inst $held {
   $inst setDoNotTouch 1
 }
@@ -359,17 +359,16 @@ foreach inst $held {
 # ----------------------------------------------------------------------
 
 # The modules already stand on legal sites, so they are held while every
-# other cell takes one.  The gates and ties then stay put for the rest of
-# the flow, and the flops are set free again.
+# other cell takes one.  The gates and ties stay put for the rest of the
+# flow.  The flops stay beside them through the placement with the
+# chains, which would otherwise pull them up to 26 um away, and are set
+# free before the clock tree (flow/spare_free.tcl).
 foreach inst [concat $held $spare_flops] {
   $inst setPlacementStatus FIRM
 }
 global_connect
 detailed_placement
 check_placement
-foreach inst $spare_flops {
-  $inst setPlacementStatus PLACED
-}
 
 # ----------------------------------------------------------------------
 # Report

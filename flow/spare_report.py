@@ -13,7 +13,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 DESIGN = "gunsan_fec"
-STAGES = ["spare_insert", "scan_stitch", "place", "cts", "global_route", "detail_route",
+STAGES = ["spare_insert", "scan_stitch", "place", "spare_free", "cts", "global_route", "detail_route",
           "vt_recover", "eco", "fill", "final"]
 
 REACH         = 20.0

@@ -124,7 +124,8 @@ build   = "make spare-spare-report-cut SPARE_FAULT_STAGE=final && mv build/flow_
 command = "make spare-spare-report SPARE_REPORT_STAGE=final"
 says    = "spare_report  FAIL  spare_c05_r00_nand0 (NAND2x1_ASAP7_75t_R) missing at final"
 needs   = ["build/flow_spare/spare_insert/gunsan_fec.def", "build/flow_spare/scan_stitch/gunsan_fec.def",
-           "build/flow_spare/place/gunsan_fec.def", "build/flow_spare/cts/gunsan_fec.def",
+           "build/flow_spare/place/gunsan_fec.def", "build/flow_spare/spare_free/gunsan_fec.def",
+           "build/flow_spare/cts/gunsan_fec.def",
            "build/flow_spare/global_route/gunsan_fec.def", "build/flow_spare/detail_route/gunsan_fec.def",
            "build/flow_spare/vt_recover/gunsan_fec.def", "build/flow_spare/eco/gunsan_fec.def",
            "build/flow_spare/fill/gunsan_fec.def", "build/flow_spare/final/gunsan_fec.def"]
