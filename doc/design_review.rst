@@ -289,3 +289,54 @@ following table gives, and the limits needed no change.
      - Minor
      - The plan starts from release 1.2's detailed-route database timed at 1,000 ps before recovery and groups the failing endpoints by class, gate enables included (Block Specification, sections 20.4 and 20.5).
      - Run record of the grade with that endpoint list (``make grade-start-endpoints``). It gives 136 endpoints under 0 ps by class (counter SRAM inputs 89 with the worst at −62.9 ps, scheduler cone 14 at −47.5 ps, erasure 3 at −37.5 ps, Forney 22 at −31.9 ps, lane loop 5 at −20.2 ps, Chien 3 at −12.1 ps) and the gate enables at +16.7 ps with 41 under 100 ps.
+
+Spare-Cell Base of Release 1.4
+==============================
+
+The first plan of release 1.4 was an area derivative of the block on an
+outline of at most 25,800 µm², with spare cells. It was reviewed against
+the block requirements, the sign-off checks and the released project, and
+the review found four serious faults and two minor ones. The first turned
+the release into a spare-cell base on the outline of release 1.2, and the
+plan of the Block Specification, section 21, follows from the rows of the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S-1
+     - A 5:3 die of 25,800 µm² has an L core of about 19,200 µm². The gated netlist, the macros and the spare cells take about 12,000 µm² and would start there near 62%, above the 54% of the requirements and past the floorplan's stop at 60%. At 54% the die could shrink only to about 29,700 µm², 4% below release 1.2.
+     - Serious
+     - The area derivative is dropped. The base keeps the outline, pins, M7 straps and macro places of release 1.2 from the same floorplan settings, and a frozen table of its sign-off holds ports, pins, pin order and outline against release 1.2's final layout (Block Specification, section 21.1).
+     - Die-area goal, target check and pin check of the base, its frozen check
+   * - S-2
+     - A 30 µm pitch gives about 25 modules of two flops and eight gates on the L core. One to four of them lie within 20 µm of a unit under 18 µm across, such as the AHB slave or a counter group, which is at most 32 gates, 8 flops and 4 XOR gates. The fix that the base is for needs 40 gates, and an 8-bit compare alone takes eight XOR gates.
+     - Serious
+     - A 15 µm pitch, which gives 105 modules, with an XOR2 and an XNOR2 in each module. A module whose grid point is blocked takes the nearest clear place within half a pitch. The grid is sized from the worked case of a 40-gate, 8-flop fix (Block Specification, sections 21.2 and 21.5).
+     - Worked case of section 21.5, counted on the placed base by the spare report (``make spare-spare-report``). The placed counts meet the case in the open core and in every register group of the AHB slave and the counters except u_stats.word_0, which has 3 modules. The AHB slave as placed is wider than 20 µm.
+   * - S-3
+     - ECO 1 added a fab_clk flop to the AHB slave. A spare flop on a free core_clk leaf fed from fab_clk logic is a crossing that the constraints do not list, and moving its clock pin to fab_clk changes the clock tree, which a metal-only fix must leave as built. Of the 10,266 core_clk flops of release 1.1, 8,665 sit behind a clock gate, and a spare that stands in for one of them needs a feedback multiplexer for each bit.
+     - Serious
+     - Each module's flops take the unit clock that most registers around its grid point use, which is a unit gate's net, the ungated core_clk or fab_clk, and each spare flop has an AO22 for its enable (Block Specification, sections 21.3 and 21.4).
+     - Clock column of the spare report, which also fails on a clock source that moved after insertion, and the crossings check of the base's sign-off
+   * - S-4
+     - The target check requires every scan flop of a placed design on a chain, and the scan shift check fails on a scan flop on no chain. The 210 spare flops would fail both at the first placed run if they stayed off the chains. The flow's equivalence proof must also pass with spare flops that nothing reads in functional mode.
+     - Serious
+     - The spare flops are stitched into the 12 chains, which stay balanced within one flop (879 and 878 flops on the placed base). The equivalence proof needs no setting for the spares, because a spare flop loads its low tie and only the chains read it, which scan_en at 0 holds off (Block Specification, sections 21.4 and 21.6).
+     - Target check of the placed base in CI (10,540 of 10,540 scan flops on a chain), the equivalence proof in CI, the scan shift check through the 12 chains of the base
+   * - S-5
+     - Spare flops marked do-not-touch, to keep repair off them, stop the clock-tree builder when it reaches them.
+     - Minor
+     - Only the spare gates, ties and tie nets are do-not-touch, and the gates and ties are fixed in place from the insertion on. The spare flops are held beside their gates through the placement with the chains and set free ahead of the clock tree, after which repair may resize them (Block Specification, sections 21.2 and 21.6).
+     - Clock-tree stage of the base, the spare report (a resized flop passes, a changed gate or tie fails)
+   * - S-6
+     - On the 25,800 µm² outline the pin pitches scaled by 0.913 leave the routing tracks, and the notch shrinks from 90.8 × 68.2 µm to about 82.9 × 62.3 µm under the PCS.
+     - Minor
+     - None needed after S-1, since the outline and pins are those of release 1.2.
+     - Pin check of the placed and final base (195 pins at their fixed places), frozen check of its sign-off

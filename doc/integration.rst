@@ -619,3 +619,110 @@ timing models at SS and FF are committed in ``views/1ghz/`` and compared
 with the rebuilt ones by the grade's sign-off. The scan chains are 12
 balanced chains of 860 to 861 flops as in section 6, but their order is
 the grade's own and is given by its scan chain table.
+
+12 The Spare-Cell Base
+======================
+
+Release 1.4 adds a base of the block with spare cells,
+``gunsan_fec_spare``, on which a later release can be made as a fix in the
+metal layers alone. It has the function, ports, register map and latency
+of release 1.2 (256 cycles), runs core_clk at 900 MHz and fab_clk at
+400 MHz, and takes the place of release 1.2 in the same floorplan. Its
+outline, notch, pins, pin order, supply pins and M7 straps are those of
+sections 1 to 3, the four SRAMs stand where section 1.2 places them, and
+the port budgets of section 4.2 are unchanged.
+
+12.1 Spare Grid and Modules
+---------------------------
+
+The base holds 105 spare modules on a lattice of 15 µm pitch over the L
+core, outside the notch and the two counter SRAMs (the specification,
+section 21.2). A module whose grid point is blocked stands up to half a
+pitch aside from it. A module is named spare_cNN_rNN after its lattice column
+and line, counted from 00 at the west and at the south. It holds 16 RVT
+cells in two rows and is 4.59 µm wide. Each cell is named
+spare_cNN_rNN\_\ *role*. The following table gives the cells of one
+module by role, with their connections.
+
+============  ===================  ===============================================
+Role          Cell                 Connections
+============  ===================  ===============================================
+flop0, flop1  SDFHx1_ASAP7_75t_R   D on the low net, CLK on the module's clock net,
+                                   SE on scan_en, SI and QN on a scan chain
+mux0, mux1    AO22x1_ASAP7_75t_R   every input on the low net
+inv0, inv1    INVx2_ASAP7_75t_R    input on the high net
+nand0, nand1  NAND2x1_ASAP7_75t_R  inputs on the high net
+nor0, nor1    NOR2x1_ASAP7_75t_R   inputs on the high net
+xor           XOR2x1_ASAP7_75t_R   inputs on the high net
+xnor          XNOR2x1_ASAP7_75t_R  inputs on the high net
+aoi           AOI22x1_ASAP7_75t_R  inputs on the high net
+oai           OAI22x1_ASAP7_75t_R  inputs on the high net
+tielo         TIELOx1_ASAP7_75t_R  drives the low net, spare_cNN_rNN_low
+tiehi         TIEHIx1_ASAP7_75t_R  drives the high net, spare_cNN_rNN_high
+============  ===================  ===============================================
+
+Gate outputs are left open. The spare gates, ties and tie nets are
+do-not-touch and fixed in place, so they keep their cell and site through
+the flow. The spare flops may be resized by repair like any flop.
+
+Both flops of a module take one clock net, chosen when the modules are
+inserted as the unit clock that most registers around the grid point
+use. It is the output of one of the RTL's unit gates (u_chien_gate,
+u_lane_gate, u_forney_gate, u_erasure_gate, u_stats_gate or
+u_stream_gate), the ungated core_clk, or fab_clk. The clock-tree stage then drives the flops from a
+leaf of that clock's tree. The specification, section 21.4, gives the
+number of modules on each clock.
+
+The flow writes the base's spares table to
+``build/flow_spare/spare_insert/spares.tsv``. It lists every module with
+its lattice column and line, grid point, clock net and that net's source,
+the votes and registers of its clock choice, and its cells by role. The
+spare report (``make spare-spare-report``) gives, for the placed and the
+final base, the spare cells by type, each spare flop's clock source and
+chain position, and the modules, gates and flops within 20 µm of every
+unit.
+
+12.2 What Differs for the Chip
+------------------------------
+
+The abstract of the base has the pins and outline of release 1.2, which
+the frozen table of its sign-off holds against release 1.2's final
+layout. The layout inside the outline is built anew from
+synthesis with the spare cells, so the chip must use the base's own
+timing models, parasitics and netlist, never release 1.2's. The following
+table gives what differs for the chip.
+
+======================  =========================  =======================================
+Item                    Release 1.2                Spare-cell base
+======================  =========================  =======================================
+Spare cells             none                       1,680 in 105 modules, 229.6 µm²
+Scan flops              10,330                     10,540, of which 210 are spares
+Chain lengths           860 to 861 flops           878 to 879 flops
+Scan order              by leaf net                by leaf net, one clock gate at a time
+Clock tree              release 1.1's              the base's own, with the spare flops
+                                                   as sinks
+======================  =========================  =======================================
+
+The chains hold the spare flops, and their lengths and order differ from
+release 1.2, so the chip's test patterns must be generated for the base's
+netlist and scan chain table. A spare flop shifts like any other, and in
+capture it loads the 0 of its low tie while no fix uses it.
+
+The spare flops add 210 clock pins to the trees. At about 0.9 µW per
+clock pin at TT and 900 MHz (the specification, section 14.2) their pins
+draw about 0.19 mW, and less while their unit gates are closed. Sign-off
+measured 17.23 mW for the standard cells of the base on the workload,
+against 17.27 mW for release 1.2, so the other differences of the new
+layout outweigh them.
+
+12.3 Hand-off Views of the Base
+-------------------------------
+
+``make spare-views`` builds the views of section 10 from the base's final
+layout into ``build/flow_spare/final/views/``. The abstract and the
+timing models at SS and FF are committed in ``views/spare/`` by ``make
+spare-views-update`` from a finished build, and the base's sign-off
+compares them with the rebuilt ones. The netlists, GDS, parasitics,
+constraints, Vt mix and scan chain table are built by ``make spare-views``
+and not committed. The scan chain table gives the base's 12 chains with
+their spare flops, their clocks in shift order and their lockup latches.

@@ -1288,10 +1288,11 @@ level keeps medium effort, with which release 1.1 was built.
 ------------------------
 
 One make variable, LEVEL, selects the level that the flow builds:
-gunsan_fec (the default) or gunsan_fec_1ghz. ECO 1 remains a set of stages
-on the 900 MHz database. The grade's targets run as make grade-TARGET (for
-example grade-final and grade-own-checks), which first makes its design
-file. The following table gives the files that each level owns.
+gunsan_fec (the default), gunsan_fec_1ghz or gunsan_fec_spare (section
+21.7). ECO 1 remains a set of stages on the 900 MHz database. The grade's
+targets run as make grade-TARGET (for example grade-final and
+grade-own-checks), which first makes its design file. The following
+table gives the files that each level owns.
 
 =======================  ==============================  ===================================
 Item                     gunsan_fec                      gunsan_fec_1ghz
@@ -1315,6 +1316,382 @@ signoff/gunsan_fec_900mhz.toml. Files that the levels share default to the
 rebuilt byte-identical after the change, as the run record of the grade
 shows.
 
-A run of make signoff builds and signs off the three levels one after the
-other. CI adds the lock, design, bench and early checks of the grade, and
-its flow through global placement with the equivalence proof.
+A run of make signoff builds and signs off the levels one after the
+other, since release 1.4 four of them (section 21.7). CI adds the lock,
+design, bench and early checks of the grade, and its flow through global
+placement with the equivalence proof.
+
+21 Spare-Cell Base (Release 1.4)
+================================
+
+21.1 Base
+---------
+
+Release 1.4 is a new base of the 900 MHz block that carries spare cells,
+so that the next release can be made as a fix in the metal layers alone.
+It has the function of release 1.2 and is built by the full flow from
+synthesis, on the copy of rtl/ with the ECO 1 patch applied (section 19).
+The RTL is not changed. The functional and shift constraints of section
+18.1 apply as they stand, so core_clk is closed at 1,111 ps at SS 0.63 V
+100 °C with hold also checked at FF, and every port budget, uncertainty
+and exception of release 1.2 holds. The base has its own level name,
+gunsan_fec_spare, and the levels of releases 1.1 to 1.3 are not changed.
+
+A metal-only fix keeps every cell of the base in its place, fill and taps
+included, and changes only wires and vias. The logic that such a fix adds
+must therefore come from cells that the base already holds. A spare gate
+is taken into use by moving its inputs from their tie net to the signals
+that it needs and by routing its output. The spare flops already sit on a
+clock net and a scan chain, so a fix rewires only their data pins.
+
+The base is a drop-in for release 1.2 in the same chip floorplan. The
+outline (227.07 × 136.24 µm with the northeast notch), the pins with their
+layer, place and order, the M7 straps and the four macro places are read
+from the same floorplan settings as in release 1.2 (flow/settings.tcl).
+The sign-off configuration of the base holds ports, pins, pin order and
+outline against the final layout of release 1.2 in a frozen table, as the
+grade does (section 20.3). Placement, clock tree and scan order inside the
+outline are the base's own. The grade's SRAM clock plan (a lead of 50 ps
+at SS) and its scan order by clock gate are reused (section 20.5), the
+plan with a reach of 40 µm (section 21.4).
+
+The synthesized netlist and the macros start at 50.95% of the L core, and
+at 51.9% with the spare cells of section 21.3. Both figures lie below the
+54% from which the outline was derived (section 16.1), so the outline
+needs no change.
+
+21.2 Spare Grid
+---------------
+
+The spare modules stand on a lattice with a pitch of 15 µm in both
+directions, centred on the core (2.16 to 224.91 µm in x and 2.16 to
+133.92 µm in y). The lattice has as many columns and lines as leave a
+whole module of 4.59 × 0.54 µm inside the core. The following table gives
+its derivation.
+
+=====================  ==================  ==========================================
+Quantity               Value               Derivation
+=====================  ==================  ==========================================
+Columns                15                  (222.75 − 4.59) / 15 = 14.5, so 14 steps
+Lines                  9                   (131.76 − 0.54) / 15 = 8.7, so 8 steps
+First point            (8.535, 8.040) µm   core corner plus half of the space left
+                                           over in each direction
+Points                 135                 15 × 9
+Refused in the notch   24                  columns 9 to 14 of lines 5 to 8
+Refused at the SRAMs   6                   columns 0 and 2 of lines 0 to 2, inside
+                                           the two counter SRAMs
+Modules                105                 135 − 24 − 6
+=====================  ==================  ==========================================
+
+A module is centred on its grid point in x on the site grid, and its
+lower row is the core row nearest one row height below the point. It can
+stand there when both of its rows lie on core rows, it covers no fixed
+cell of the rows (the taps), and, widened by one site on each side, it
+overlaps no keep-out. The keep-outs are read from the database and not
+set by hand. They are every macro with its halo and the hard placement
+blockage of the notch. The soft strips kept for hold buffers at the SRAM
+pins are open to the spares, because the counter and SRAM wrapper
+registers crowd into them and a module takes about 2.5 µm² of a strip's
+230 µm².
+
+When the place at its grid point is blocked, the module takes the nearest
+clear place within half a pitch (7.5 µm), searched in whole sites and
+rows, nearest first. A point with no clear place within that distance is
+refused. On the base 29 of the 105 modules stand aside from their grid
+point.
+
+A module is named spare_cNN_rNN after its column and line, counted from
+00 at the west and at the south. Its grid point lies at
+x = 8.535 + 15·c µm and y = 8.040 + 15·r µm for column c and line r,
+also when the module stands aside from it.
+
+The modules are inserted after the first global placement, when every
+other cell has a place (flow/spare_insert.tcl). They stand on legal sites
+from the start. Their gates, ties and flops are held in place while the
+detailed placement that follows gives every other cell a legal site. The
+gates and ties stay fixed for the rest of the flow. The flops stay fixed
+through the placement with the chains, which would otherwise pull them
+toward their chain neighbours (up to 25.9 µm from their gates on a base
+built so), and a stage of the base's own, spare_free, sets them free
+ahead of the clock tree. On the final base no spare flop stands more than
+3.5 µm from its module's gates.
+
+21.3 Module
+-----------
+
+Each module holds 16 RVT cells in two rows. The following table gives its
+contents. The tie column names the tie cell whose net holds the inputs.
+
+===================  =====  ==========  =====  ========  ===================================
+Cell                 Count  Width (µm)  Row    Tie       Role
+===================  =====  ==========  =====  ========  ===================================
+SDFHx1_ASAP7_75t_R   2      1.350       0, 1   low (D)   spare register on a scan chain
+AO22x1_ASAP7_75t_R   2      0.486       0, 1   low       enable multiplexer of a spare flop
+INVx2_ASAP7_75t_R    2      0.216       0, 1   high      inversion
+NAND2x1_ASAP7_75t_R  2      0.324       0, 1   high      logic
+NOR2x1_ASAP7_75t_R   2      0.324       0, 1   high      logic
+XOR2x1_ASAP7_75t_R   1      0.648       0      high      compare
+XNOR2x1_ASAP7_75t_R  1      0.648       1      high      compare
+AOI22x1_ASAP7_75t_R  1      0.540       1      high      logic
+OAI22x1_ASAP7_75t_R  1      0.540       1      high      logic
+TIELOx1_ASAP7_75t_R  1      0.162       0                drives the low net
+TIEHIx1_ASAP7_75t_R  1      0.162       1                drives the high net
+===================  =====  ==========  =====  ========  ===================================
+
+The low tie holds the D input of both flops and every input of the two
+AO22 gates, and the high tie holds every other gate input. Gate outputs
+stay open. Each module has its own pair of tie nets. Row 0 is 3.510 µm
+wide and row 1 is 4.590 µm, so a module takes 4.59 × 0.54 µm (2.48 µm²)
+and its cells cover 2.19 µm². The following table gives the totals of the
+base.
+
+===================  ===========  ==========================================
+Quantity             Value        Derivation
+===================  ===========  ==========================================
+Modules              105          section 21.2
+Spare cells          1,680        105 × 16
+Spare flops          210          105 × 2
+Spare gates          1,260        105 × 12, ties and flops aside
+Spare ties           210          105 × 2
+Spare cell area      229.6 µm²    105 × 8.10 µm × 0.27 µm
+Share of the L core  0.99%        229.6 / 23,169.6 µm²
+===================  ===========  ==========================================
+
+Each flop has an AO22, so that a spare can stand in for a register with a
+load enable or behind a register gate, whose feedback multiplexer
+synthesis removes (section 14.2). The ASAP7 scan flop has only the
+inverting output QN, so a spare register with an enable also takes an
+inverter in its feedback path.
+
+21.4 Clocks and Chains
+----------------------
+
+Both flops of a module take the unit clock that most registers around the
+grid point use. A register's unit clock is the net of the unit gate
+(section 14.1) or of the clock port above it. The vote passes through the
+register gates that synthesis infers, because a spare behind one would
+clock only with that register group, and the spare's AO22 gives it an
+enable instead. The registers within 10 µm of the grid point at the first
+global placement vote, or the 8 nearest registers where fewer lie that
+near. The scan enable of every spare flop is scan_en.
+
+The clock net is chosen before the clock tree is built, so the tree takes
+the spare flops as sinks and a fix changes no clock net. The following
+table gives the clock sources of the 105 modules.
+
+==============  ========================  =======  =====
+Clock source    Registers clocked         Modules  Flops
+==============  ========================  =======  =====
+u_chien_gate    Chien unit                34       68
+u_lane_gate     key-equation lane         25       50
+core_clk        ungated core registers    15       30
+u_forney_gate   Forney unit               14       28
+u_erasure_gate  erasure unit              9        18
+u_stats_gate    counters                  4        8
+u_stream_gate   syndrome and ranker pair  2        4
+fab_clk         fab_clk domain            2        4
+Total                                     105      210
+==============  ========================  =======  =====
+
+The counters' unit gate (u_stats_gate) clocks spare_c01_r00 to
+spare_c01_r02, in the channel between the two counter SRAMs, and
+spare_c03_r01 east of counter SRAM 1. fab_clk clocks spare_c03_r00 and
+spare_c04_r00 beside the AHB slave.
+
+The spare flops are stitched into the 12 chains after the insertion, by
+the same stitch by location as every other scan flop, and the chains stay
+balanced within one flop. The placed base has 10,540 scan flops, 210 of
+them spares, in 4 chains of 879 flops and 8 of 878. The clock-tree stage
+then orders each chain by leaf net and one gate at a time, as in the
+grade. A spare that a fix takes stays on its chain, so the fixed design
+keeps full scan. In capture a spare flop that no fix uses loads the 0 of
+its low tie.
+
+Each SRAM is clocked from the tree net whose arrival at SS comes closest
+to 50 ps before the mean arrival at the registers that launch into it,
+as in the grade, but the net may pass up to 40 µm from the SRAM's clock
+pins rather than 20 µm. With the grade's reach the data SRAM's best net
+arrived 47.5 ps after its target, which left it almost no lead, and the
+four SRAMs' write paths took 1,129 hold buffers (run 36 of the runs
+table). With 40 µm every SRAM's net arrives within 20 ps of its target,
+and the same paths take 572 buffers on the final base. The following
+table gives the plan of the final base (sram_clock.rpt of the clock-tree
+stage).
+
+===========  =========  ============  ===========  ============  =======
+SRAM         Launching  Mean launch   Target feed  Feed          Lead at
+             registers  arrival (ps)  (ps)         arrival (ps)  SS (ps)
+===========  =========  ============  ===========  ============  =======
+u_data_ram   144        443.3         341.7        361.5         30.2
+u_rel_ram    181        445.2         350.9        354.1         46.8
+u_cnt_ram_0  92         442.9         346.6        350.0         46.6
+u_cnt_ram_1  87         445.1         361.4        359.5         51.9
+===========  =========  ============  ===========  ============  =======
+
+The lead is the target's 50 ps less the feed's error, and the target
+allows for the delay of the SRAM's own clock buffer.
+
+21.5 Worked Case
+----------------
+
+The grid is sized for the fix that the base is to carry, which is up to
+40 gates and 8 flops within one unit less than 20 µm across, such as the
+AHB slave or a counter group of u_stats. A unit's body is the box of its
+cells less the 5% farthest from their median point. A module serves the
+unit when the mean of its cells lies within 20 µm of the body, and a
+spare flop when its own centre does.
+
+For a square body of side a the region within 20 µm covers
+a² + 4·20·a + π·20² µm², against 225 µm² of core for each lattice point.
+The following table gives the number of grid points in the region in the
+open core. The range depends on where the body falls on the lattice.
+
+=========  ============  =============  ===========
+Body side  Region (µm²)  Region / 225   Grid points
+=========  ============  =============  ===========
+10 µm      2,157         9.6            8 to 12
+15 µm      2,682         11.9           9 to 14
+20 µm      3,257         14.5           11 to 16
+=========  ============  =============  ===========
+
+An 8-bit compare takes 8 XOR2 or XNOR2 gates and 7 NAND2 and NOR2 gates
+to combine them. Eight flops with an enable take 8 AO22 gates and 9
+inverters, one for the enable and one for each flop's QN. That is 32 of
+the 40 gates. The following table compares the case with 8 modules, the
+fewest in the table above.
+
+====================  ========  =========
+Cells                 Case      8 modules
+====================  ========  =========
+Gates of any type     40        96
+XOR2 and XNOR2        8         16
+NAND2 and NOR2        7         32
+AO22                  8         16
+Inverters             9         16
+Flops                 8         16
+====================  ========  =========
+
+The spare report makes the same count on the placed base (section 21.6).
+The following table gives its counts for the AHB slave, the counters and
+their register groups of 8 flops or more. Flops are counted by place,
+whatever their clock.
+
+=====================  ===========  =======  =====  ============  ====  =====
+Unit or group          Body (µm)    Modules  Gates  XOR2 and      AO22  Flops
+                                                    XNOR2
+=====================  ===========  =======  =====  ============  ====  =====
+u_ahb                  50.7 × 30.2  12       144    24            24    28
+u_ahb.hrdata_q         16.6 × 6.2   6        72     12            12    12
+u_ahb.request_address  4.5 × 3.2    4        48     8             8     8
+u_ahb.response_data    7.0 × 19.2   6        72     12            12    12
+u_stats                35.9 × 50.8  19       228    38            38    36
+u_stats.op_onu         2.9 × 2.4    6        72     12            12    12
+u_stats.queue_entry    8.6 × 7.6    6        72     12            12    16
+u_stats.sweep_address  6.2 × 2.7    5        60     10            10    10
+u_stats.uncorr_onu     11.3 × 5.7   8        96     16            16    12
+u_stats.word_0         3.5 × 17.3   3        36     6             6     6
+u_stats.word_1         3.7 × 16.5   5        60     10            10    10
+=====================  ===========  =======  =====  ============  ====  =====
+
+The case is met in the open core. The AHB slave and the counters lie in
+the southwest around the counter SRAMs, which refuse 6 grid points. Four
+modules give 48 gates, among them 4 XOR2 and 4 XNOR2, and 8 flops each
+with an AO22. By count, every register group in the table but
+u_stats.word_0 therefore holds the 40 gates, 8 compare gates, 8 AO22
+gates and 8 flops of the case. u_stats.word_0, the write word of counter
+SRAM 0 between the two SRAMs, has 3 modules with 36 gates and 6 flops.
+The AHB slave as placed is wider than 20 µm. Of the 28 spare flops within
+reach of it, 4 are on fab_clk, those of spare_c03_r00 and spare_c04_r00,
+so a fab_clk fix of more than 4 flops there finds no spare flop on its
+own clock.
+
+21.6 Repair, Equivalence and Checks
+-----------------------------------
+
+The spare gates, the ties and the tie nets are marked do-not-touch when
+they are inserted, so timing repair, hold fixing and the Vt recovery of
+section 18.2 neither size, buffer nor swap them, and they stay RVT. The
+gates and ties keep fixed places from the insertion on (section 21.2).
+The spare flops are not do-not-touch, because the clock-tree builder
+stops on a flop that it may not touch, and repair may resize them like
+any flop. The spare cells count in the cells, area, power and Vt mix of
+the base.
+
+The equivalence proof of the flow compares the placed netlist with the
+RTL, which has no spare cells, and passes on the placed base with the
+spares as built and no setting for them. The proof holds scan_en at 0 and
+leaves the registers free rather than pairing them one to one. A spare
+flop loads the 0 of its low tie and is read only by the next scan input,
+which scan_en at 0 holds off, and the spare gates drive nothing. The
+proof drops logic that no compared point shows, so the spares need no
+setting. The logic and equivalence checks of sign-off also take the
+spares as built.
+
+make spare-spare-report runs the spare report on the placed base, and
+with SPARE_REPORT_STAGE=final on the final base. It lists the modules and
+spare cells by type, their count after every stage from the insertion on,
+each spare flop's clock net, clock source and chain position with the
+flops per clock source, and the spare cells within 20 µm of every unit
+and of the register groups of u_stats and u_ahb (section 21.5). The
+report fails when a spare cell is missing, or a spare gate or tie has
+another cell, at any stage up to the checked one (a spare flop may be
+resized), or when any of the following holds at the checked stage:
+
+- a gate input or flop D input is not on its module's tie net, or that
+  net is not driven by the module's tie cell,
+- a tie drives nothing, or a gate output is connected,
+- a flop's clock, scan enable or scan input is open, its scan enable does
+  not come from scan_en, its clock source differs from the one chosen at
+  insertion, or it is on no chain or on more than one,
+- a layout, the spares table or the chain map is missing or cannot be
+  read.
+
+A fault run (make spare-spare-report-fault) removes one spare gate and
+moves one gate input off its tie net in a copy of the placed base, and
+the report must fail on exactly these two faults.
+
+The following table gives the results of the spare report on the base.
+
+=============  ===============================  ===========  =============  ======
+Stage checked  Stages counted                   Spare cells  Resized flops  Result
+=============  ===============================  ===========  =============  ======
+place          spare_insert to place            1,680        0              pass
+final          spare_insert to final            1,680        5              pass
+=============  ===============================  ===========  =============  ======
+
+On the final base repair has resized four spare flops to
+SDFHx2_ASAP7_75t_R and one to SDFHx3_ASAP7_75t_R.
+
+21.7 Levels and Sign-off
+------------------------
+
+The base is built with LEVEL=gunsan_fec_spare. Its targets run as make
+spare-TARGET (for example spare-place, spare-final, spare-own-checks and
+spare-spare-report), which first makes the patched copy's design file.
+Its flow has two stages more than the 900 MHz level, spare_insert between
+global_place and scan_stitch, and spare_free between place and cts. The following table gives the files that
+the base owns beside those of the 900 MHz level.
+
+=======================  ==============================  ========================================
+Item                     gunsan_fec                      gunsan_fec_spare
+=======================  ==============================  ========================================
+Build folder             build/flow                      build/flow_spare
+Functional constraints   constraints/func.sdc            constraints/func.sdc
+Design file              design.json                     the ECO 1 copy's, unchanged
+                                                         (build/eco1/src/design.json)
+Committed views          views                           views/spare
+Layout picture           doc/layout.png                  doc/layout_spare.png
+Layout choices           flow/levels/gunsan_fec.tcl      flow/levels/gunsan_fec_spare.tcl
+                                                         over flow/levels/gunsan_fec.tcl
+Sign-off configuration   signoff/gunsan_fec.toml         signoff/gunsan_fec_spare.toml
+Sign-off limits          signoff/gunsan_fec.limits.toml  signoff/gunsan_fec_spare.limits.toml
+=======================  ==============================  ========================================
+
+The limits of the base are the block's limits. Its sign-off configuration
+shares the 900 MHz mode rows (signoff/gunsan_fec_900mhz.toml) with
+release 1.1 and ECO 1, holds the frozen table of section 21.1, and
+compares the committed abstract and timing models with those rebuilt from
+the final layout. CI runs the lock, design and bench groups of the base,
+its flow through placement with the flow checks, the pin table, the
+spare report and its fault run, the equivalence proof and the early
+check.
