@@ -50,3 +50,20 @@ gunsan_fec_eco1,std_cell_power_mw,17.2699
 gunsan_fec_eco1,synth_cells,69941
 gunsan_fec_eco1,timed_endpoints,42809
 gunsan_fec_eco1,wire_length_um,436997
+gunsan_fec_spare,bench_latency_cycles,256
+gunsan_fec_spare,bench_throughput_mbps,11521.2
+gunsan_fec_spare,block_power_mw,43.2883
+gunsan_fec_spare,cell_area_um2,11617.4
+gunsan_fec_spare,core_area_um2,29349.5
+gunsan_fec_spare,die_area_um2,30936.5
+gunsan_fec_spare,excepted_endpoints,7706
+gunsan_fec_spare,exceptions,12
+gunsan_fec_spare,hold_slack_ns,0.012221
+gunsan_fec_spare,max_delays_ns,6.111
+gunsan_fec_spare,period_ns,1.111
+gunsan_fec_spare,power_mw,43.2883
+gunsan_fec_spare,setup_slack_ns,0.028228
+gunsan_fec_spare,std_cell_power_mw,17.2266
+gunsan_fec_spare,synth_cells,69778
+gunsan_fec_spare,timed_endpoints,43228
+gunsan_fec_spare,wire_length_um,434846
