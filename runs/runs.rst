@@ -8,8 +8,9 @@ Gunsan-FEC Flow Runs
 
 Each row is a run of the flow to GDS, or of the sign-off command on its
 result, that decided something. Rows 18 to 27 are runs of ECO 1 on the
-release 1.1 database (level gunsan_fec_eco1), rows from 28 on runs of
-the 1 GHz grade (level gunsan_fec_1ghz, core_clk at 1,000 ps). Slacks are in ps. Setup is taken at SS in
+release 1.1 database (level gunsan_fec_eco1), rows 28 to 34 runs of
+the 1 GHz grade (level gunsan_fec_1ghz, core_clk at 1,000 ps), rows from
+35 on runs of the spare-cell base (level gunsan_fec_spare). Slacks are in ps. Setup is taken at SS in
 functional mode and hold at FF. Flow rows give the flow's own timing on
 global-route estimates, sign-off rows the command's timing on extracted
 parasitics. The cell area counts standard cells without fill and taps.
@@ -130,4 +131,30 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
                        levels,                                                   PASS (32), grade PASS (32), all at the
                        release)                                                  release bars; own checks pass on all three;
                                                                                  layouts byte-identical to runs 25 and 31
+35   work tree on      flow final    +22.2  0    8.8   .         0    11,675     First base: 89 modules; strips and
+     72cae25                                                                     legalization left 0 modules near
+                                                                                 u_stats.word_0, none on the counters'
+                                                                                 gate; see 2026-12-26-spare-base.rst
+36   0d26ba6           flow final    +22.1  0    10.5  8         0    11,711     Strips open, blocked points stand aside:
+                                                                                 105 modules; 3,700 hold buffers (SRAM
+                                                                                 1,129)
+37   e05505c (layout   sign-off      +26.4  0    10.8  8         0    11,711     FAIL: crossings (chain 5 ends on a
+     of 0d26ba6)                                                                 fab_clk spare flop), rebuilt (views not
+                                                                                 committed)
+38   b92605c (same     sign-off      +26.4  0    10.8  8         0    11,711     SIGNOFF PASS (31); superseded
+     layout)
+39   scratch clone of  flow final    +22.0  0    13.2  1         0    11,635     SRAM clock reach 40 um: SRAMs fed within
+     b92605c                                                                     10 ps of target, 3,238 hold buffers
+40   3079746           flow final    +22.0  0    13.2  1         0    11,635     Run 39 made; byte-identical; spare flops
+                                                                                 up to 25.9 um from their gates
+41   4f1e446           flow final    +22.3  0    10.6  1         0    11,617     Spare flops held through placement: at
+                                                                                 most 3.5 um from their gates; 3,397 hold
+                                                                                 buffers, 78,226 cells
+42   12379bf (layout   sign-off      +28.2  0    12.2  1         0    11,617     SIGNOFF PASS (31), recorded in
+     of 4f1e446)                                                                 signoff.csv; 17.23 mW, IR 0.99 %
+43   12379bf, clean    sign-off      +28.2  0    12.2  1         0    11,617     make signoff SIGNOFF_FLAGS=--release: 1.1
+     clone             (four                                                     PASS (30), ECO 1, grade, base PASS (31);
+                       levels,                                                   own checks pass on all four; 900 MHz,
+                       release)                                                  ECO 1 and grade files byte-identical to
+                                                                                 release 1.3's (276)
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
