@@ -296,6 +296,16 @@ check-pins: doc/pins.rst
 	@test -f $(PIN_CHECK_IN) || { echo "check-pins: no $(PIN_CHECK_IN)"; false; }
 	tclsh flow/pin_table.tcl -check $(PIN_CHECK_IN)
 
+# The target and pin checks on a level's placed and final layout, as the
+# levels built from synthesis run them: $(call placed_and_final_checks,
+# make command of the level,build folder of the level)
+define placed_and_final_checks
+	$(1) check-targets
+	$(1) check-targets CHECK_TARGETS_IN=$(2)/final/$(DESIGN).def CHECK_TARGETS_OUT=$(2)/check/targets_final
+	$(1) check-pins
+	$(1) check-pins PIN_CHECK_IN=$(2)/final/$(DESIGN).def
+endef
+
 # Mean clock arrival at the registers, one corner a session, from an ideal
 # edge at the clock pin and from the BUFx4 that the port budgets assume
 LATENCY := $(BUILD)/latency

@@ -36,10 +36,7 @@ grade-%: $(GRADE_DESIGN) FORCE
 # the placed design.
 grade-own-checks: $(GRADE_DESIGN)
 	$(GRADE_MAKE) own-checks
-	$(GRADE_MAKE) check-targets
-	$(GRADE_MAKE) check-targets CHECK_TARGETS_IN=$(GRADE)/final/$(DESIGN).def CHECK_TARGETS_OUT=$(GRADE)/check/targets_final
-	$(GRADE_MAKE) check-pins
-	$(GRADE_MAKE) check-pins PIN_CHECK_IN=$(GRADE)/final/$(DESIGN).def
+	$(call placed_and_final_checks,$(GRADE_MAKE),$(GRADE))
 
 # ----------------------------------------------------------------------
 # Starting point

@@ -27,10 +27,7 @@ spare-own-checks: $(ECO1_DESIGN)
 	$(SPARE_MAKE) own-checks
 	$(SPARE_MAKE) spare-report
 	$(SPARE_MAKE) spare-report SPARE_REPORT_STAGE=final
-	$(SPARE_MAKE) check-targets
-	$(SPARE_MAKE) check-targets CHECK_TARGETS_IN=$(SPARE)/final/$(DESIGN).def CHECK_TARGETS_OUT=$(SPARE)/check/targets_final
-	$(SPARE_MAKE) check-pins
-	$(SPARE_MAKE) check-pins PIN_CHECK_IN=$(SPARE)/final/$(DESIGN).def
+	$(call placed_and_final_checks,$(SPARE_MAKE),$(SPARE))
 
 endif
 
