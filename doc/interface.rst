@@ -204,7 +204,8 @@ Offset                 Name        Access           Reset       Fields
 0x004                  STATUS      RW1C             0x00000000  [0] framing_error, [1] slot_overflow,
                                                                 [2] queue_overflow, [3] uncorrectable
 0x008                  LATENCY     RO               0x00000100  [8:0] L
-0x00C                  UNCORR_ONU  RO, read clears  0x00000000  [7:0] onu, [8] more, [31] uncorrectable
+0x00C                  UNCORR_ONU  RO, read clears  0x00000000  [7:0] onu, [8] more, [19:16] events,
+                                                                [31] uncorrectable
 0x1000 + 16·onu + 4·c  COUNT       RO, read clears  0x00000000  [31:0] count c of ONU onu
 =====================  ==========  ===============  ==========  =====================================
 
@@ -230,7 +231,11 @@ LATENCY     L               The latency L in core_clk cycles (256).
 UNCORR_ONU  onu             ONU index of the first alarm event since the alarm
                             state was last cleared. 0 while no event is held.
 UNCORR_ONU  more            Set by a later event of another ONU.
-UNCORR_ONU  uncorrectable   Reads STATUS[3]. Bits 30:9 read 0.
+UNCORR_ONU  events          Number of alarm events since the alarm state was
+                            last cleared, saturating at 15. 0 exactly when
+                            STATUS[3] is 0. Release 1.5 on; releases 1.2 to
+                            1.4 read 0 here.
+UNCORR_ONU  uncorrectable   Reads STATUS[3]. Bits 30:20 and 15:9 read 0.
 COUNT       count           c = 0 corrected symbols, 1 corrected codewords,
                             2 uncorrectable codewords, 3 total codewords.
 ==========  ==============  =================================================
@@ -282,24 +287,25 @@ event takes place in the write cycle of the codeword's counter update. This
 is at most 8 core_clk edges after the edge at which the deframer samples the
 codeword's first beat.
 
-The alarm state is STATUS[3] and the two fields of UNCORR_ONU. The following
+The alarm state is STATUS[3] and the three fields of UNCORR_ONU. The following
 table gives its next value in each core_clk cycle. A clear is a read of
 UNCORR_ONU, or a write to STATUS with bit 3 set, that the core serves. Such
 an access ends with OKAY unless a reset ends it first (section 7).
 
-=====================  ===============  ==================  =============
-Condition              STATUS[3]        onu                 more
-=====================  ===============  ==================  =============
-Core reset             0                0                   0
-Event, with a clear    1                event's ONU         0
-or STATUS[3] = 0
-Event, STATUS[3] = 1,  1                kept                1 if the
-no clear                                                    event's ONU
-                                                            differs from
-                                                            onu, else kept
-Clear, no event        0                0                   0
-Neither                kept             kept                kept
-=====================  ===============  ==================  =============
+=====================  =============  ===============  ===============  ==============
+Condition              STATUS[3]      onu              more             events
+=====================  =============  ===============  ===============  ==============
+Core reset             0              0                0                0
+Event and clear        1              event's ONU      0                1
+Event, STATUS[3] = 0,  1              event's ONU      0                1
+no clear
+Event, STATUS[3] = 1,  1              kept             1 if the         events + 1,
+no clear                                               event's ONU      kept at 15
+                                                       differs from
+                                                       onu, else kept
+Clear, no event        0              0                0                0
+Neither                kept           kept             kept             kept
+=====================  =============  ===============  ===============  ==============
 
 A read of UNCORR_ONU returns the state before its cycle and clears it in the
 same cycle, so an event in that cycle is held for the next read and no event
@@ -310,10 +316,19 @@ clears nothing.
 
 Software handles the alarm in three steps:
 
-1. Read UNCORR_ONU. If bit 31 is 0 there is nothing to do.
+1. Read UNCORR_ONU. If bit 31 is 0 there is nothing to do. Otherwise events
+   codewords were lost since the last clear, or 15 or more if it reads 15.
 2. Read the four COUNT words of ONU onu.
 3. If more is set, other ONUs had uncorrectable codewords as well. Scan the
    COUNT words of every ONU.
+
+Because events counts from 1 at the first event after a clear, it is 0
+exactly when STATUS[3] is 0, and a read returns the count before its cycle.
+An event in the read's own cycle starts the next count at 1. Software that
+only needs the number of lost codewords can therefore read UNCORR_ONU at its
+own rate and add the events field, as long as fewer than 15 events fall
+between two reads. Release 1.5 and later hold the field. Earlier releases
+read 0 in bits 19:16.
 
 A handler of STATUS[2:0] clears those bits with writes that hold bit 3 at
 0. Writing back the value read from STATUS would clear the alarm unread.
