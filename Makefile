@@ -52,13 +52,26 @@ OWN_OUT        := build/ownchecks_spare
 ifeq ($(wildcard $(DESIGN_FILE)),)
 $(error $(DESIGN_FILE) is missing: the base's targets run as make spare-TARGET, which makes it first)
 endif
+else ifeq ($(LEVEL),gunsan_fec_eco2)
+BUILD          := build/eco2
+FUNC_SDC       := constraints/func.sdc
+DESIGN_FILE    := $(BUILD)/src/design.json
+VIEWS_DIR      := views/eco2
+LAYOUT_PICTURE := doc/layout_eco2.png
+OWN_OUT        := build/ownchecks_eco2
+ifeq ($(wildcard $(DESIGN_FILE)),)
+$(error $(DESIGN_FILE) is missing: the ECO's targets run as make eco2-TARGET, which makes it first)
+endif
 else
-$(error LEVEL is $(LEVEL): it must be gunsan_fec, gunsan_fec_1ghz or gunsan_fec_spare)
+$(error LEVEL is $(LEVEL): it must be gunsan_fec, gunsan_fec_1ghz, gunsan_fec_spare or gunsan_fec_eco2)
 endif
 export LEVEL FUNC_SDC
 
 # The layout choices of the level, over the 900 MHz block's
 LEVEL_FILES := $(sort flow/levels/gunsan_fec.tcl flow/levels/$(LEVEL).tcl)
+ifeq ($(LEVEL),gunsan_fec_eco2)
+LEVEL_FILES += flow/levels/gunsan_fec_spare.tcl
+endif
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place \
@@ -117,6 +130,12 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
 $(1): $(BUILD)/$(1)/$(DESIGN).odb
 endef
 
+# From the clock tree on, every stage times both modes at both corners.
+SCENES := $(FUNC_SDC) constraints/shift.sdc flow/report.tcl
+
+# ECO 2 builds no stage of its own from synthesis: its stages run on the
+# base's final layout (eco2.mk).
+ifneq ($(LEVEL),gunsan_fec_eco2)
 $(eval $(call stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/$(DESIGN).v))
 $(eval $(call stage,scan_swap,flow/scan_swap.tcl,$(BUILD)/floorplan/$(DESIGN).odb,flow/scan_query.tcl))
 $(eval $(call stage,pdn,flow/pdn.tcl,$(BUILD)/scan_swap/$(DESIGN).odb))
@@ -147,9 +166,6 @@ endif
 $(eval $(call stage,scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(STITCH_FROM)/$(DESIGN).odb,flow/scan_query.tcl))
 $(eval $(call stage,place,flow/place.tcl,$(BUILD)/scan_stitch/$(DESIGN).odb,$(FUNC_SDC)))
 
-# From the clock tree on, every stage times both modes at both corners.
-SCENES := $(FUNC_SDC) constraints/shift.sdc flow/report.tcl
-
 $(eval $(call stage,cts,flow/cts.tcl,$(BUILD)/$(CTS_FROM)/$(DESIGN).odb,$(SCENES) flow/scan_query.tcl))
 $(eval $(call stage,global_route,flow/global_route.tcl,$(BUILD)/cts/$(DESIGN).odb,$(SCENES)))
 $(eval $(call stage,detail_route,flow/detail_route.tcl,$(BUILD)/global_route/$(DESIGN).odb,$(SCENES) $(BUILD)/global_route/$(DESIGN).guide))
@@ -159,6 +175,7 @@ $(eval $(call stage,vt_recover,flow/vt_recover.tcl,$(BUILD)/detail_route/$(DESIG
 $(eval $(call stage,eco,flow/eco.tcl,$(BUILD)/vt_recover/$(DESIGN).odb,$(SCENES) $(BUILD)/vt_recover/$(DESIGN).spef))
 $(eval $(call stage,fill,flow/fill.tcl,$(BUILD)/eco/$(DESIGN).odb,$(BUILD)/eco/$(DESIGN).spef))
 $(eval $(call stage,final,flow/final.tcl,$(BUILD)/fill/$(DESIGN).odb,$(SCENES)))
+endif
 
 # Leakage by threshold flavour before and after the recovery, one session
 # per corner so that each reads a single Liberty set
@@ -240,6 +257,9 @@ signoff: final eco1-final eco1-views grade-final grade-views spare-final spare-v
 
 PLACED := $(BUILD)/place/$(DESIGN).odb
 SIZING := $(BUILD)/floorplan/sizing.rpt
+ifeq ($(LEVEL),gunsan_fec_eco2)
+SIZING := build/flow_spare/floorplan/sizing.rpt
+endif
 
 # The flow through placement must leave no endpoint unconstrained, no name
 # in the constraints unmatched, no macro misplaced and no supply pin open,
@@ -332,3 +352,4 @@ ifeq ($(LEVEL),gunsan_fec)
 include grade.mk
 endif
 include spare.mk
+include eco2.mk

@@ -38,6 +38,9 @@ $(STAGE_WRITES): $(FINAL)/$(DESIGN).odb
 # The table is compared with the map of the last stage that orders the
 # chains, which must move with that stage.
 SCAN_MAP := $(BUILD)/cts/chains.map
+ifeq ($(LEVEL),gunsan_fec_eco2)
+SCAN_MAP := build/flow_spare/cts/chains.map
+endif
 
 $(SCAN_MAP): $(dir $(SCAN_MAP))$(DESIGN).odb
 	@test -s $@ || { echo "views: no chain map beside $<"; false; }

@@ -13,7 +13,7 @@ export OWN_THREADS OWN_TIMEOUT
 
 OWN_NETLIST   = $(BUILD)/$(OWN_STAGE)/gunsan_fec.v
 OWN_DEF       = $(BUILD)/$(OWN_STAGE)/gunsan_fec.def
-CHAIN_MAP     = $(BUILD)/cts/chains.map
+CHAIN_MAP     = $(if $(filter gunsan_fec_eco2,$(LEVEL)),build/flow_spare/cts/chains.map,$(BUILD)/cts/chains.map)
 SYNTH_NETLIST = $(BUILD)/synth/gunsan_fec.v
 
 include tools/fourstate.mk
