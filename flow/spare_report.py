@@ -379,6 +379,29 @@ def read_chains(path):
     return places
 
 
+def read_eco_map(path):
+    """{(instance, pin): (cell, net before, net after)} of an ECO map."""
+    moved = {}
+    if not path.is_file():
+        fail(f"no {path}")
+        return moved
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 5 or not all(field.strip() for field in fields):
+            fail(f"{path}:{number}: unparsed line")
+            continue
+        inst, cell, pin, before, after = (field.strip() for field in fields)
+        if (inst, pin) in moved:
+            fail(f"{path}:{number}: {plain(inst)} {pin} is moved twice")
+            continue
+        moved[(inst, pin)] = (cell, before, after)
+    if not moved:
+        fail(f"{path}: no moved pins")
+    return moved
+
+
 # ----------------------------------------------------------------------
 # Wiring checks
 # ----------------------------------------------------------------------
@@ -391,11 +414,16 @@ def check_input(layout, inst, pin, wanted):
         fail(f"{inst} {pin} on {plain(net)}, not {wanted}")
 
 
-def check_tie(layout, module, tie, cell):
+# A tie whose loads have all moved to ECO nets may drive nothing, on its
+# own net or open, so its load check is skipped.
+def check_tie(layout, module, tie, cell, freed=False):
     net = f"{module}_{tie}"
     master = layout.master(cell)
     outputs = master.signal_pins("OUTPUT")
     drivers = layout.drivers(net)
+    if freed and set(drivers) <= {(cell, pin) for pin in outputs} \
+            and all(layout.net_of.get((cell, pin)) in (None, net) for pin in outputs):
+        return
     if drivers != [(cell, pin) for pin in outputs]:
         shown = ", ".join(f"{plain(inst)} {pin}" for inst, pin in drivers) or "nothing"
         fail(f"{net} driven by {shown}, not {cell}")
@@ -405,18 +433,22 @@ def check_tie(layout, module, tie, cell):
             fail(f"{cell} {pin} drives nothing")
 
 
-def check_gate(layout, inst, wanted):
+def check_gate(layout, inst, wanted, moved):
     master = layout.master(inst)
     for pin in master.signal_pins("INPUT"):
-        check_input(layout, inst, pin, wanted)
+        if (inst, pin) not in moved:
+            check_input(layout, inst, pin, wanted)
     for pin in master.signal_pins("OUTPUT"):
+        if (inst, pin) in moved:
+            continue
         net = layout.net_of.get((inst, pin))
         if net is not None:
             fail(f"{inst} output {pin} on {plain(net)}")
 
 
-def check_flop(layout, inst, wanted, clock_source, chains):
-    check_input(layout, inst, "D", wanted)
+def check_flop(layout, inst, wanted, clock_source, chains, moved):
+    if (inst, "D") not in moved:
+        check_input(layout, inst, "D", wanted)
     for pin in ("CLK", "SE", "SI"):
         if (inst, pin) not in layout.net_of:
             fail(f"{inst} {pin} unconnected")
@@ -449,6 +481,54 @@ def check_flop(layout, inst, wanted, clock_source, chains):
         fail(f"{inst} on chain {on[0]} {len(places)} times")
     chain, position = places[0] if len(places) == 1 else ("-", "-")
     return [inst, layout.components[inst][0], plain(clock) if clock else "-", source, chain, position]
+
+
+# ----------------------------------------------------------------------
+# ECO layout against the base
+# ----------------------------------------------------------------------
+
+def named(net):
+    return "no net" if net == "-" else plain(net)
+
+
+def check_moved(layout, base, moved, spare_flops):
+    for (inst, pin), (cell, before, after) in moved.items():
+        if inst not in layout.components:
+            fail(f"ECO map moves {plain(inst)} {pin}, a cell not in the layout")
+            continue
+        name = layout.components[inst][0]
+        if name != cell:
+            fail(f"ECO map has {plain(inst)} as {cell}, the layout as {name}")
+        if inst in spare_flops and pin != "D":
+            fail(f"ECO map moves {inst} {pin}, a pin of the clock or the chain")
+        was = base.net_of.get((inst, pin), "-")
+        if was != before:
+            fail(f"{plain(inst)} {pin} on {named(was)} in the base, on {named(before)} in the ECO map")
+        net = layout.net_of.get((inst, pin), "-")
+        if net != after:
+            fail(f"{plain(inst)} {pin} on {named(net)}, the ECO map has {named(after)}")
+
+
+# The ECO may add loads to a flop's output, as a used flop feeds ECO
+# gates, but every load the base gave it must stay.
+def check_flop_kept(layout, base, inst):
+    master = layout.master(inst)
+    for pin in ("CLK", "SE", "SI"):
+        net = layout.net_of.get((inst, pin), "-")
+        was = base.net_of.get((inst, pin), "-")
+        if net != was:
+            fail(f"{inst} {pin} on {named(net)}, on {named(was)} in the base")
+        elif pin == "SI" and set(layout.drivers(net)) != set(base.drivers(was)):
+            fail(f"{inst} SI on {named(net)}, whose drivers differ from the base")
+    for pin in master.signal_pins("OUTPUT"):
+        net = layout.net_of.get((inst, pin), "-")
+        was = base.net_of.get((inst, pin), "-")
+        if net != was:
+            fail(f"{inst} {pin} on {named(net)}, on {named(was)} in the base")
+            continue
+        lost = [member for member in base.loads(was) if layout.net_of.get(member) != was]
+        if lost:
+            fail(f"{inst} {pin} lost {len(lost)} of its base loads, first {plain(lost[0][0])} {lost[0][1]}")
 
 
 # ----------------------------------------------------------------------
@@ -508,20 +588,32 @@ def main():
     parser = argparse.ArgumentParser(description="Report and check the spare cells of the base.")
     parser.add_argument("--build", required=True, type=Path)
     parser.add_argument("--stage", required=True, choices=STAGES[2:])
-    parser.add_argument("--def", dest="layout", help="layout in place of the stage's own")
+    parser.add_argument("--def", dest="layout", help="layout in place of the stage's own, or the ECO's with --eco-map")
+    parser.add_argument("--eco-map", type=Path, help="pins that a metal-only ECO on the stage's layout moved")
     parser.add_argument("--cells", required=True, help="level file with spare_cells")
     parser.add_argument("--lef", required=True, nargs="+")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
+    if args.eco_map and not args.layout:
+        parser.error("--eco-map needs the ECO's layout as --def")
 
     checked = args.layout or str(args.build / args.stage / f"{DESIGN}.def")
     stages = STAGES[:STAGES.index(args.stage) + 1]
     chain_stage = "cts" if "cts" in stages else "scan_stitch"
 
+    # Layouts read, the ECO's after the base's own
+    sources = [(stage, str(args.build / stage / f"{DESIGN}.def")) for stage in stages]
+    if args.eco_map:
+        sources.append(("ECO", checked))
+    else:
+        sources[-1] = (args.stage, checked)
+    checked_at = sources[-1][0]
+
     masters = read_lefs(args.lef)
     cell_table = read_cell_table(args.cells)
     modules = read_spares(args.build / "spare_insert" / "spares.tsv", cell_table)
     chains = read_chains(args.build / chain_stage / "chains.map")
+    moved = read_eco_map(args.eco_map) if args.eco_map else {}
 
     # Roles by kind
     for role, (name, _, _) in cell_table.items():
@@ -541,15 +633,17 @@ def main():
     expected = {f"{module}_{role}": (module, role) for module, entry in modules.items() for role in entry["roles"]}
 
     # Presence at every stage
-    counts = {stage: Counter() for stage in stages}
+    counts = {stage: Counter() for stage, _ in sources}
     layout = None
-    for stage in stages:
-        path = checked if stage == args.stage else str(args.build / stage / f"{DESIGN}.def")
-        found = read_def(path, masters, stage == args.stage)
+    base = None
+    for stage, path in sources:
+        found = read_def(path, masters, stage in (args.stage, checked_at))
         if found is None:
             continue
-        if stage == args.stage:
+        if stage == checked_at:
             layout = found
+        elif stage == args.stage:
+            base = found
         for inst, (module, role) in sorted(expected.items()):
             inserted = cell_table[role][0]
             if inst not in found.components:
@@ -565,23 +659,44 @@ def main():
 
     # Wiring at the checked stage
     flop_rows = []
+    freed_ties = []
+    spare_flops = {inst for inst, (_, role) in expected.items() if kinds[role] == "flop"}
     if layout:
         for module, entry in sorted(modules.items()):
             for tie, role in sorted(tie_role.items()):
+                freed = False
+                if moved:
+                    loads = [(f"{module}_{r}", pin) for r in entry["roles"]
+                             if cell_table[r][2] == tie and f"{module}_{r}" in layout.components
+                             for pin in (["D"] if kinds[r] == "flop" else
+                                         layout.master(f"{module}_{r}").signal_pins("INPUT"))]
+                    freed = bool(loads) and all(load in moved for load in loads)
+                if freed:
+                    freed_ties.append(f"{module}_{tie}")
                 if f"{module}_{role}" in layout.components and tie in {cell_table[r][2] for r in entry["roles"]}:
-                    check_tie(layout, module, tie, f"{module}_{role}")
+                    check_tie(layout, module, tie, f"{module}_{role}", freed)
             for role in entry["roles"]:
                 inst = f"{module}_{role}"
                 wanted = f"{module}_{cell_table[role][2]}"
                 if inst not in layout.components:
                     continue
                 if kinds[role] == "gate":
-                    check_gate(layout, inst, wanted)
+                    check_gate(layout, inst, wanted, moved)
                 elif kinds[role] == "flop":
-                    flop_rows.append(check_flop(layout, inst, wanted, entry["clock_source"], chains))
+                    flop_rows.append(check_flop(layout, inst, wanted, entry["clock_source"], chains, moved))
+
+    # ECO map and spare flops against the base
+    if layout and base:
+        check_moved(layout, base, moved, spare_flops)
+        for inst in sorted(spare_flops):
+            if inst in layout.components and inst in base.components:
+                check_flop_kept(layout, base, inst)
 
     # Modules and cells
-    lines = [f"spare_report  {DESIGN}_spare at {args.stage}, {checked}"]
+    if args.eco_map:
+        lines = [f"spare_report  {DESIGN}_spare at {args.stage} and its ECO, {checked} with {args.eco_map}"]
+    else:
+        lines = [f"spare_report  {DESIGN}_spare at {args.stage}, {checked}"]
     lines += heading("Modules and cells")
     by_cell = Counter()
     broken = set()
@@ -593,7 +708,7 @@ def main():
     roles_of = defaultdict(list)
     for role, (name, _, _) in cell_table.items():
         roles_of[name].append(role)
-    lines.append(f"modules      {len(modules)} in spares.tsv, {len(modules) - len(broken)} whole at {args.stage}")
+    lines.append(f"modules      {len(modules)} in spares.tsv, {len(modules) - len(broken)} whole at {checked_at}")
     lines.append(f"spare cells  {sum(by_cell.values())} of {len(expected)}")
     lines.append("")
     lines += table(["cell", "roles", "count"],
@@ -605,9 +720,9 @@ def main():
     rows = []
     for role, (name, _, _) in cell_table.items():
         shown = f"{family(name)}x*" if kinds[role] == "flop" else name
-        rows.append([role, shown] + [counts[stage][role] for stage in stages] + [inserted[role]])
-    rows.append(["total", ""] + [sum(counts[stage].values()) for stage in stages] + [len(expected)])
-    lines += table(["role", "cell"] + stages + ["inserted"], rows)
+        rows.append([role, shown] + [counts[stage][role] for stage, _ in sources] + [inserted[role]])
+    rows.append(["total", ""] + [sum(counts[stage].values()) for stage, _ in sources] + [len(expected)])
+    lines += table(["role", "cell"] + [stage for stage, _ in sources] + ["inserted"], rows)
 
     # Spare flops
     lines += heading(f"Spare flops on the chains of {chain_stage}")
@@ -620,6 +735,26 @@ def main():
                    [[source, len(flops), len({flop.rsplit("_", 1)[0] for flop in flops})]
                     for source, flops in sorted(by_source.items())])
 
+    # Spare cells used by the ECO
+    used = {inst for inst, _ in moved if inst in expected}
+    if args.eco_map:
+        lines += heading("Spare cells used by the ECO")
+        lines.append(f"used cells  {len(used)} in {len({expected[inst][0] for inst in used})} modules, "
+                     f"{len(spare_flops.intersection(used))} of them flops")
+        lines.append(f"moved pins  {len(moved)} in the ECO map, "
+                     f"{sum(1 for inst, _ in moved if inst in expected)} of them on spare cells")
+        lines.append(f"idle ties   {' '.join(freed_ties) or 'none'}")
+        lines.append("")
+        lines += table(["spare cell", "cell", "pin", "net"],
+                       [[inst, cell, pin, plain(after)]
+                        for (inst, pin), (cell, _, after) in sorted(moved.items(), key=lambda item: item[0][0])
+                        if inst in expected])
+        others = [[plain(inst), cell, pin, plain(before), plain(after)]
+                  for (inst, pin), (cell, before, after) in moved.items() if inst not in expected]
+        if others:
+            lines += heading("Other cells in the ECO map")
+            lines += table(["cell", "type", "pin", "net before", "net after"], others)
+
     # Units and register groups
     if layout:
         module_points = defaultdict(list)
@@ -627,12 +762,13 @@ def main():
         for inst, (module, role) in expected.items():
             if inst in layout.components:
                 module_points[module].append(layout.centre(inst))
-                if kinds[role] == "flop":
+                if kinds[role] == "flop" and inst not in used:
                     flop_points.append(layout.centre(inst))
         centres = {module: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
                    for module, points in module_points.items()}
         gates_of = {module: Counter(family(cell_table[role][0]) for role in entry["roles"]
-                                    if kinds[role] == "gate" and f"{module}_{role}" in layout.components)
+                                    if kinds[role] == "gate" and f"{module}_{role}" in layout.components
+                                    and f"{module}_{role}" not in used)
                     for module, entry in modules.items()}
         units, groups = unit_cells(layout)
         small = []
@@ -659,18 +795,24 @@ def main():
         lines += heading(f"Register groups of {' and '.join(GROUP_UNITS)}, {GROUP_MIN} flops or more")
         lines += table(["group"] + columns, reach_rows(groups))
         lines.append("")
-        lines += textwrap.wrap(
-            f"A body is the box of the cells less the {OUTLIER_SHARE:.0%} farthest from their median point. "
-            f"A module counts when the mean of its cells lies within {REACH:g} um of the box, and a flop "
-            f"when its own centre does. Small bodies are under {REACH:g} um both ways, and these modules "
-            f"are near them.", 76)
+        note = (f"A body is the box of the cells less the {OUTLIER_SHARE:.0%} farthest from their median point. "
+                f"A module counts when the mean of its cells lies within {REACH:g} um of the box, and a flop "
+                f"when its own centre does. Small bodies are under {REACH:g} um both ways, and these modules "
+                f"are near them.")
+        if args.eco_map:
+            note += " Gates and flops that the ECO uses are not counted."
+        lines += textwrap.wrap(note, 76)
         lines.append("")
         lines += table(["body", "modules"], [[label, " ".join(near) or "none"] for label, near in small])
 
     # Verdict
     lines += heading("Checks")
-    lines.append(f"checked  {len(expected)} spare cells at {len(stages)} stages, "
-                 f"the wiring of {len(modules)} modules at {args.stage}")
+    if args.eco_map:
+        lines.append(f"checked  {len(expected)} spare cells at {len(stages)} stages and in the ECO layout, "
+                     f"the wiring of {len(modules)} modules and {len(moved)} moved pins in the ECO layout")
+    else:
+        lines.append(f"checked  {len(expected)} spare cells at {len(stages)} stages, "
+                     f"the wiring of {len(modules)} modules at {args.stage}")
     lines += faults
     lines.append("spare_report  FAIL" if faults else "spare_report  pass")
 
