@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eqcheck_netlist.tcl   Placed netlist without scan outputs, for eqcheck
+# eqcheck_netlist.tcl   Layout netlist without scan outputs, for eqcheck
 # ----------------------------------------------------------------------
 
 # The scan outputs carry data only in layout, and the RTL ties them low.
@@ -12,4 +12,7 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog [file join $::env(FLOW_OUT) gunsan_fec.v]
+# Fill and taps carry no logic and have no timing view; a routed layout
+# holds some 300,000 of them.
+source [file join [file dirname [info script]] .. flow settings.tcl]
+write_verilog -remove_cells [concat $fill_cells $tap_cell] [file join $::env(FLOW_OUT) gunsan_fec.v]
