@@ -144,6 +144,19 @@ ECO2_EQ_IN ?= $(BUILD)/route/$(DESIGN).odb
 eco-equivalence: $(ECO2_EQ_IN) $(BUILD)/synth/$(DESIGN).v
 	$(call eco_equivalence,$(ECO2_EQ_IN),build/flow_spare/synth,$(RTL_FILES),$(shell readlink -f $(BUILD))/equivalence)
 
+# Used spares, rewired base flops and the wiring of the changed nets on
+# the final layout.  The layouts are read as they stand.
+.PHONY: picture
+picture:
+	@test -f $(BUILD)/final/$(DESIGN).def || { echo "picture: no $(BUILD)/final/$(DESIGN).def"; false; }
+	mkdir -p $(BUILD)/picture
+	$(GDS_RUN) -r flow/spare_eco_image.py -rd def_file=$(BUILD)/final/$(DESIGN).def \
+	  -rd map_file=$(BUILD)/bind/eco_map.tsv -rd nets_file=$(BUILD)/bind/changed_nets.txt \
+	  -rd lef_files="$(GDS_LEFS)" -rd out_file=$(BUILD)/picture/eco2_layout.png -rd width=1000 \
+	  > $(BUILD)/picture/spare_eco_image.log 2>&1 || { tail -n 20 $(BUILD)/picture/spare_eco_image.log; false; }
+	@cat $(BUILD)/picture/spare_eco_image.log
+	cp $(BUILD)/picture/eco2_layout.png doc/eco2_layout.png
+
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory check-targets CHECK_TARGETS_IN=$(BUILD)/final/$(DESIGN).def CHECK_TARGETS_OUT=$(BUILD)/check/targets_final

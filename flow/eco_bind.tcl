@@ -129,6 +129,39 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------
+# Count by type against the spares in reach of each signal read
+# ----------------------------------------------------------------------
+
+# Taken before any cell is bound.  A signal's reach is the free spares
+# within eco_reach of its driver.
+set needed [dict create]
+dict for {cell entry} $cells {
+  dict incr needed [dict get $entry master]
+}
+dict incr needed $eco_flop_master [llength [lsearch -all -inline [dict values $port_kind] state]]
+set reach_rows {}
+dict for {port kind} $port_kind {
+  if {$kind ni {tap old}} {
+    continue
+  }
+  set net [$block findNet [dict get $port_target $port]]
+  set driver_point [center_of [[net_driver $net] getInst]]
+  set row [list $port [dict get $port_target $port] [format "%.1f,%.1f" {*}$driver_point]]
+  foreach master [lsort [dict keys $needed]] {
+    set count 0
+    if {[dict exists $free $master]} {
+      foreach inst [dict get $free $master] {
+        if {[distance [center_of $inst] $driver_point] <= $eco_reach} {
+          incr count
+        }
+      }
+    }
+    lappend row $count
+  }
+  lappend reach_rows $row
+}
+
+# ----------------------------------------------------------------------
 # Flops: one side of the macro, on the allowed clocks
 # ----------------------------------------------------------------------
 
@@ -338,11 +371,9 @@ proc net_for {name} {
       state {
         return [pin_net [dict get $flop_of $target] QN]
       }
-      next {
-        return [new_net ${eco_net_prefix}_[string map {. _ [ _ ] {}} $target]_next]
-      }
-      read {
-        return [new_net ${eco_net_prefix}_[string map {. _ [ _ ] {}} $target]_read]
+      next - read {
+        set register [lindex [split [string map {\\ {}} $target] $] 0]
+        return [new_net ${eco_net_prefix}_[string map {. _ [ _ ] {}} $register]_[dict get $port_kind $name]]
       }
     }
   }
@@ -417,6 +448,15 @@ foreach row $map_rows {
 close $map_file
 
 set report [open [report_file bind.rpt] w]
+set masters [lsort [dict keys $needed]]
+set short [lmap master $masters { regsub {_ASAP7_75t_R$} $master {} }]
+puts $report "Count by type before binding, and free spares within $eco_reach um (Manhattan) of each signal's driver"
+puts $report [format "%-12s %-22s %-12s %s" signal "base net" "driver um" [join [lmap name $short { format %9s $name }] " "]]
+puts $report [format "%-12s %-22s %-12s %s" needed - - [join [lmap master $masters { format %9d [dict get $needed $master] }] " "]]
+foreach row $reach_rows {
+  puts $report [format "%-12s %-22s %-12s %s" {*}[lrange $row 0 2] [join [lmap count [lrange $row 3 end] { format %9d $count }] " "]]
+}
+puts $report ""
 puts $report "Flops of $best_side of $eco_keep_side_of, on [join $eco_flop_clocks { or }]"
 puts $report [format "%-28s %-22s %-22s %12s" register flop clock "um to taps"]
 foreach entry $chosen_flops state [lsort -dictionary $states] {

@@ -429,15 +429,15 @@ def highest(layers):
 # ----------------------------------------------------------------------
 
 def read_changes(path):
-    changes = {"register": [], "tap": [], "state": [], "read": [], "near": []}
+    changes = {"register": [], "tap": [], "find": [], "state": [], "read": [], "near": []}
     for line in open(path):
         words = line.split("#", 1)[0].split()
         if not words:
             continue
         if words[0] == "register" and len(words) == 2:
             changes["register"].append(words[1])
-        elif words[0] == "tap" and len(words) >= 3:
-            changes["tap"].append((words[1], parse_expression(" ".join(words[2:]))))
+        elif words[0] in ("tap", "find") and len(words) >= 3:
+            changes[words[0]].append((words[1], parse_expression(" ".join(words[2:]))))
         elif words[0] == "state" and len(words) >= 3:
             changes["state"].append((words[1], words[2:]))
         elif words[0] == "read" and len(words) >= 4:
@@ -510,7 +510,8 @@ def main():
     tap_rows = []
     taps = {}
     gate_nets = [net for net in base.gates if base.support(net)]
-    for role, tree in changes["tap"]:
+    searches = [(role, tree, True) for role, tree in changes["tap"]] + [(role, tree, False) for role, tree in changes["find"]]
+    for role, tree, tapped in searches:
         support = signal_support(tree)
         candidates = [net for net in gate_nets if base.support(net) <= support]
         verdict = {net: None for net in candidates}
@@ -535,6 +536,10 @@ def main():
                              f"{distance(net):.1f}", "yes" if ok else f"no, wired above {args.top_layer}"))
             if ok:
                 usable.append((distance(net), relation != "same", net, relation))
+        if not tapped:
+            if not verdict:
+                tap_rows.append((role, "-", "-", f"every combination of {len(support)} variables", "-", "-", "-", "-", "no equal net"))
+            continue
         if not usable:
             fail(f"no base net equals tap {role} with its wiring on {args.top_layer} and below ({len(verdict)} equal)")
         usable.sort()

@@ -11,6 +11,11 @@ tap reset  u_stats.rst
 tap accept u_ahb.response_accept
 tap word   u_stats.uncorr_read & !u_stats.engine_done
 
+# Searched and reported, not tapped: the flag's next state equals the
+# count's only while the count is 0 exactly when the flag is 0, which a
+# register-by-register proof does not assume
+find alarm_next !u_stats.rst & (u_stats.uncorr_event | !u_stats.uncorr_clear & u_stats.uncorr_flag)
+
 # Next state of the new register, over the taps and its own bits
 state u_stats.uncorr_events[*] event clear reset
 

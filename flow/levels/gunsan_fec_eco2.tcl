@@ -23,3 +23,6 @@ set eco_flop_master  SDFHx1_ASAP7_75t_R
 set eco_flop_clocks  {u_stats_gate.u_cell core_clk}
 set eco_keep_side_of u_cnt_ram_1
 set eco_net_prefix   eco2
+
+# Reach of a signal in the count of spares before binding, in um
+set eco_reach 20.0
