@@ -340,3 +340,48 @@ following table.
      - Minor
      - None needed after S-1, since the outline and pins are those of release 1.2.
      - Pin check of the placed and final base (195 pins at their fixed places), frozen check of its sign-off
+
+ECO 2 of Release 1.5
+====================
+
+The plan of ECO 2, a count of alarm events made from the spare cells of
+release 1.4 in the metal layers alone, was reviewed against the block
+requirements, the Interface Specification, ECO 1's patch and the sign-off
+configurations. Four faults were found, three of them serious, and a
+fifth came up while the plan was fixed. The plan of the Block
+Specification, section 22, follows from the rows of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M-1
+     - Six of the eight spare flops on the counters' unit gate stand west of counter SRAM 1 and two east of it, while the clear is decoded east of it. A net between the two sides crosses the SRAM, which blocks M1 to M4, so it takes M6, the only horizontal layer over it. An incremental route with M7 as top layer takes M6, and the frozen check fails on V5 and M6. With nets rerouted only recorded, a neighbour rerouted on M1 to M5 would pass unseen.
+     - Serious
+     - The binding takes all flops on one side of counter SRAM 1 and gates on the side of their neighbours. Only the changed nets are routed, in a scratch session from the DEF with every other net held as special wiring and M5 as top layer, and their wiring is spliced into the bound layout. A goal holds nets rerouted to the 71 nets of the ECO's map (Block Specification, sections 22.4 and 22.6).
+     - Frozen check of gunsan_fec_eco2 with layers V5, M6, V6 and M7, its nets-rerouted goal, and the comparison of every other net with the base in the routing stage
+   * - M-2
+     - Neither events nor STATUS[3] is on a port, a read of UNCORR_ONU clears both, and on the final netlist the count sits in spare flops with other names, so a per-cycle check by hierarchical reference breaks the netlist bench.
+     - Serious
+     - The bench checks at every served read of UNCORR_ONU that [19:16] is 0 exactly when [31] is 0, and that [19:16] equals the reference model's saturated count. The RTL patch asserts the invariant in every cycle.
+     - Bench of gunsan_fec_eco2 on the RTL and the final netlist, and the RTL assertion in the RTL runs
+   * - M-3
+     - A cone taken from a new synthesis stops at register outputs, so the clear (a served read of UNCORR_ONU, or a STATUS write with bit 3 set) must be rebuilt from 16 and 17 register terms: about 21 two-input gates, 50 in all, against the plan's 30 and the grid's 40, and the request registers have only 4 modules near them.
+     - Serious
+     - The ECO taps base nets equal to the event, the clear, the reset, the response accept and the word select, each shown equal to its RTL signal for every combination of its variables, and takes the new register's next state over these taps from the patched netlist (Block Specification, sections 22.2 and 22.3). The mapped logic takes 44 gates and 4 flops.
+     - Tap table and count by type of section 22, equivalence check of gunsan_fec_eco2, spare report on the ECO layout
+   * - M-4
+     - A module that gives both flops and both AO22 gates moves all ten loads of its low tie, and the spare report's rule that a tie drives something fails with no spare loose.
+     - Minor
+     - A tie whose loads have all moved to nets of the ECO's map may drive nothing. Every other rule of the report holds for the unused spares.
+     - Spare report on the ECO layout and its fault run (no tie of ECO 2 is freed in full; the rule was seen on made-up layouts)
+   * - M-5
+     - Synthesis drops the hold path of a register behind a clock gate, so the D net of the alarm flag can read 0 in a cycle where its gate is closed and nothing happened. A spare flop on the ungated core_clk, or on the unit gate while the flag sits behind an inferred gate, that took this net as "not cleared" would clear the count in such a cycle.
+     - Serious
+     - A tap must equal its signal for every value of its variables, so it holds in every cycle in which the spare flop's clock runs. The flag's next state was not tapped, because it matches the count only under the invariant, which a register-by-register proof does not assume. The mapped next state holds the count itself when no event, clear or reset comes (Block Specification, section 22.3).
+     - Equivalence check of gunsan_fec_eco2, which compares next-state functions register by register, and the netlist bench with events between reads
