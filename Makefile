@@ -233,13 +233,14 @@ own-checks:
 endif
 
 # Release 1.1 is signed off first, then ECO 1 on top of it, then the
-# 1 GHz grade and the spare-cell base.  Each configuration runs alone,
-# since a whole run takes most of the memory.
+# 1 GHz grade, the spare-cell base and ECO 2 on top of the base.  Each
+# configuration runs alone, since a whole run takes most of the memory.
 ECO1_SIGNOFF_OUT  ?= build/signoff_eco1
 GRADE_SIGNOFF_OUT ?= build/signoff_1ghz
 SPARE_SIGNOFF_OUT ?= build/signoff_spare
+ECO2_SIGNOFF_OUT  ?= build/signoff_eco2
 
-signoff: final eco1-final eco1-views grade-final grade-views spare-final spare-views
+signoff: final eco1-final eco1-views grade-final grade-views spare-final spare-views eco2-final eco2-views
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -249,6 +250,8 @@ signoff: final eco1-final eco1-views grade-final grade-views spare-final spare-v
 	$(MAKE) grade-own-checks || status=1; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN)_spare.toml --out $(SPARE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) spare-own-checks || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco2.toml --out $(ECO2_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco2-own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------

@@ -6,7 +6,7 @@ CI_OUT  := build/ci
 UNIT_OUT := build/unit
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS)
 
-.PHONY: ci ci-function ci-eco1 ci-grade ci-spare ci-base ci-levels ci-model unit
+.PHONY: ci ci-function ci-eco1 ci-grade ci-spare ci-eco2 ci-base ci-levels ci-model unit
 
 # ----------------------------------------------------------------------
 # Reference model and vectors
@@ -82,14 +82,22 @@ ci-spare: $(ECO1_DESIGN)
 	$(SPARE_MAKE) equivalence
 	$(SPARE_MAKE) early
 
+# ECO 2: its sign-off groups on its patched copy, and the early check of
+# the constraints on its synthesized netlist.  Its stages need the base's
+# final layout, which CI does not build.
+ci-eco2:
+	$(MAKE) --no-print-directory eco2-src
+	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/signoff_eco2
+	$(ECO2_MAKE) synth
+	signoff run signoff/$(DESIGN)_eco2.toml --early $(ECO2)/synth/$(DESIGN).v
+
 # ----------------------------------------------------------------------
 # Everything that CI runs
 # ----------------------------------------------------------------------
 
 # The levels run side by side, each on its share of the threads.  Their
-# build folders and sign-off outputs are their own, and the patched copy
-# that ECO 1, the grade and the spare-cell base share is made before
-# they start.
+# build folders and sign-off outputs are their own, and the patched
+# copies that they share are made before they start.
 CI_LEVEL_THREADS ?= 4
 
 ci-base:
@@ -100,11 +108,12 @@ ci-base:
 	$(MAKE) equivalence
 	$(MAKE) early
 
-ci-levels: ci-base ci-eco1 ci-grade ci-spare
+ci-levels: ci-base ci-eco1 ci-grade ci-spare ci-eco2
 
 ci:
 	$(MAKE) ci-model
 	$(MAKE) unit
 	$(MAKE) grade-src
-	$(MAKE) -j4 --output-sync=recurse THREADS=$(CI_LEVEL_THREADS) ci-levels
+	$(MAKE) eco2-src
+	$(MAKE) -j5 --output-sync=recurse THREADS=$(CI_LEVEL_THREADS) ci-levels
 	@echo "ci: passed"

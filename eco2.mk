@@ -26,9 +26,17 @@ $(ECO2_DESIGN): $(ECO2_SRC)/inputs.sha256
 
 ifneq ($(LEVEL),gunsan_fec_eco2)
 
-.PHONY: eco2-src
+.PHONY: eco2-src eco2-own-checks
 
 eco2-src: $(ECO2_DESIGN)
+
+# The release's own checks on the ECO layout (scan shift, four-state
+# reset with the new register, Vt mix, target and pin checks), and the
+# spare report against the ECO's map with its fault run
+eco2-own-checks: $(ECO2_DESIGN)
+	$(ECO2_MAKE) eco-own-checks
+	$(ECO2_MAKE) spare-report
+	$(ECO2_MAKE) spare-report-fault
 
 eco2-%: $(ECO2_DESIGN) FORCE
 	$(ECO2_MAKE) $*
@@ -143,6 +151,14 @@ ECO2_EQ_IN ?= $(BUILD)/route/$(DESIGN).odb
 
 eco-equivalence: $(ECO2_EQ_IN) $(BUILD)/synth/$(DESIGN).v
 	$(call eco_equivalence,$(ECO2_EQ_IN),build/flow_spare/synth,$(RTL_FILES),$(shell readlink -f $(BUILD))/equivalence)
+
+# Setup at SS and hold at FF and SS at every flop that a changed net
+# feeds, on the final layout as it stands
+.PHONY: eco-paths
+eco-paths:
+	@test -f $(BUILD)/final/$(DESIGN).odb || { echo "eco-paths: no $(BUILD)/final/$(DESIGN).odb"; false; }
+	$(call layout,flow/eco_paths.tcl,$(BUILD)/final/$(DESIGN).odb,$(BUILD)/paths,ECO_NETS=$(BUILD)/bind/changed_nets.txt)
+	@cat $(BUILD)/paths/eco_paths.rpt
 
 # Used spares, rewired base flops and the wiring of the changed nets on
 # the final layout.  The layouts are read as they stand.
