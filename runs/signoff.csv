@@ -50,6 +50,23 @@ gunsan_fec_eco1,std_cell_power_mw,17.2699
 gunsan_fec_eco1,synth_cells,69941
 gunsan_fec_eco1,timed_endpoints,42809
 gunsan_fec_eco1,wire_length_um,436997
+gunsan_fec_eco2,bench_latency_cycles,256
+gunsan_fec_eco2,bench_throughput_mbps,11521.2
+gunsan_fec_eco2,block_power_mw,43.2918
+gunsan_fec_eco2,cell_area_um2,11617.4
+gunsan_fec_eco2,core_area_um2,29349.5
+gunsan_fec_eco2,die_area_um2,30936.5
+gunsan_fec_eco2,excepted_endpoints,7722
+gunsan_fec_eco2,exceptions,12
+gunsan_fec_eco2,hold_slack_ns,0.012238
+gunsan_fec_eco2,max_delays_ns,6.111
+gunsan_fec_eco2,period_ns,1.111
+gunsan_fec_eco2,power_mw,43.2918
+gunsan_fec_eco2,setup_slack_ns,0.028209
+gunsan_fec_eco2,std_cell_power_mw,17.23
+gunsan_fec_eco2,synth_cells,69212
+gunsan_fec_eco2,timed_endpoints,43236
+gunsan_fec_eco2,wire_length_um,435849
 gunsan_fec_spare,bench_latency_cycles,256
 gunsan_fec_spare,bench_throughput_mbps,11521.2
 gunsan_fec_spare,block_power_mw,43.2883
