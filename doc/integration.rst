@@ -726,3 +726,48 @@ compares them with the rebuilt ones. The netlists, GDS, parasitics,
 constraints, Vt mix and scan chain table are built by ``make spare-views``
 and not committed. The scan chain table gives the base's 12 chains with
 their spare flops, their clocks in shift order and their lockup latches.
+
+13 ECO 2, the Alarm Event Count
+===============================
+
+Release 1.5, ``gunsan_fec_eco2``, is the spare-cell base of section 12
+with a count of alarm events in UNCORR_ONU[19:16], made in the metal
+layers alone. Its cells, their places, fill and taps, the clock tree, the
+pins and the outline are those of the base, and V5, M6, V6 and M7 carry
+the base's shapes, so it takes the base's place in the chip floorplan
+with no change. The abstract is equal to the base's and to release 1.2's.
+Function, latency, throughput, ports and every other register are those
+of the base.
+
+13.1 Software
+-------------
+
+UNCORR_ONU gains the field events in bits 19:16, the number of alarm
+events since the alarm state was last cleared, saturating at 15. It is 0
+exactly when STATUS[3] is 0, and the read that returns it clears it with
+the rest of the alarm state. Bits 30:20 and 15:9 still read 0. The
+Interface Specification, sections 5.1 and 5.4, gives the field, its
+conditions and the software sequence. Software written for releases 1.2
+to 1.4 that masks bits 19:16 runs unchanged.
+
+13.2 Spares Used
+----------------
+
+ECO 2 uses 48 spare cells of 13 modules east of counter SRAM 1: 44 gates
+and the four flops spare_c03_r01_flop0 and flop1 (on u_stats_gate) and
+spare_c07_r02_flop0 and flop1 (on core_clk), which hold the count. The
+flops stay on their chains at their places, so the scan chain table of
+section 12.3 holds for release 1.5 too. Every other spare keeps the
+wiring of section 12.1 and serves a later fix. The ECO's map
+(``build/eco2/bind/eco_map.tsv``) lists every moved pin with its nets
+before and after, and ``make eco2-spare-report`` checks the layout
+against it.
+
+13.3 Hand-off Views
+-------------------
+
+``make eco2-views`` builds the views of section 10 from the ECO's final
+layout into ``build/eco2/final/views/``. The abstract and the timing
+models at SS and FF are committed in ``views/eco2/`` by ``make
+eco2-views-update``, and the ECO's sign-off compares them with the
+rebuilt ones. The Liberty views, GDS, netlists, SPEF and SDC are rebuilt.

@@ -1695,3 +1695,206 @@ the final layout. CI runs the lock, design and bench groups of the base,
 its flow through placement with the flow checks, the pin table, the
 spare report and its fault run, the equivalence proof and the early
 check.
+
+22 ECO 2, the Alarm Event Count
+===============================
+
+Release 1.5 adds a count of alarm events to UNCORR_ONU, bits 19:16
+(Interface Specification, sections 5.1 and 5.4), as a change of the
+spare-cell base of release 1.4 in the metal layers alone. No cell is
+added, removed, moved, resized or given another threshold voltage, fill
+and taps included. The logic is made of the base's spare cells and wired
+on M1 to M5, so the masks from V5 up are those of the base.
+
+22.1 Change
+-----------
+
+The RTL patch of ECO 2 (eco/eco2/rtl.patch, applied after ECO 1's
+patches) adds one register to the counter block, u_stats.uncorr_events,
+4 bits with a synchronous reset behind the block's unit gate. Its next
+state, in every cycle the gate is open, is given by the following table.
+The event and the clear are those of ECO 1 (section 19).
+
+=========================  ==============================
+Condition                  Next value of uncorr_events
+=========================  ==============================
+Core reset                 0
+Event and clear            1
+Event, no clear            uncorr_events + 1, kept at 15
+Clear, no event            0
+Neither                    kept
+=========================  ==============================
+
+A read of UNCORR_ONU returns the count in bits 19:16 beside the flag,
+more and onu, and the other words read 0 there. The patch asserts in
+every cycle out of reset that the count is 0 exactly when the alarm flag
+is 0. The bench patch (eco/eco2/tb.patch) reaches the design at its
+ports only, so it runs unchanged on the final netlist.
+
+The ECO's stages run at LEVEL=gunsan_fec_eco2 on the final layout of the
+base, which make rebuilds from the base's scripts, and write into
+build/eco2. The following table gives them in order.
+
+==========  ==================================================================
+Stage       Work
+==========  ==================================================================
+synth       the patched RTL through the base's synthesis script (files.synth)
+reference   the patched RTL elaborated to one-bit gates with its signal names
+logic       taps, next state over the taps and read bits (section 22.2, 22.3)
+map         the logic on the spare gate types (section 22.3)
+bind        each mapped cell on a free spare, found by query (section 22.4)
+route       the changed nets alone, spliced into the bound layout (22.5)
+final       netlists, extraction, views and reports, as for every level
+==========  ==================================================================
+
+22.2 Taps
+---------
+
+The logic reads five signals of the base. For each one the logic stage
+computes the function of every net of the base's final netlist over its
+variables (register outputs, ports and macro outputs, each register read
+in its true sense) and compares it with the function of the signal in
+the elaborated patched RTL, for every combination of the variables.
+Nets that agree for every combination, in either sense, are the
+candidates. Among those wired on M5 and below, the one nearest the alarm
+registers is tapped. A tap therefore equals its signal in every cycle,
+whichever clock gate is open, so it serves a spare flop on the unit gate
+and one on the ungated core_clk alike. The following table gives the
+taps (taps.tsv of the logic stage).
+
+======  =======================================  ==============  ========  =========  ==========  =====
+Tap     Signal of the patched RTL                Base net        Sense     Variables  Equal nets  Wired
+======  =======================================  ==============  ========  =========  ==========  =====
+event   u_stats.uncorr_event                     u_stats._0134_  true      4          1           M3
+clear   u_stats.uncorr_clear                     net4274         true      19         2           M3
+reset   u_stats.rst                              net885          inverted  3          25          M5
+accept  u_ahb.response_accept                    net6153         true      13         11          M5
+word    u_stats.uncorr_read, not engine_done     net4167         true      21         15          M3
+======  =======================================  ==============  ========  =========  ==========  =====
+
+Every net equal to the reset near the counters is wired on M6 or M7,
+because it belongs to the reset buffer tree, and rerouting it on M5 and
+below would change those layers. The reset tap is therefore net885, 55 µm
+from the alarm registers, whose base wiring stays on M5. A tapped net is
+routed again in full (section 22.5), so its other loads see new wiring
+too.
+
+The alarm flag's next state was searched as well. u_stats._0258_, the D
+net of u_stats.uncorr_flag, equals it for every combination of its 24
+variables, but it is not tapped. The count could be taken from it only
+under the invariant that the count is 0 exactly when the flag is 0, which
+holds in every reachable state but not in every state that a
+register-by-register proof compares, so the count reads the reset
+instead.
+
+22.3 Logic and Count by Type
+----------------------------
+
+The next state of each bit of uncorr_events is taken from the patched
+netlist, as a function of the event, clear and reset taps and of the four
+bits of the count. It is shown for every combination of its 27
+variables. Of the 128 rows of the function, 96 occur, since a clear
+never comes during a reset. The logic keeps the patched netlist's cells
+down to the nets that depend on the taps alone, which become small
+tables. Each response bit 16 to 19 of the bridge takes the base's next
+state or the count bit under the select (accept and word), shown for
+every combination of its 31 variables. Synthesis holds these response
+registers in their own feedback, so the base's D net is that next state
+and the count's term is added to it.
+
+The open synthesis tool maps this logic onto the spare gate types alone,
+and the map stage checks the mapped logic against the table for every
+input combination that occurs. The following table gives the count by
+type before binding, against the free spares within 20 µm of each
+signal's driver (bind.rpt of the bind stage).
+
+==============  =====  ======  ======  =======  ======  =====  =======
+Signal          AO22   INV     NAND2   NOR2     SDFH    XNOR2  Spares
+==============  =====  ======  ======  =======  ======  =====  =======
+Needed          1      16      11      15       4       1      48
+event           7      8       8       6        6       2
+clear           6      6       6       5        6       2
+reset           6      6       6       6        6       3
+accept          6      6       6       6        5       2
+word            8      8       8       8        5       4
+response bits   6      6       6       6        5       3
+==============  =====  ======  ======  =======  ======  =====  =======
+
+No signal has 16 inverters or 15 NOR gates within 20 µm, so modules
+farther out serve, and the 48 cells come from 13 modules. The plan
+expected about 30 gates with the taps. The mapper builds the saturating
+increment from two-input gates and inverters rather than XOR gates, which
+costs the difference.
+
+22.4 Binding, Clocks and Chains
+-------------------------------
+
+The bind stage finds the free spares by query: a spare gate whose inputs
+sit on its module's tie nets and whose output is open, and a spare flop
+whose D sits on the low tie. The four flops must be SDFHx1 flops on the
+counters' unit gate or the ungated core_clk, all on one side of counter
+SRAM 1. All taps and the response flops lie east of the SRAM, and the
+east side, with two flops on u_stats_gate and the next two on core_clk,
+lies nearer the taps than the six unit-gate flops west of it. The gates
+are then bound one at a time, the cell with most placed neighbours first,
+each to the nearest free spare of its type on its neighbours' side. The
+following table gives the flops (bind.rpt).
+
+========================  ===================  ===========  =====  ========
+Register                  Spare flop           Clock        Chain  Position
+========================  ===================  ===========  =====  ========
+u_stats.uncorr_events[0]  spare_c03_r01_flop1  u_stats_gate 3      215
+u_stats.uncorr_events[1]  spare_c03_r01_flop0  u_stats_gate 3      216
+u_stats.uncorr_events[2]  spare_c07_r02_flop1  core_clk     8      66
+u_stats.uncorr_events[3]  spare_c07_r02_flop0  core_clk     8      67
+========================  ===================  ===========  =====  ========
+
+A flop on core_clk clocks in every cycle, and one on the unit gate in
+every cycle the counters run. In both the mapped next state holds the
+count when no event, clear or reset comes, so no AO22 is needed as a load
+multiplexer. The flops keep their clock nets, scan inputs and chain
+places, so the 12 chains keep their lengths and the used flops keep full
+scan. Their QN nets, which also feed the next scan input, become inputs
+of the logic. The spare inputs move from their tie nets to the nets of
+the map. The bind stage writes the ECO's map (eco_map.tsv, one row per
+moved pin with its nets before and after) and the list of the 71 changed
+nets.
+
+22.5 Routing with Held Masks
+----------------------------
+
+The router moves neighbouring nets and clock trunks when it routes a
+change on a routed database, and a lower top layer on a routed database
+stops at the old guides. The route stage therefore opens the bound DEF in
+a scratch session, turns every other net's wiring into special wiring of
+the same shapes, and routes the 71 changed nets alone on M2 to M5. The
+routed nets are spliced into the bound DEF, and their wiring is then
+encoded into the bound database, whose DEF must equal the splice byte for
+byte. A comparison with the base's final DEF then requires every other
+net, every special net and every component to be unchanged and the
+changed nets to stay on M5 and below. The following table gives the
+result of the route stage.
+
+======================  ===========
+Quantity                Value
+======================  ===========
+Changed nets            71
+Held nets               77,539
+Wire length             1,145 µm
+Layers                  M2 to M5
+Router violations       0
+Routing time            6 s
+======================  ===========
+
+22.6 Frozen Layout and Sign-off
+-------------------------------
+
+The sign-off configuration (signoff/gunsan_fec_eco2.toml) includes the
+locked limits, which are the block's, and its frozen table starts from
+the base's final layout. It keeps base_layers (the same cells in the
+same places, fill and taps included), clock_tree, ports, pins, pin order
+and outline, and layers V5, M6, V6 and M7. Its goals hold cells added,
+removed, moved and resized at 0, nets rerouted at the 71 nets of the map,
+and standard-cell power at 18.8 mW, and record the block's power. The
+abstract is equal to the base's and to release 1.2's byte for byte, and
+the Liberty views at SS and FF, GDS, netlist, SPEF and SDC are rebuilt.

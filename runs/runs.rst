@@ -157,4 +157,10 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
                        levels,                                                   own checks pass on all four; 900 MHz,
                        release)                                                  ECO 1 and grade files byte-identical to
                                                                                  release 1.3's (276)
+44   fc911b8 (layout   sign-off      +28.2  0    12.2  .         0    11,617     ECO 2: every check passed but record (no
+     of fc911b8)                                                                 row yet); ECO 1 bench; 71 nets rerouted,
+                                                                                 0 cells changed; see 2026-12-26-eco2.rst
+45   8dcb6fe (layout   sign-off      +28.2  0    12.2  .         0    11,617     SIGNOFF PASS (31), recorded in
+     of b91c2a8)                                                                 signoff.csv; ECO 2 bench; ECO endpoints
+                                                                                 +31.0 ps setup SS, +41.3 ps hold FF
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
