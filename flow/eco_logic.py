@@ -334,6 +334,24 @@ def sweeps(variables):
         yield dict(values, **fixed), mask
 
 
+def tabulate(value, columns, mask, table):
+    """Adds the rows of a value over the columns to a table of row to bit.
+    False where one row takes both values, so the value is no function of
+    the columns."""
+    for row in range(1 << len(columns)):
+        where = mask
+        for bit, column in enumerate(columns):
+            where &= column if (row >> bit) & 1 else column ^ mask
+        if not where:
+            continue
+        ones = value & where
+        bit_value = 1 if ones == where else 0 if ones == 0 else None
+        if bit_value is None or table.get(row, bit_value) != bit_value:
+            return False
+        table[row] = bit_value
+    return True
+
+
 # ----------------------------------------------------------------------
 # Expressions over named RTL signals or taps
 # ----------------------------------------------------------------------
@@ -580,17 +598,8 @@ def main():
                 next_value = synth.evaluate(d_net, values, mask, {})
                 columns = [signal_value(taps[role]["tree"], values, mask, memo) for role in roles] + \
                           [values[name] for name in state_variables]
-                for row in range(1 << len(inputs)):
-                    where = mask
-                    for bit, column in enumerate(columns):
-                        where &= column if (row >> bit) & 1 else column ^ mask
-                    if not where:
-                        continue
-                    ones = next_value & where
-                    value = 1 if ones == where else 0 if ones == 0 else None
-                    if value is None or table.get(row, value) != value:
-                        fail(f"the next state of {register_name(flop)} is no function of {', '.join(inputs)}")
-                    table[row] = value
+                if not tabulate(next_value, columns, mask, table):
+                    fail(f"the next state of {register_name(flop)} is no function of {', '.join(inputs)}")
             state_rows.append((register_name(flop), inputs, table, len(whole), d_net))
 
     # ------------------------------------------------------------------
@@ -662,17 +671,8 @@ def main():
             memo = {}
             value = synth.evaluate(net, values, mask, {})
             columns = [signal_value(taps[role]["tree"], values, mask, memo) for role in roles]
-            for row in range(1 << len(roles)):
-                where = mask
-                for bit, column in enumerate(columns):
-                    where &= column if (row >> bit) & 1 else column ^ mask
-                if not where:
-                    continue
-                ones = value & where
-                bit_value = 1 if ones == where else 0 if ones == 0 else None
-                if bit_value is None or table.get(row, bit_value) != bit_value:
-                    return None
-                table[row] = bit_value
+            if not tabulate(value, columns, mask, table):
+                return None
         return table
 
     def emit(net, roles):

@@ -13,7 +13,7 @@ import sys
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_logic import parse_function  # noqa: E402
+from eco_logic import parse_function, patterns  # noqa: E402
 
 
 def fail(text):
@@ -143,17 +143,7 @@ def main():
     # The mapped module against the logic's own table, on every input
     # combination that the logic defines
     reference = read_table(args.logic, args.table)
-    values = {}
-    count = 1 << len(inputs)
-    mask = (1 << count) - 1
-    for index, name in enumerate(inputs):
-        block = 1 << index
-        word = ((1 << block) - 1) << block
-        width = 2 * block
-        while width < count:
-            word |= word << width
-            width *= 2
-        values[name] = word & mask
+    values, mask = patterns(inputs, True)
     nets = dict(values)
     pending = list(instances)
     for _ in range(len(instances) + 1):
