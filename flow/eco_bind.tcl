@@ -30,14 +30,6 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-proc net_points {net} {
-  set points {}
-  foreach iterm [$net getITerms] {
-    lappend points [center_of [$iterm getInst]]
-  }
-  return $points
-}
-
 proc mean_point {points} {
   set x 0.0
   set y 0.0
@@ -196,9 +188,8 @@ dict for {port kind} $port_kind {
     lappend states [dict get $port_target $port]
   }
 }
-set flop_master $eco_flop_master
 set candidates {}
-foreach inst [dict get $free $flop_master] {
+foreach inst [dict get $free $eco_flop_master] {
   set source [source_of [pin_net $inst CLK]]
   if {[string match *dbITerm* $source]} {
     set clock [[$source getInst] getName]
@@ -234,12 +225,10 @@ set chosen_flops [lrange [lsort -real -index 1 [lsearch -all -inline -index 0 $c
 
 # Lowest bit nearest the taps
 set flop_of [dict create]
-set flop_clock [dict create]
 foreach state [lsort -dictionary $states] entry $chosen_flops {
   dict set flop_of $state [lindex $entry 2]
-  dict set flop_clock $state [lindex $entry 3]
-  set list [dict get $free $flop_master]
-  dict set free $flop_master [lsearch -all -inline -not -exact $list [lindex $entry 2]]
+  set list [dict get $free $eco_flop_master]
+  dict set free $eco_flop_master [lsearch -all -inline -not -exact $list [lindex $entry 2]]
 }
 
 # ----------------------------------------------------------------------
@@ -420,7 +409,6 @@ foreach state $states {
 dict for {name _} $changed {
   set net [$block findNet $name]
   set driver [net_driver $net]
-  set loads [llength [$net getITerms]]
   if {$driver eq "NULL" && ![string match *_low $name] && ![string match *_high $name]} {
     error "eco_bind: net $name has no driver after binding"
   }

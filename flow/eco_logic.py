@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# eco_logic.py   Metal-only ECO logic: taps, cut cones, spare mapping
+# eco_logic.py   Metal-only ECO logic: taps, next state, read bits
 # ----------------------------------------------------------------------
 
 import argparse
@@ -8,9 +8,8 @@ import gzip
 import json
 import os
 import re
-import subprocess
 import sys
-from collections import Counter, defaultdict
+from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_cones import read_directions, read_netlist  # noqa: E402
