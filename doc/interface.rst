@@ -316,8 +316,9 @@ clears nothing.
 
 Software handles the alarm in three steps:
 
-1. Read UNCORR_ONU. If bit 31 is 0 there is nothing to do. Otherwise events
-   codewords were lost since the last clear, or 15 or more if it reads 15.
+1. Read UNCORR_ONU. If bit 31 is 0 there is nothing to do. Otherwise
+   events gives the number of uncorrectable codewords since the last
+   clear, and 15 stands for 15 or more.
 2. Read the four COUNT words of ONU onu.
 3. If more is set, other ONUs had uncorrectable codewords as well. Scan the
    COUNT words of every ONU.

@@ -1898,3 +1898,23 @@ removed, moved and resized at 0, nets rerouted at the 71 nets of the map,
 and standard-cell power at 18.8 mW, and record the block's power. The
 abstract is equal to the base's and to release 1.2's byte for byte, and
 the Liberty views at SS and FF, GDS, netlist, SPEF and SDC are rebuilt.
+
+The block's worst paths are the base's. The following table gives the
+slack at the flops that the ECO's nets feed (``make eco2-eco-paths`` on
+the final layout, with the final stage's parasitics).
+
+=======================  ===========  ==========  ==========
+Endpoint (D)             Setup, SS    Hold, FF    Hold, SS
+=======================  ===========  ==========  ==========
+spare_c03_r01_flop0      +31.0 ps     +73.1 ps    +160.4 ps
+spare_c03_r01_flop1      +118.2 ps    +58.9 ps    +132.6 ps
+spare_c07_r02_flop0      +143.7 ps    +123.5 ps   +258.3 ps
+spare_c07_r02_flop1      +129.9 ps    +93.6 ps    +208.8 ps
+response_data[16]        +132.3 ps    +41.3 ps    +112.1 ps
+response_data[17]        +135.6 ps    +53.6 ps    +133.3 ps
+response_data[18]        +105.8 ps    +72.7 ps    +179.1 ps
+response_data[19]        +57.8 ps     +110.1 ps   +261.3 ps
+=======================  ===========  ==========  ==========
+
+Hold at FF is met by 41.3 ps or more at every one of them, so no spare
+inverter pair was bound as delay.

@@ -109,6 +109,14 @@ endpoints are given by ``make eco2-eco-paths`` on the final layout::
 Hold at FF is met at every ECO endpoint by 41.3 ps or more, so no spare
 inverter pair was needed as delay.
 
+Run 46 rebuilt all five levels in a clean clone of commit 4a13bd8 beside
+the project and ran ``make signoff SIGNOFF_FLAGS=--release``. Every level
+ended ``SIGNOFF PASS`` at the release bars with the lock compared (31
+checks for release 1.1, 32 for the others), and the own checks passed on
+all five layouts, in 106.4 minutes. Its 373 stage and view files of the
+four released levels equalled the project's own build by SHA-256, and
+ECO 2's 73 equalled those of run 45.
+
 4 Own Checks
 ============
 
@@ -124,7 +132,8 @@ pin table, and the spare report against the ECO's map with its fault run.
 - The equivalence check of the team's tools on ECO 2's routed database
   against the patched RTL ended INCONCLUSIVE (exit 2, "no relation
   between the registers was found"), with the base synthesis's hints,
-  with the patched synthesis's hints and with none. The same job passes
+  with the patched synthesis's hints and with none, and in mode reset
+  with both resets named it gave no answer within 20 minutes. The same job passes
   on the base's final layout against the base's RTL in 15 s, so routed
   netlists are not the cause, and the change of the reference's register
   set is the likely one. The sign-off equivalence check, which compares

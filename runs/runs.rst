@@ -163,4 +163,9 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
 45   8dcb6fe (layout   sign-off      +28.2  0    12.2  .         0    11,617     SIGNOFF PASS (31), recorded in
      of b91c2a8)                                                                 signoff.csv; ECO 2 bench; ECO endpoints
                                                                                  +31.0 ps setup SS, +41.3 ps hold FF
+46   4a13bd8, clean    sign-off      +28.2  0    12.2  .         0    11,617     make signoff SIGNOFF_FLAGS=--release: 1.1
+     clone beside      (five                                                     PASS (31), ECO 1, grade, base, ECO 2
+     the project       levels,                                                   PASS (32, lock compared); own checks pass
+                       release)                                                  on all five; 373 files of the released
+                                                                                 levels and ECO 2's 73 byte-identical
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
