@@ -13,7 +13,9 @@ import sys
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spare_report  # noqa: E402
 from eco_logic import parse_function, patterns  # noqa: E402
+from spare_report import read_cell_table  # noqa: E402
 
 
 def fail(text):
@@ -24,13 +26,10 @@ def fail(text):
 def spare_gates(level_file):
     """Gate types of the spare module: every cell of spare_cells but the
     flops and the ties."""
-    text = open(level_file).read()
-    match = re.search(r"^set spare_cells\s*\{(.*?)\}", text, re.S | re.M)
-    if not match:
-        fail(f"{level_file} has no spare_cells table")
-    tokens = match.group(1).split()
-    cells = [tokens[i + 1] for i in range(0, len(tokens), 4)]
-    return sorted({cell for cell in cells if not cell.startswith(("SDF", "DFF", "TIE"))})
+    table = read_cell_table(level_file)
+    if spare_report.faults:
+        fail(spare_report.faults[0].split("FAIL  ", 1)[-1])
+    return sorted({cell for cell, _, _ in table.values() if not cell.startswith(("SDF", "DFF", "TIE"))})
 
 
 def cell_groups(text):
