@@ -1840,14 +1840,14 @@ are then bound one at a time, the cell with most placed neighbours first,
 each to the nearest free spare of its type on its neighbours' side. The
 following table gives the flops (bind.rpt).
 
-========================  ===================  ===========  =====  ========
-Register                  Spare flop           Clock        Chain  Position
-========================  ===================  ===========  =====  ========
-u_stats.uncorr_events[0]  spare_c03_r01_flop1  u_stats_gate 3      215
-u_stats.uncorr_events[1]  spare_c03_r01_flop0  u_stats_gate 3      216
-u_stats.uncorr_events[2]  spare_c07_r02_flop1  core_clk     8      66
-u_stats.uncorr_events[3]  spare_c07_r02_flop0  core_clk     8      67
-========================  ===================  ===========  =====  ========
+========================  ===================  ============  =====  ========
+Register                  Spare flop           Clock         Chain  Position
+========================  ===================  ============  =====  ========
+u_stats.uncorr_events[0]  spare_c03_r01_flop1  u_stats_gate  3      215
+u_stats.uncorr_events[1]  spare_c03_r01_flop0  u_stats_gate  3      216
+u_stats.uncorr_events[2]  spare_c07_r02_flop1  core_clk      8      66
+u_stats.uncorr_events[3]  spare_c07_r02_flop0  core_clk      8      67
+========================  ===================  ============  =====  ========
 
 A flop on core_clk clocks in every cycle, and one on the unit gate in
 every cycle the counters run. In both the mapped next state holds the
