@@ -14,7 +14,7 @@ from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import spare_report  # noqa: E402
-from eco_logic import parse_function, patterns  # noqa: E402
+from eco_logic import apply_expression, parse_expression, parse_function, patterns  # noqa: E402
 from spare_report import read_cell_table  # noqa: E402
 
 
@@ -234,10 +234,9 @@ def read_table(logic_path, table_path):
 
 
 def eval_select(expression, nets, mask):
-    tokens = re.findall(r"\w+|[~&|()]", expression)
-    python = " ".join(f"nets['{token}']" if re.match(r"\w", token) else
-                      {"~": "mask ^", "&": "&", "|": "|", "(": "(", ")": ")"}[token] for token in tokens)
-    return eval(python, {"nets": nets, "mask": mask})
+    """The select of a read bit as the logic step renders it, with ~ for
+    not."""
+    return apply_expression(parse_expression(expression.replace("~", "!")), nets, mask)
 
 
 if __name__ == "__main__":
