@@ -62,14 +62,25 @@ OWN_OUT        := build/ownchecks_eco2
 ifeq ($(wildcard $(DESIGN_FILE)),)
 $(error $(DESIGN_FILE) is missing: the ECO's targets run as make eco2-TARGET, which makes it first)
 endif
+else ifeq ($(LEVEL),gunsan_fec_rev_b)
+BUILD          := build/flow_rev_b
+FUNC_SDC       := constraints/func.sdc
+DESIGN_FILE    := $(BUILD)/src/design.json
+VIEWS_DIR      := views/rev_b
+LAYOUT_PICTURE := doc/layout_rev_b.png
+PLACE_PICTURE  := doc/placement_rev_b.png
+OWN_OUT        := build/ownchecks_rev_b
+ifeq ($(wildcard $(DESIGN_FILE)),)
+$(error $(DESIGN_FILE) is missing: the revision's targets run as make revb-TARGET, which makes it first)
+endif
 else
-$(error LEVEL is $(LEVEL): it must be gunsan_fec, gunsan_fec_1ghz, gunsan_fec_spare or gunsan_fec_eco2)
+$(error LEVEL is $(LEVEL): it must be gunsan_fec, gunsan_fec_1ghz, gunsan_fec_spare, gunsan_fec_eco2 or gunsan_fec_rev_b)
 endif
 export LEVEL FUNC_SDC
 
 # The layout choices of the level, over the 900 MHz block's
 LEVEL_FILES := $(sort flow/levels/gunsan_fec.tcl flow/levels/$(LEVEL).tcl)
-ifeq ($(LEVEL),gunsan_fec_eco2)
+ifneq ($(filter gunsan_fec_eco2 gunsan_fec_rev_b,$(LEVEL)),)
 LEVEL_FILES += flow/levels/gunsan_fec_spare.tcl
 endif
 
@@ -152,10 +163,10 @@ CTS_FROM          := place
 endif
 $(eval $(call stage,global_place,flow/global_place.tcl,$(BUILD)/$(GLOBAL_PLACE_FROM)/$(DESIGN).odb,$(FUNC_SDC)))
 
-# The spare-cell base sets its spare modules on their grid after the
-# first placement, so that the chains take in the spare flops, and sets
-# the spare flops free after placement.
-ifeq ($(LEVEL),gunsan_fec_spare)
+# The spare-cell base and revision B set their spare modules on their
+# grid after the first placement, so that the chains take in the spare
+# flops, and set the spare flops free after placement.
+ifneq ($(filter gunsan_fec_spare gunsan_fec_rev_b,$(LEVEL)),)
 $(eval $(call stage,spare_insert,flow/spare_insert.tcl,$(BUILD)/global_place/$(DESIGN).odb,flow/scan_query.tcl))
 $(eval $(call stage,spare_free,flow/spare_free.tcl,$(BUILD)/place/$(DESIGN).odb,flow/scan_query.tcl))
 STITCH_FROM := spare_insert
@@ -166,7 +177,9 @@ endif
 $(eval $(call stage,scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(STITCH_FROM)/$(DESIGN).odb,flow/scan_query.tcl))
 $(eval $(call stage,place,flow/place.tcl,$(BUILD)/scan_stitch/$(DESIGN).odb,$(FUNC_SDC)))
 
-$(eval $(call stage,cts,flow/cts.tcl,$(BUILD)/$(CTS_FROM)/$(DESIGN).odb,$(SCENES) flow/scan_query.tcl))
+# Revision B balances the unit gates' branches once the tree is built.
+CTS_MORE := $(if $(filter gunsan_fec_rev_b,$(LEVEL)),flow/clock_balance.tcl)
+$(eval $(call stage,cts,flow/cts.tcl,$(BUILD)/$(CTS_FROM)/$(DESIGN).odb,$(SCENES) flow/scan_query.tcl $(CTS_MORE)))
 $(eval $(call stage,global_route,flow/global_route.tcl,$(BUILD)/cts/$(DESIGN).odb,$(SCENES)))
 $(eval $(call stage,detail_route,flow/detail_route.tcl,$(BUILD)/global_route/$(DESIGN).odb,$(SCENES) $(BUILD)/global_route/$(DESIGN).guide))
 
@@ -356,3 +369,4 @@ include grade.mk
 endif
 include spare.mk
 include eco2.mk
+include rev_b.mk

@@ -35,7 +35,7 @@ endif
 # Spare report
 # ----------------------------------------------------------------------
 
-ifeq ($(LEVEL),gunsan_fec_spare)
+ifneq ($(filter gunsan_fec_spare gunsan_fec_rev_b,$(LEVEL)),)
 
 .PHONY: spare-report spare-report-cut spare-report-fault
 
