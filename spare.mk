@@ -79,4 +79,57 @@ spare-report-fault: spare-report-cut
 	  echo "spare-report-fault: the report failed, but not on the missing gate and the moved input alone"; false; \
 	fi
 
+# ----------------------------------------------------------------------
+# Worked case of revision B
+# ----------------------------------------------------------------------
+
+ifeq ($(LEVEL),gunsan_fec_rev_b)
+
+.PHONY: spare-report-reach-cut spare-report-reach-fault
+
+# A copy of the placed layout (or of SPARE_FAULT_STAGE's) has both flops
+# of one of word_0's three modules moved from the counters' unit gate to
+# core_clk.  The report must fail on the two flops and on word_0 short of
+# its 6 flops, and on nothing that the untouched layout does not fail on.
+SPARE_REACH_FAULT        := $(BUILD)/fault/spare_reach
+SPARE_REACH_FAULT_MODULE := spare_c01_r00
+SPARE_REACH_FAULT_NET    := core_clk
+SPARE_REACH_FAULT_LINES  := $(SPARE_REACH_FAULT)/expected.txt
+
+spare-report-reach-cut:
+	@test -f $(BUILD)/$(SPARE_FAULT_STAGE)/$(DESIGN).def || { echo "spare-report-reach-cut: no $(BUILD)/$(SPARE_FAULT_STAGE)/$(DESIGN).def"; false; }
+	@rm -rf $(SPARE_REACH_FAULT)
+	@mkdir -p $(SPARE_REACH_FAULT)
+	awk -v module=$(SPARE_REACH_FAULT_MODULE) -v clock=$(SPARE_REACH_FAULT_NET) ' \
+	  $$1 == "NETS" { nets = 1 } \
+	  $$1 == "END" && $$2 == "NETS" { nets = 0 } \
+	  nets { gsub("\\( " module "_flop[01] CLK \\) ?", "") } \
+	  nets && $$1 == "-" && $$2 == clock { sub(clock, clock " ( " module "_flop0 CLK ) ( " module "_flop1 CLK )") } \
+	  { print }' $(BUILD)/$(SPARE_FAULT_STAGE)/$(DESIGN).def > $(SPARE_REACH_FAULT)/$(DESIGN).def
+	@printf 'spare_report  FAIL  %s\n' \
+	  '$(SPARE_REACH_FAULT_MODULE)_flop0 clocked from $(SPARE_REACH_FAULT_NET), from u_stats_gate.u_cell in spares.tsv' \
+	  '$(SPARE_REACH_FAULT_MODULE)_flop1 clocked from $(SPARE_REACH_FAULT_NET), from u_stats_gate.u_cell in spares.tsv' \
+	  'u_stats.word_0 worked case: 4 flops on u_stats_gate.u_cell within 20 um, 6 wanted' \
+	  | sort > $(SPARE_REACH_FAULT_LINES)
+
+spare-report-reach-fault: spare-report-reach-cut
+	@$(SPARE_REPORT) --stage $(SPARE_FAULT_STAGE) --out $(SPARE_REACH_FAULT)/untouched > /dev/null || true
+	@test -f $(SPARE_REACH_FAULT)/untouched/spare_report.rpt || { echo "spare-report-reach-fault: the untouched layout gave no report"; false; }
+	@if $(SPARE_REPORT) --stage $(SPARE_FAULT_STAGE) --def $(SPARE_REACH_FAULT)/$(DESIGN).def --out $(SPARE_REACH_FAULT)/check > /dev/null; then \
+	  echo "spare-report-reach-fault: the report passed a layout with word_0 short of flops on its clock"; false; \
+	fi
+	@grep '^spare_report  FAIL  ' $(SPARE_REACH_FAULT)/untouched/spare_report.rpt | sort > $(SPARE_REACH_FAULT)/untouched.txt || true
+	@grep '^spare_report  FAIL  ' $(SPARE_REACH_FAULT)/check/spare_report.rpt | sort > $(SPARE_REACH_FAULT)/faulted.txt || true
+	@comm -13 $(SPARE_REACH_FAULT)/untouched.txt $(SPARE_REACH_FAULT)/faulted.txt > $(SPARE_REACH_FAULT)/added.txt
+	@comm -23 $(SPARE_REACH_FAULT)/untouched.txt $(SPARE_REACH_FAULT)/faulted.txt > $(SPARE_REACH_FAULT)/lost.txt
+	@if cmp -s $(SPARE_REACH_FAULT)/added.txt $(SPARE_REACH_FAULT_LINES) && test ! -s $(SPARE_REACH_FAULT)/lost.txt; then \
+	  cat $(SPARE_REACH_FAULT)/added.txt; \
+	  echo "spare-report-reach-fault: the report failed on the moved flops and word_0's worked case alone, as it must"; \
+	else \
+	  diff $(SPARE_REACH_FAULT_LINES) $(SPARE_REACH_FAULT)/added.txt; cat $(SPARE_REACH_FAULT)/lost.txt; \
+	  echo "spare-report-reach-fault: the report failed, but not on the moved flops and word_0's worked case alone"; false; \
+	fi
+
+endif
+
 endif

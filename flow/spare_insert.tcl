@@ -199,7 +199,22 @@ puts [format "spare_insert  grid %d x %d at %.1f um, %d modules (%d moved aside)
 # above it.  The unit gates are the RTL's clock-gate wrappers (cell
 # u_cell), and the register gates that synthesis adds below them are
 # passed through, since a spare behind one would clock only with that
-# register group.
+# register group.  So are the wrapper gates that the level names in
+# spare_clock_pass.
+if {![info exists spare_clock_pass]} {
+  set spare_clock_pass {}
+}
+
+proc passed_gate {name} {
+  global spare_clock_pass
+  foreach pattern $spare_clock_pass {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc unit_clock {net} {
   while {1} {
     set source [source_of $net]
@@ -210,7 +225,8 @@ proc unit_clock {net} {
       return $net
     }
     set gate [$source getInst]
-    if {![string match ICG* [[$gate getMaster] getName]] || [string match *.u_cell [$gate getName]]} {
+    if {![string match ICG* [[$gate getMaster] getName]] \
+        || ([string match *.u_cell [$gate getName]] && ![passed_gate [$gate getName]])} {
       return $net
     }
     set net [pin_net $gate CLK]
@@ -220,6 +236,7 @@ proc unit_clock {net} {
 # The registers as the first placement left them, by centre and unit
 # clock
 set registers {}
+set case_registers {}
 set unit_clocks [dict create]
 foreach inst [$block getInsts] {
   if {![is_flop $inst]} {
@@ -239,6 +256,10 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend registers [list [expr {[um [$box xMin]] / 2.0 + [um [$box xMax]] / 2.0}] \
     [expr {[um [$box yMin]] / 2.0 + [um [$box yMax]] / 2.0}] [dict get $unit_clocks [$net getName]]]
+  if {[info exists spare_case_units] && [lindex [split [$inst getName] .] 0] in $spare_case_units} {
+    lappend case_registers [list [string map {\\ {}} [$inst getName]] [dict get $unit_clocks [$net getName]] \
+      [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
 }
 
 # The net that most registers around the grid point use, the more common
@@ -263,7 +284,236 @@ proc module_clock {x y} {
   }
   set ranked [lsort -stride 2 -index 0 [dict get $votes]]
   set ranked [lsort -stride 2 -index 1 -integer -decreasing $ranked]
-  return [list [lindex $ranked 0] [lindex $ranked 1] $taken]
+  return [list [lindex $ranked 0] [lindex $ranked 1] $taken $votes]
+}
+
+# Centres of a module's cells by role
+proc cell_centres {left lower} {
+  global spare_cells db row_height
+  set x [list $left $left]
+  set centres {}
+  foreach {role cell row tie} $spare_cells {
+    set width [um [[$db findMaster $cell] getWidth]]
+    lappend centres $role [expr {[lindex $x $row] + $width / 2.0}] [expr {$lower + ($row + 0.5) * $row_height}]
+    lset x $row [expr {[lindex $x $row] + $width}]
+  }
+  return $centres
+}
+
+proc module_name {column line} {
+  return [format "spare_c%02d_r%02d" $column $line]
+}
+
+# Every module's vote, and the centres of its cells and flops
+set choices [dict create]
+foreach module $modules {
+  lassign $module column line left lower orients grid_x grid_y
+  set name [module_name $column $line]
+  lassign [module_clock $grid_x $grid_y] clock_name votes registers_near vote_counts
+  set sum_x 0.0
+  set sum_y 0.0
+  set flop_points {}
+  set count 0
+  foreach {role cx cy} [cell_centres $left $lower] {
+    set sum_x [expr {$sum_x + $cx}]
+    set sum_y [expr {$sum_y + $cy}]
+    incr count
+    if {[string match flop* $role]} {
+      lappend flop_points [list $cx $cy]
+    }
+  }
+  dict set choices $name [dict create clock $clock_name votes $vote_counts registers $registers_near rule - \
+    centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] flops $flop_points]
+}
+
+# ----------------------------------------------------------------------
+# Clock by rule
+# ----------------------------------------------------------------------
+
+if {[info exists spare_case_units]} {
+  proc median {values} {
+    set values [lsort -real $values]
+    set half [expr {[llength $values] / 2}]
+    if {[llength $values] % 2} {
+      return [lindex $values $half]
+    }
+    return [expr {([lindex $values [expr {$half - 1}]] + [lindex $values $half]) / 2.0}]
+  }
+
+  # Box of the registers less the 5% farthest from their median point, as
+  # the spare report draws a body
+  proc body {boxes} {
+    set centres {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $box]
+    }
+    set middle_x [median [lmap centre $centres {lindex $centre 0}]]
+    set middle_y [median [lmap centre $centres {lindex $centre 1}]]
+    set ranked [lsort -real -index 0 [lmap centre $centres {
+      list [expr {hypot([lindex $centre 0] - $middle_x, [lindex $centre 1] - $middle_y)}] [lindex $centre 2]
+    }]]
+    set kept [lrange $ranked 0 [expr {[llength $ranked] - int([llength $ranked] * 0.05) - 1}]]
+    set xs0 [lmap entry $kept {lindex $entry 1 0}]
+    set ys0 [lmap entry $kept {lindex $entry 1 1}]
+    set xs1 [lmap entry $kept {lindex $entry 1 2}]
+    set ys1 [lmap entry $kept {lindex $entry 1 3}]
+    return [list [tcl::mathfunc::min {*}$xs0] [tcl::mathfunc::min {*}$ys0] \
+      [tcl::mathfunc::max {*}$xs1] [tcl::mathfunc::max {*}$ys1]]
+  }
+
+  proc box_distance {point box} {
+    lassign $point x y
+    lassign $box x0 y0 x1 y1
+    return [expr {hypot(max($x0 - $x, 0.0, $x - $x1), max($y0 - $y, 0.0, $y - $y1))}]
+  }
+
+  # Register groups by name, 8 registers or more
+  set group_boxes [dict create]
+  foreach register $case_registers {
+    lassign $register name clock x0 y0 x1 y1
+    regsub {_reg$} [lindex [split $name {[$}] 0] {} group
+    dict lappend group_boxes $group [list $x0 $y0 $x1 $y1]
+  }
+  set group_boxes [dict filter $group_boxes script {group boxes} {expr {[llength $boxes] >= $spare_case_size}}]
+
+  # Unit gate of the counter block, the unit clock of most of its registers
+  set counts [dict create]
+  foreach register $case_registers {
+    if {[string match $spare_case_counter.* [lindex $register 0]]} {
+      dict incr counts [lindex $register 1]
+    }
+  }
+  if {![dict size $counts]} {
+    error "spare_insert: no register in $spare_case_counter"
+  }
+  set counter_clock [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $counts]] 0]
+
+  # Modules in reach of each case, nearest first
+  proc in_reach {box} {
+    global choices spare_case_reach
+    set near {}
+    dict for {name choice} $choices {
+      set distance [box_distance [dict get $choice centre] $box]
+      if {$distance <= $spare_case_reach} {
+        lappend near [list $distance $name]
+      }
+    }
+    return [lmap entry [lsort -real -index 0 [lsort -index 1 $near]] {lindex $entry 1}]
+  }
+
+  proc flops_in_reach {name box} {
+    global choices spare_case_reach
+    set count 0
+    foreach point [dict get $choices $name flops] {
+      if {[box_distance $point $box] <= $spare_case_reach} {
+        incr count
+      }
+    }
+    return $count
+  }
+
+  # Modules on the case's clock are taken first, so that the rule
+  # overrides as few votes as it can.  A module taken by one case keeps
+  # that case's clock.
+  proc take_modules {label clock box wanted} {
+    global choices
+    set near [in_reach $box]
+    set have 0
+    set taken {}
+    foreach pass {agree override} {
+      foreach name $near {
+        if {$have >= $wanted} {
+          break
+        }
+        set choice [dict get $choices $name]
+        set agrees [expr {[dict get $choice clock] eq $clock}]
+        set held   [expr {[dict get $choice rule] ne "-"}]
+        if {$pass eq "agree" ? !$agrees : ($agrees || $held)} {
+          continue
+        }
+        dict set choices $name clock $clock
+        if {!$held} {
+          dict set choices $name rule $label
+        }
+        incr have [flops_in_reach $name $box]
+        lappend taken $name
+      }
+    }
+    return [list $label $clock [llength $near] $taken $have]
+  }
+
+  # Counter groups first.  Where two of them reach one module, the group
+  # with fewer modules in reach takes it, the group name breaking a tie,
+  # since it has the fewer places to go.
+  set counter_cases {}
+  dict for {group boxes} $group_boxes {
+    if {[string match $spare_case_counter.* $group]} {
+      set box [body $boxes]
+      lappend counter_cases [list [llength [in_reach $box]] $group $box]
+    }
+  }
+  set rule_cases {}
+  foreach case [lsort -integer -index 0 [lsort -index 1 $counter_cases]] {
+    lassign $case count group box
+    lappend rule_cases [take_modules $group $counter_clock $box $spare_case_flops]
+  }
+
+  # Then fab_clk, on the modules nearest the median point of the AHB
+  # slave's fab_clk registers that no counter group holds, until they
+  # carry the flops wanted.  The slave's body is not used to choose them,
+  # since placement pulls the slave down onto its bus pins and the body at
+  # the first placement loses most of its height.  The AHB register groups
+  # take no clock by rule, since their worked case counts flops by place.
+  lassign $spare_case_port port_net port_unit port_flops
+  set port_registers [lsearch -all -inline -index 1 -exact \
+    [lsearch -all -inline -glob -index 0 $case_registers $port_unit.*] $port_net]
+  if {![llength $port_registers]} {
+    error "spare_insert: no $port_net register in $port_unit"
+  }
+  set port_point [list \
+    [median [lmap register $port_registers {expr {([lindex $register 2] + [lindex $register 4]) / 2.0}}]] \
+    [median [lmap register $port_registers {expr {([lindex $register 3] + [lindex $register 5]) / 2.0}}]]]
+
+  set nearest {}
+  dict for {name choice} $choices {
+    lassign [dict get $choice centre] x y
+    lappend nearest [list [expr {hypot($x - [lindex $port_point 0], $y - [lindex $port_point 1])}] $name]
+  }
+  set port_have  0
+  set port_taken {}
+  foreach entry [lsort -real -index 0 [lsort -index 1 $nearest]] {
+    set name [lindex $entry 1]
+    if {$port_have >= $port_flops} {
+      break
+    }
+    if {[dict get $choices $name rule] ne "-"} {
+      continue
+    }
+    dict set choices $name clock $port_net
+    dict set choices $name rule  $port_unit
+    incr port_have [llength [dict get $choices $name flops]]
+    lappend port_taken $name
+  }
+
+  # Body of the slave from all of its cells, as the report draws a unit,
+  # for the summary only
+  set port_boxes {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]
+        || ![string match $port_unit.* [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend port_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  set port_body  [body $port_boxes]
+  set port_reach 0
+  foreach name $port_taken {
+    incr port_reach [flops_in_reach $name $port_body]
+  }
+  lappend rule_cases [list $port_unit $port_net [llength [in_reach $port_body]] $port_taken $port_have]
 }
 
 # ----------------------------------------------------------------------
@@ -274,23 +524,25 @@ set scan_en [$block findNet scan_en]
 if {$scan_en eq "NULL"} {
   error "spare_insert: no scan_en net"
 }
-proc module_name {column line} {
-  return [format "spare_c%02d_r%02d" $column $line]
-}
 
+# The rule column is written only where the level sets a rule.
 set table [open [report_file spares.tsv] w]
-puts $table "# module  column  line  grid_x_um  grid_y_um  clock_net  clock_source  votes  registers  cells"
-set by_cell  [dict create]
-set by_clock [dict create]
-set held     {}
-set spare_flops {}
+set rule_column [expr {[info exists spare_case_units] ? "  rule" : ""}]
+puts $table "# module  column  line  grid_x_um  grid_y_um  clock_net  clock_source  votes  registers  cells$rule_column"
+set by_cell      [dict create]
+set by_clock     [dict create]
+set source_names [dict create]
+set held         {}
+set spare_flops  {}
 
 foreach module $modules {
   lassign $module column line left lower orients grid_x grid_y
   set name [module_name $column $line]
-  lassign [module_clock $grid_x $grid_y] clock_name votes registers_near
-  set clock_net [$block findNet $clock_name]
-  set source    [source_of $clock_net]
+  set choice     [dict get $choices $name]
+  set clock_name [dict get $choice clock]
+  set votes      [expr {[dict exists $choice votes $clock_name] ? [dict get $choice votes $clock_name] : 0}]
+  set clock_net  [$block findNet $clock_name]
+  set source     [source_of $clock_net]
   if {$source eq "NULL"} {
     error "spare_insert: clock net $clock_name has no driver"
   }
@@ -342,8 +594,13 @@ foreach module $modules {
     $net setDoNotTouch 1
   }
   dict incr by_clock "$clock_name ($source_name)"
-  puts $table [format "%s  %d  %d  %.3f  %.3f  %s  %s  %d  %d  %s" $name $column $line \
-    $grid_x $grid_y $clock_name $source_name $votes $registers_near [join $cells ,]]
+  set line_text [format "%s  %d  %d  %.3f  %.3f  %s  %s  %d  %d  %s" $name $column $line \
+    $grid_x $grid_y $clock_name $source_name $votes [dict get $choice registers] [join $cells ,]]
+  if {[info exists spare_case_units]} {
+    append line_text "  [dict get $choice rule]"
+  }
+  puts $table $line_text
+  dict set source_names $clock_name $source_name
 }
 close $table
 
@@ -384,6 +641,21 @@ dict for {cell count} $by_cell {
 puts $summary "\nclock net of the spare flops (source)          modules"
 foreach clock_name [lsort [dict keys $by_clock]] {
   puts $summary [format "%-44s %6d" $clock_name [dict get $by_clock $clock_name]]
+}
+if {[info exists spare_case_units]} {
+  puts $summary "\nclock by rule                 clock net (source)                   reach  flops  modules on the clock"
+  foreach case $rule_cases {
+    lassign $case label clock_name near taken flops
+    set source_name [expr {[dict exists $source_names $clock_name] ? [dict get $source_names $clock_name] : "-"}]
+    puts $summary [format "%-29s %-36s %5d  %5d  %s" $label "$clock_name ($source_name)" $near $flops \
+      [expr {[llength $taken] ? [join $taken] : "none"}]]
+  }
+  puts $summary [format "\n%s modules nearest the median point of the %d %s registers of %s" \
+    $port_net [llength $port_registers] $port_net $port_unit]
+  puts $summary [format "(%.1f, %.1f um), %d of their %d flops within %.0f um of its body here" \
+    {*}$port_point $port_reach $port_have $spare_case_reach]
+  set ruled [lsort [dict keys [dict filter $choices script {name choice} {expr {[dict get $choice rule] ne "-"}}]]]
+  puts $summary "\nmodules with a clock by rule  [llength $ruled]"
 }
 close $summary
 puts [exec cat [report_file spare_insert.rpt]]

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import math
 import re
 import statistics
@@ -152,6 +153,27 @@ class Layout:
 
     def loads(self, net):
         return [member for member in self.members.get(net, ()) if self.direction(*member) == "INPUT"]
+
+    def unit_source(self, net, passed):
+        """Unit gate or clock port above a clock net, through repeaters, register gates and passed gates."""
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            drivers = self.drivers(net)
+            if len(drivers) != 1:
+                return None
+            inst, pin = drivers[0]
+            if inst == "PIN":
+                return pin
+            master = self.master(inst)
+            name = plain(inst)
+            if master.is_repeater():
+                net = self.net_of.get((inst, master.signal_pins("INPUT")[0]))
+            elif master.name.startswith("ICG") and (not name.endswith(".u_cell") or passed(name)):
+                net = self.net_of.get((inst, "CLK"))
+            else:
+                return name
+        return None
 
     def trace(self, net):
         """Source of a net through buffers and inverters, as (name, inversions, problem)."""
@@ -323,10 +345,31 @@ def read_def(path, masters, full):
 # Base inputs
 # ----------------------------------------------------------------------
 
+SOURCED = re.compile(r"^source \[file join \[file dirname \[info script\]\] (\S+)\]", re.M)
+SETTING = re.compile(r"^set (\w+)\s+(\{.*?\}|\S+)", re.S | re.M)
+
+
+def level_text(path):
+    """A level file with the level files that it sources ahead of it."""
+    path = Path(path)
+    text = path.read_text()
+    return "".join(level_text(path.parent / name) for name in SOURCED.findall(text)) + text
+
+
+def read_level(path):
+    """{name: value} of the level's settings, a later one over an earlier."""
+    try:
+        text = level_text(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+        return {}
+    return {name: value.strip("{}").split() for name, value in SETTING.findall(text)}
+
+
 def read_cell_table(path):
     """{role: (cell, row, tie)} of the level's spare_cells."""
     try:
-        text = Path(path).read_text()
+        text = level_text(path)
     except OSError as error:
         fail(f"cannot read {path}: {error}")
         return {}
@@ -347,14 +390,15 @@ def read_spares(path, cell_table):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split()
-        if len(fields) != 10:
+        if len(fields) not in (10, 11):
             fail(f"{path}:{number}: unparsed line")
             continue
         roles = fields[9].split(",")
         for role in roles:
             if role not in cell_table:
                 fail(f"{path}:{number}: role {role} is not in spare_cells")
-        modules[fields[0]] = {"clock_source": fields[6], "roles": [role for role in roles if role in cell_table]}
+        modules[fields[0]] = {"clock_source": fields[6], "roles": [role for role in roles if role in cell_table],
+                              "rule": fields[10] if len(fields) == 11 else "-"}
     if not modules:
         fail(f"{path}: no spare modules")
     return modules
@@ -550,7 +594,7 @@ def distance(point, box):
     return math.hypot(max(box[0] - x, 0.0, x - box[2]), max(box[1] - y, 0.0, y - box[3]))
 
 
-def unit_cells(layout):
+def unit_cells(layout, group_units=GROUP_UNITS, group_min=GROUP_MIN):
     units = defaultdict(list)
     groups = defaultdict(list)
     for inst, (name, _, _, _) in layout.components.items():
@@ -559,10 +603,141 @@ def unit_cells(layout):
         if not match or master is None or master.block or SKIPPED.match(name):
             continue
         units[match.group(1)].append(inst)
-        if match.group(1) in GROUP_UNITS and master.is_flop():
+        if match.group(1) in group_units and master.is_flop():
             group = re.split(r"[\[$]", plain(inst), 1)[0]
             groups[re.sub(r"_reg$", "", group)].append(inst)
-    return units, {group: cells for group, cells in groups.items() if len(cells) >= GROUP_MIN}
+    return units, {group: cells for group, cells in groups.items() if len(cells) >= group_min}
+
+
+# ----------------------------------------------------------------------
+# Worked case of revision B
+# ----------------------------------------------------------------------
+
+class Case:
+    """Settings of the level's worked case."""
+
+    def __init__(self, level):
+        self.units   = level["spare_case_units"]
+        self.size    = int(level["spare_case_size"][0])
+        self.reach   = float(level["spare_case_reach"][0])
+        self.gates   = int(level["spare_case_gates"][0])
+        self.flops   = int(level["spare_case_flops"][0])
+        self.counter = level["spare_case_counter"][0]
+        self.port    = level["spare_case_port"][0]
+        self.slave   = level["spare_case_port"][1]
+        self.at_port = int(level["spare_case_port"][2])
+        short        = level.get("spare_case_short", [])
+        self.short   = {short[i]: int(short[i + 1]) for i in range(0, len(short), 2)}
+        self.passed  = level.get("spare_clock_pass", [])
+        self.queue   = level.get("spare_queue_registers", [])
+
+    @staticmethod
+    def of(level, path):
+        """The level's case, or None where the level sets no rule."""
+        if "spare_case_units" not in level:
+            return None
+        try:
+            return Case(level)
+        except (KeyError, IndexError, ValueError) as error:
+            fail(f"{path}: spare_case settings unreadable ({error})")
+            return None
+
+    def is_passed(self, name):
+        return any(fnmatch.fnmatchcase(name, pattern) for pattern in self.passed)
+
+
+def own_clock(layout, cells, case):
+    sources = Counter(layout.unit_source(layout.net_of.get((cell, "CLK")), case.is_passed) for cell in cells)
+    return sorted(sources.items(), key=lambda item: (-item[1], str(item[0])))[0][0]
+
+
+def case_lines(layout, case, modules, centres, gates_of, flop_points, gates_per_module, flops_per_module):
+    """Worked case by group, the port's flops at its unit and the clocks near the queue."""
+    # A spare flop's clock is traced up to the first unit gate, passed or
+    # not, so that one on a queue gate shows as such.
+    clock_of = {inst: layout.unit_source(layout.net_of.get((inst, "CLK")), lambda name: False)
+                for inst, _ in flop_points}
+
+    def reach(box):
+        near = sorted(module for module, point in centres.items() if distance(point, box) <= case.reach)
+        flops = [inst for inst, point in flop_points if distance(point, box) <= case.reach]
+        return near, sum(sum(gates_of[module].values()) for module in near), flops
+
+    lines = heading(f"Worked case by group, {case.gates} gates and {case.flops} flops within {case.reach:g} um")
+    units, groups = unit_cells(layout, case.units, case.size)
+    counter_flops = [cell for cell in units.get(case.counter, []) if layout.master(cell).is_flop()]
+    counter_clock = own_clock(layout, counter_flops, case) if counter_flops else None
+    if counter_clock is None:
+        fail(f"{case.counter} has no unit clock")
+    rows = []
+    for label, cells in sorted(groups.items()):
+        near, gates, flops = reach(body(layout, cells))
+        ruled = sum(1 for module in near if modules[module]["rule"] == label)
+        at_port = sum(1 for inst in flops if clock_of[inst] == case.port)
+        counter = label.startswith(case.counter + ".")
+        if counter:
+            counted = sum(1 for inst in flops if counter_clock is not None and clock_of[inst] == counter_clock)
+            counted_on = f"on {counter_clock}"
+        else:
+            counted = len(flops)
+            counted_on = ""
+        gates_wanted, flops_wanted = case.gates, case.flops
+        if label in case.short:
+            gates_wanted = min(case.gates, case.short[label] * gates_per_module)
+            flops_wanted = min(case.flops, case.short[label] * flops_per_module)
+        if gates >= gates_wanted and counted >= flops_wanted:
+            result = "PASS" if label not in case.short else f"PASS, exception at {case.short[label]} modules"
+        else:
+            result = "FAIL"
+            if gates < gates_wanted:
+                fail(f"{label} worked case: {gates} gates within {case.reach:g} um, {gates_wanted} wanted")
+            if counted < flops_wanted:
+                fail(f"{label} worked case: {counted} flops {counted_on + ' ' if counted_on else ''}"
+                     f"within {case.reach:g} um, {flops_wanted} wanted")
+        rows.append([label, counter_clock if counter else "any", len(near), ruled, gates, len(flops), counted,
+                     at_port, result])
+    lines += table(["group", "flops on", "modules", "by rule", "gates", "flops", "counted", case.port, "case"], rows)
+    for label in sorted(set(case.short) - set(groups)):
+        fail(f"{label}, the listed exception, is no register group of {case.size} flops or more")
+    lines.append("")
+    note = (f"A group of {case.counter} counts only the spare flops on the unit gate of {case.counter}, "
+            f"any other group every spare flop in reach whatever its clock. The {case.port} column is given "
+            f"for information.")
+    lines += textwrap.wrap(note, 76)
+
+    lines.append("")
+    slave = units.get(case.slave)
+    at_port = 0
+    if slave:
+        _, _, flops = reach(body(layout, slave))
+        at_port = sum(1 for inst in flops if clock_of[inst] == case.port)
+    lines.append(f"{case.port} flops within {case.reach:g} um of {case.slave}  {at_port}, "
+                 f"{case.at_port} wanted, {'PASS' if at_port >= case.at_port else 'FAIL'}")
+    if at_port < case.at_port:
+        fail(f"{at_port} {case.port} flops within {case.reach:g} um of {case.slave}, {case.at_port} wanted")
+
+    # Spare flops near the queue stay off its gates.
+    queue = [inst for inst in layout.components
+             if any(fnmatch.fnmatchcase(plain(inst), pattern) for pattern in case.queue)
+             and layout.master(inst) is not None and layout.master(inst).is_flop()]
+    lines += heading(f"Spare flops within {case.reach:g} um of the scheduler queue and slot table")
+    if not queue:
+        fail(f"no register matches {' '.join(case.queue) or 'spare_queue_registers'}")
+        return lines
+    box = body(layout, queue)
+    _, _, flops = reach(box)
+    by_clock = defaultdict(list)
+    for inst in flops:
+        by_clock[clock_of[inst] or "-"].append(inst)
+    lines.append(f"registers  {len(queue)}, body {box[2] - box[0]:.1f} x {box[3] - box[1]:.1f} um")
+    lines.append("")
+    lines += table(["unit clock", "flops", "modules"],
+                   [[clock, len(insts), len({inst.rsplit("_", 1)[0] for inst in insts})]
+                    for clock, insts in sorted(by_clock.items())])
+    for clock, insts in sorted(by_clock.items()):
+        if case.is_passed(clock):
+            fail(f"{len(insts)} spare flops near the queue clocked from {clock}, a gate the vote passes")
+    return lines
 
 
 # ----------------------------------------------------------------------
@@ -611,6 +786,8 @@ def main():
 
     masters = read_lefs(args.lef)
     cell_table = read_cell_table(args.cells)
+    case = Case.of(read_level(args.cells), args.cells)
+    level = Path(args.cells).stem
     modules = read_spares(args.build / "spare_insert" / "spares.tsv", cell_table)
     chains = read_chains(args.build / chain_stage / "chains.map")
     moved = read_eco_map(args.eco_map) if args.eco_map else {}
@@ -694,9 +871,9 @@ def main():
 
     # Modules and cells
     if args.eco_map:
-        lines = [f"spare_report  {DESIGN}_spare at {args.stage} and its ECO, {checked} with {args.eco_map}"]
+        lines = [f"spare_report  {level} at {args.stage} and its ECO, {checked} with {args.eco_map}"]
     else:
-        lines = [f"spare_report  {DESIGN}_spare at {args.stage}, {checked}"]
+        lines = [f"spare_report  {level} at {args.stage}, {checked}"]
     lines += heading("Modules and cells")
     by_cell = Counter()
     broken = set()
@@ -759,11 +936,13 @@ def main():
     if layout:
         module_points = defaultdict(list)
         flop_points = []
+        named_flops = []
         for inst, (module, role) in expected.items():
             if inst in layout.components:
                 module_points[module].append(layout.centre(inst))
                 if kinds[role] == "flop" and inst not in used:
                     flop_points.append(layout.centre(inst))
+                    named_flops.append((inst, layout.centre(inst)))
         centres = {module: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
                    for module, points in module_points.items()}
         gates_of = {module: Counter(family(cell_table[role][0]) for role in entry["roles"]
@@ -804,6 +983,11 @@ def main():
         lines += textwrap.wrap(note, 76)
         lines.append("")
         lines += table(["body", "modules"], [[label, " ".join(near) or "none"] for label, near in small])
+
+        if case:
+            lines += case_lines(layout, case, modules, centres, gates_of, named_flops,
+                                sum(1 for kind in kinds.values() if kind == "gate"),
+                                sum(1 for kind in kinds.values() if kind == "flop"))
 
     # Verdict
     lines += heading("Checks")
