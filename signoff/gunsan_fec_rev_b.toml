@@ -130,3 +130,11 @@ needs   = ["build/flow_rev_b/spare_insert/gunsan_fec.def", "build/flow_rev_b/sca
            "build/flow_rev_b/global_route/gunsan_fec.def", "build/flow_rev_b/detail_route/gunsan_fec.def",
            "build/flow_rev_b/vt_recover/gunsan_fec.def", "build/flow_rev_b/eco/gunsan_fec.def",
            "build/flow_rev_b/fill/gunsan_fec.def", "build/flow_rev_b/final/gunsan_fec.def"]
+
+# An unknown is forced onto the first queue gate's enable at the end of
+# the four-state run on the revision's RTL.
+[[fault]]
+name    = "unknown_queue_gate_enable"
+build   = "sed -i 's/^RESET_X_GATES  := .*/& +x_on_gate_enable/' signoff/scripts.mk"
+command = "make revb-own-reset-x-rtl"
+says    = "reset_x  u_sched.u_queue_gate_0.u_cell.ENA = "

@@ -20,12 +20,13 @@ include tools/fourstate.mk
 
 .PHONY: own-checks own-checks-faults \
         own-scan own-reset-x own-reset-x-rtl own-reset-x-synth own-vt-mix \
-        own-scan-fault own-reset-x-fault own-vt-mix-fault own-vt-swap own-pin-move
+        own-scan-fault own-reset-x-fault own-reset-x-gate-fault own-vt-mix-fault \
+        own-vt-swap own-pin-move
 
 own-checks: own-scan own-reset-x own-vt-mix
 	@echo "own-checks: passed"
 
-own-checks-faults: own-scan-fault own-reset-x-fault own-vt-mix-fault
+own-checks-faults: own-scan-fault own-reset-x-fault own-vt-mix-fault $(if $(RESET_X_GATES),own-reset-x-gate-fault)
 	@echo "own-checks-faults: every check failed on its broken input"
 
 # ----------------------------------------------------------------------
@@ -62,6 +63,12 @@ vt_models = for vt in L SL; do \
   sed -E "s/^(module [A-Za-z0-9_]+_ASAP7_75t_)R /\1$$vt /" $(KIT_MODELS) > $(1)/cells_$$vt.v; \
 done
 
+# Revision B has clock gates on the scheduler's queue and slot table, and
+# the check judges their enables as well.  The netlist run names the gate
+# cells by their flat, escaped names.
+RESET_X_GATES  := $(if $(filter gunsan_fec_rev_b,$(LEVEL)),+define+RESET_X_SCHED_GATES)
+RESET_X_SYNTH  := $(RESET_X_GATES) +define+RESET_X_NETLIST
+
 # $(call reset_x,folder,more plusargs)
 define reset_x
 $(call fourstate,$(1)/files.f,reset_x_tb,$(1)/sim.log,$(2)) \
@@ -75,7 +82,7 @@ own-reset-x-rtl:
 	@rm -rf $(OWN)/reset_x/rtl
 	@mkdir -p $(OWN)/reset_x/rtl
 	@printf '%s\n' $(OWN_RTL) rtl/macros/*.v signoff/scripts/reset_x_tb.sv > $(OWN)/reset_x/rtl/files.f
-	$(call reset_x,$(OWN)/reset_x/rtl)
+	$(call reset_x,$(OWN)/reset_x/rtl,$(RESET_X_GATES))
 
 # The platform gives RVT models only.  The LVT and SLVT cells behave the
 # same, so they take copies renamed at run time.
@@ -87,7 +94,7 @@ own-reset-x-synth:
 	@$(call vt_models,$(OWN)/reset_x/synth)
 	@printf '%s\n' $(KIT_MODELS) $(OWN)/reset_x/synth/cells_L.v $(OWN)/reset_x/synth/cells_SL.v \
 	  rtl/macros/fake*.v $(SYNTH_NETLIST) signoff/scripts/reset_x_tb.sv > $(OWN)/reset_x/synth/files.f
-	$(call reset_x,$(OWN)/reset_x/synth)
+	$(call reset_x,$(OWN)/reset_x/synth,$(RESET_X_SYNTH))
 
 # An unknown is forced onto dfr_first at the end of the RTL run.
 own-reset-x-fault:
@@ -102,6 +109,23 @@ own-reset-x-fault:
 	else \
 	  tail -n 20 $(OWN)/faults/reset_x/sim.log; \
 	  echo "own-reset-x-fault: the reset check failed, but not on dfr_first"; false; \
+	fi
+
+# An unknown is forced onto the first queue gate's enable at the end of
+# the RTL run.  Only revision B has the gate.
+own-reset-x-gate-fault:
+	@test -n "$(RESET_X_GATES)" || { echo "own-reset-x-gate-fault: $(LEVEL) has no scheduler clock gates"; false; }
+	@rm -rf $(OWN)/faults/reset_x_gate
+	@mkdir -p $(OWN)/faults/reset_x_gate
+	@printf '%s\n' $(OWN_RTL) rtl/macros/*.v signoff/scripts/reset_x_tb.sv > $(OWN)/faults/reset_x_gate/files.f
+	@if $(call fourstate,$(OWN)/faults/reset_x_gate/files.f,reset_x_tb,$(OWN)/faults/reset_x_gate/sim.log,$(RESET_X_GATES) +x_on_gate_enable) \
+	  && grep -q '^reset_x  pass' $(OWN)/faults/reset_x_gate/sim.log; then \
+	  echo "own-reset-x-gate-fault: the reset check passed an unknown gate enable"; false; \
+	elif grep -q 'reset_x  u_sched.u_queue_gate_0.u_cell.ENA = ' $(OWN)/faults/reset_x_gate/sim.log; then \
+	  echo "own-reset-x-gate-fault: the reset check failed on the unknown queue gate enable, as it must"; \
+	else \
+	  tail -n 20 $(OWN)/faults/reset_x_gate/sim.log; \
+	  echo "own-reset-x-gate-fault: the reset check failed, but not on the queue gate enable"; false; \
 	fi
 
 # ----------------------------------------------------------------------

@@ -115,6 +115,28 @@ module reset_x_tb;
   always #(FAB_HALF_NS)  fab_clk  = ~fab_clk;
 
   // ----------------------------------------------------------------------
+  // Scheduler clock gates
+  // ----------------------------------------------------------------------
+
+  // Revision B gates the scheduler's queue entries and slot table.  Their
+  // enables are read at the gate cells, whose names differ between the
+  // RTL and the flat netlist.
+`ifdef RESET_X_SCHED_GATES
+`ifdef RESET_X_NETLIST
+  wire queue_gate_0_enable = dut.\u_sched.u_queue_gate_0.u_cell .ENA;
+  wire queue_gate_1_enable = dut.\u_sched.u_queue_gate_1.u_cell .ENA;
+  wire slot_gate_enable    = dut.\u_sched.u_slot_gate.u_cell .ENA;
+`else
+  wire queue_gate_0_enable = dut.u_sched.u_queue_gate_0.u_cell.ENA;
+  wire queue_gate_1_enable = dut.u_sched.u_queue_gate_1.u_cell.ENA;
+  wire slot_gate_enable    = dut.u_sched.u_slot_gate.u_cell.ENA;
+`endif
+  localparam int GATE_ENABLES = 3;
+`else
+  localparam int GATE_ENABLES = 0;
+`endif
+
+  // ----------------------------------------------------------------------
   // Unknown outputs
   // ----------------------------------------------------------------------
 
@@ -155,6 +177,11 @@ module reset_x_tb;
       judge("dfr_not_decoded",   8'(dfr_not_decoded),   1);
       judge("dfr_corrected",     8'(dfr_corrected),     5);
       judge("dfr_trial",         8'(dfr_trial),         3);
+`ifdef RESET_X_SCHED_GATES
+      judge("u_sched.u_queue_gate_0.u_cell.ENA", 8'(queue_gate_0_enable), 1);
+      judge("u_sched.u_queue_gate_1.u_cell.ENA", 8'(queue_gate_1_enable), 1);
+      judge("u_sched.u_slot_gate.u_cell.ENA",    8'(slot_gate_enable),    1);
+`endif
     end
   end
 
@@ -282,12 +309,26 @@ module reset_x_tb;
 
     join
 
-    // The fault run forces an unknown onto one output, and must fail.
+    // The fault runs force an unknown onto one output or one gate
+    // enable, and must fail.
     if ($test$plusargs("x_on_output")) begin
       force dfr_first = 1'bx;
       core_cycles(4);
       release dfr_first;
     end
+`ifdef RESET_X_SCHED_GATES
+    if ($test$plusargs("x_on_gate_enable")) begin
+`ifdef RESET_X_NETLIST
+      force dut.\u_sched.u_queue_gate_0.u_cell .ENA = 1'bx;
+      core_cycles(4);
+      release dut.\u_sched.u_queue_gate_0.u_cell .ENA;
+`else
+      force dut.u_sched.u_queue_gate_0.u_cell.ENA = 1'bx;
+      core_cycles(4);
+      release dut.u_sched.u_queue_gate_0.u_cell.ENA;
+`endif
+    end
+`endif
 
     if (core_samples == 0 || fab_samples == 0) begin
       $error("reset_x  no output was sampled");
@@ -297,8 +338,9 @@ module reset_x_tb;
       $error("reset_x  %0d beats of %0d codewords out, fewer than the %0d beats of 3 codewords that the run must give",
              beats, codewords, MIN_BEATS);
     end else begin
-      $display("reset_x  pass  %0d core and %0d fabric samples, %0d beats of %0d codewords out, no unknown control output",
-               core_samples, fab_samples, beats, codewords);
+      $display("reset_x  pass  %0d core and %0d fabric samples, %0d beats of %0d codewords out, no unknown control output%s",
+               core_samples, fab_samples, beats, codewords,
+               GATE_ENABLES == 0 ? "" : $sformatf(" or enable of the %0d scheduler gates", GATE_ENABLES));
     end
     $finish;
   end
