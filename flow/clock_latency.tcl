@@ -141,6 +141,32 @@ dict for {clock count} $behind {
 puts $result [format "%-10s %d registers behind clock gates take a clock edge but are no sinks" other $other]
 
 # ----------------------------------------------------------------------
+# Unit-gate branches
+# ----------------------------------------------------------------------
+
+# Latency of the sinks behind each unit gate (specification, section
+# 14.1) and each scheduler gate, through the register gates below it
+puts $result ""
+puts $result [format "%-24s %-6s %-7s %6s %9s %9s %9s %9s" \
+  branch corner pin sinks "mean ps" "min ps" "max ps" "spread ps"]
+set gate_cells [get_cells -quiet -filter "ref_name =~ ICG*" {u_*_gate.u_cell u_sched.u_*_gate*.u_cell}]
+foreach gate [lsort -unique [lmap cell $gate_cells { get_full_name $cell }]] {
+  set latencies {}
+  foreach pin [get_fanout -from [get_pins $gate/GCLK] -endpoints_only] {
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $sink_latency $name]} {
+      lappend latencies [dict get $sink_latency $name]
+    }
+  }
+  if {![llength $latencies]} {
+    lappend problems "unit gate $gate clocks no sink"
+    continue
+  }
+  puts $result [format "%-24s %-6s %-7s %6d %9.1f %9.1f %9.1f %9.1f" \
+    [file rootname $gate] $label $pin_drive [llength $latencies] {*}[spread_of $latencies]]
+}
+
+# ----------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------
 

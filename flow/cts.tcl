@@ -223,12 +223,119 @@ dict for {key iterms} $pins_of {
 }
 global_connect
 detailed_placement
+
+# With sram_clock_cells set, each SRAM's feed and the cell of its own
+# buffer are chosen again by measurement.  Every tree net within reach
+# whose driver switches before the aimed clock is tried with every cell
+# of the list, and the pair whose lead at the SRAM's clock pins comes
+# nearest sram_clock_lead at SS is kept.  The first choice assumes the
+# delay of the nearest leaf's buffer, which drives far less than the
+# SRAM's clock pins, and a weak leaf cell left the data SRAM's pins after
+# its launching registers.
+if {[info exists sram_clock_cells]} {
+  proc scene_rise {scene pin_name} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 [get_pins $pin_name] }
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "cts: no rising core_clk arrival at $pin_name in $scene"
+    }
+    return $late
+  }
+
+  proc pins_arrival {pin_names scene} {
+    return [tcl::mathfunc::max {*}[lmap pin $pin_names { scene_rise $scene $pin }]]
+  }
+
+  proc launch_mean {macro_name scene} {
+    set pins {}
+    foreach iterm [signal_iterms [[ord::get_db_block] findInst $macro_name] in] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        lappend pins [get_pins "$macro_name/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set arrivals {}
+    foreach cell [get_fanin -to $pins -startpoints_only -only_cells] {
+      set clock_pin [get_pins -quiet "[get_full_name $cell]/CLK"]
+      if {[get_full_name $cell] ne "" && [llength $clock_pin]} {
+        lappend arrivals [scene_rise $scene [get_full_name $clock_pin]]
+      }
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+
+  estimate_parasitics -placement
+  set plan_lines {}
+  set sram_feeds [dict create]
+  dict for {key iterms} $pins_of {
+    lassign $key macro_name root_name
+    regsub -all {[^A-Za-z0-9]+} $macro_name _ label
+    set buffer    [$block findInst clkbuf_sram_$label]
+    set buffer_in [lindex [signal_iterms $buffer in] 0]
+    set pin_names [lmap iterm $iterms { string cat $macro_name / [[$iterm getMTerm] getName] }]
+    lassign [center [$buffer getBBox]] px py
+    set px [expr {$px - 2 * $macro_halo * $dbu}]
+    lassign [launch_arrival $macro_name] launch launchers
+
+    set best ""
+    foreach net [repeater_nets [$block findNet $root_name]] {
+      set driver [net_driver $net]
+      if {![string match *dbITerm* $driver] || [string match clkbuf_sram_* [[$driver getInst] getName]]} {
+        continue
+      }
+      set feed_arrival [rise_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      if {$feed_arrival >= $launch - $sram_clock_lead || [net_reach $net $px $py] > $sram_clock_reach * $dbu} {
+        continue
+      }
+      $buffer_in disconnect
+      $buffer_in connect $net
+      foreach cell $sram_clock_cells {
+        replace_cell [$buffer getName] $cell
+        estimate_parasitics -placement
+        set lead [expr {$launch - [pins_arrival $pin_names func_slow]}]
+        if {$best eq "" || abs($lead - $sram_clock_lead) < abs([lindex $best 2] - $sram_clock_lead)} {
+          set best [list $net $cell $lead $feed_arrival]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no tree net within reach of $macro_name switches before its aimed clock"
+    }
+    lassign $best feed cell lead feed_arrival
+    $buffer_in disconnect
+    $buffer_in connect $feed
+    replace_cell [$buffer getName] $cell
+    dict set sram_feeds $macro_name [list $launchers $pin_names [$feed getName] $feed_arrival]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  dict for {macro_name values} $sram_feeds {
+    lassign $values launchers pin_names feed_name feed_arrival
+    regsub -all {[^A-Za-z0-9]+} $macro_name _ label
+    set slow_launch [launch_mean $macro_name func_slow]
+    set fast_launch [launch_mean $macro_name func_fast]
+    set slow_pins   [pins_arrival $pin_names func_slow]
+    set fast_pins   [pins_arrival $pin_names func_fast]
+    lappend plan_lines [format "%-22s launchers %5d  mean %6.1f ps  fed from %-28s at %6.1f ps  %-20s clock pin %6.1f ps  lead %5.1f ps  FF lead %5.1f ps" \
+      $macro_name $launchers $slow_launch $feed_name $feed_arrival \
+      [[[$block findInst clkbuf_sram_$label] getMaster] getName] $slow_pins \
+      [expr {$slow_launch - $slow_pins}] [expr {$fast_launch - $fast_pins}]]
+  }
+}
+
 if {[llength $plan_lines]} {
   set plan [open [report_file sram_clock.rpt] w]
   puts $plan "SRAM clock plan, lead $sram_clock_lead ps at SS, reach $sram_clock_reach um"
   puts $plan [join $plan_lines \n]
   close $plan
   puts [join $plan_lines \n]
+}
+
+# ----------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------
+
+if {[info exists clock_balance_gates]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
 }
 
 # ----------------------------------------------------------------------

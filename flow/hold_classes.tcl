@@ -194,6 +194,21 @@ set class_names {
   output_port:port       "feedthrough to output port"
 }
 
+# Breakdown lines count the buffers of a class whose worst endpoint and
+# worst path's start register match the patterns given.  They are part
+# of their class and do not add to the total.  Every u_chien.fifo_*
+# register loads the lane's tr_t or tr_gamma, but the lane passes the
+# erasure unit's snapshot straight through, so most of these paths start
+# at u_erasure.snapshot_* rather than in u_kes.  The first label is the
+# one that the revision's target check reads.
+#                 class            label                               endpoint        start
+set breakdowns {
+                  data:register    "Chien FIFO written from the lane"  u_chien.fifo_*  *
+                  data:register    "  starting in the erasure unit"    u_chien.fifo_*  u_erasure.*
+                  data:register    "  starting in the lane"            u_chien.fifo_*  u_kes.*
+                  data:register    "  starting in the Chien unit"      u_chien.fifo_*  u_chien.*
+}
+
 # Scan paths matter in shift and the rest in func.  The library's hold
 # arcs at SI and D hold whatever SE is, so both modes time every one.
 proc class_mode {key} {
@@ -201,7 +216,7 @@ proc class_mode {key} {
 }
 
 # Worst hold path to an endpoint at the fast corner, over both modes, as
-# {slack start_kind func_slack shift_slack}.
+# {slack start_kind func_slack shift_slack start_instance}.
 set endpoint_cache [dict create]
 proc endpoint_timing {path} {
   global endpoint_cache
@@ -227,7 +242,8 @@ proc endpoint_timing {path} {
     error "hold_classes: no hold path ends at $path"
   }
   lassign $worst slack start
-  set result [list $slack [start_kind $start] [dict get $slacks func_fast] [dict get $slacks shift_fast]]
+  set start_name [expr {[$start is_top_level_port] ? [get_full_name $start] : [get_full_name [$start instance]]}]
+  set result [list $slack [start_kind $start] [dict get $slacks func_fast] [dict get $slacks shift_fast] $start_name]
   dict set endpoint_cache $path $result
   return $result
 }
@@ -261,23 +277,29 @@ foreach inst [$block getInsts] {
   foreach term $ends {
     set path [pin_path $term]
     set kind [endpoint_kind $term]
-    lassign [endpoint_timing $path] slack start func_slack shift_slack
+    lassign [endpoint_timing $path] slack start func_slack shift_slack start_name
     set key $kind:$start
     if {![dict exists $class_names $key]} {
       error "hold_classes: no class for $key at $path"
     }
     lappend keys $key
     if {$best eq "" || $slack < [lindex $best 0]} {
-      set best [list $slack $key $path $func_slack $shift_slack]
+      set best [list $slack $key $term $func_slack $shift_slack $start_name]
     }
   }
-  lassign $best slack key path func_slack shift_slack
+  lassign $best slack key term func_slack shift_slack start_name
+  set path [pin_path $term]
   if {[llength [lsort -unique $keys]] > 1} {
     incr mixed
   }
   set stage [stage_of $name]
   dict incr counts [list $stage $key]
-  lappend rows [list $name $stage [class_mode $key] $key $path $func_slack $shift_slack [llength $ends]]
+  foreach {class label end_pattern start_pattern} $breakdowns {
+    if {$key eq $class && [string match $end_pattern [[$term getInst] getName]] && [string match $start_pattern $start_name]} {
+      dict incr counts [list $stage $label]
+    }
+  }
+  lappend rows [list $name $stage [class_mode $key] $key $path $func_slack $shift_slack [llength $ends] $start_name]
 }
 
 # ----------------------------------------------------------------------
@@ -317,12 +339,25 @@ dict for {key label} $class_names {
   if {$total} {
     lappend lines [format "%s %8d %6.1f%%" $line $total [expr {100.0 * $total / $buffers}]]
   }
+  foreach {class label end_pattern start_pattern} $breakdowns {
+    if {$class ne $key} {
+      continue
+    }
+    set line [format "%-32s %-6s" $label [class_mode $key]]
+    set total 0
+    foreach stage $stages_seen {
+      set count [expr {[dict exists $counts [list $stage $label]] ? [dict get $counts [list $stage $label]] : 0}]
+      append line [format " %12d" $count]
+      incr total $count
+    }
+    lappend lines [format "%s %8d %6.1f%%" $line $total [expr {100.0 * $total / $buffers}]]
+  }
 }
 set line [format "%-32s %-6s" total ""]
 foreach stage $stages_seen {
   set total 0
   dict for {item count} $counts {
-    if {[lindex $item 0] eq $stage} {
+    if {[lindex $item 0] eq $stage && [dict exists $class_names [lindex $item 1]]} {
       incr total $count
     }
   }
@@ -343,11 +378,11 @@ proc slack_text {slack} {
 }
 
 puts $file ""
-puts $file [format "# %-10s %-13s %-6s %-22s %8s %8s %4s  %s" buffer stage mode class "func ps" "shift ps" ends "worst endpoint"]
+puts $file [format "# %-10s %-13s %-6s %-22s %8s %8s %4s  %s" buffer stage mode class "func ps" "shift ps" ends "worst endpoint, from"]
 foreach row [lsort -index 0 -dictionary $rows] {
-  lassign $row name stage mode key path func_slack shift_slack count
-  puts $file [format "%-12s %-13s %-6s %-22s %8s %8s %4d  %s" $name $stage $mode $key \
-    [slack_text $func_slack] [slack_text $shift_slack] $count $path]
+  lassign $row name stage mode key path func_slack shift_slack count start_name
+  puts $file [format "%-12s %-13s %-6s %-22s %8s %8s %4d  %s  from %s" $name $stage $mode $key \
+    [slack_text $func_slack] [slack_text $shift_slack] $count $path $start_name]
 }
 close $file
 
