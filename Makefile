@@ -16,6 +16,8 @@ export THREADS FLOW_HOME
 # grade of release 1.3, built from ECO 1's patched sources (grade.mk);
 # gunsan_fec_spare is the spare-cell base of release 1.4, the same
 # sources at 900 MHz with spare cells (spare.mk).
+# gunsan_fec_rev_b is revision B of release 1.6, the 900 MHz block with
+# both ECOs and its power changes in the RTL and the spare grid (rev_b.mk).
 # ECO 1 (gunsan_fec_eco1) is a set of stages on the 900 MHz database
 # (eco.mk).  Each level has its own build folder, functional constraints,
 # design file, committed views and layout picture; the shift constraints,
@@ -246,14 +248,17 @@ own-checks:
 endif
 
 # Release 1.1 is signed off first, then ECO 1 on top of it, then the
-# 1 GHz grade, the spare-cell base and ECO 2 on top of the base.  Each
-# configuration runs alone, since a whole run takes most of the memory.
+# 1 GHz grade, the spare-cell base, ECO 2 on top of the base and
+# revision B.  Each configuration runs alone, since a whole run takes
+# most of the memory.
 ECO1_SIGNOFF_OUT  ?= build/signoff_eco1
 GRADE_SIGNOFF_OUT ?= build/signoff_1ghz
 SPARE_SIGNOFF_OUT ?= build/signoff_spare
 ECO2_SIGNOFF_OUT  ?= build/signoff_eco2
+REVB_SIGNOFF_OUT  ?= build/signoff_rev_b
 
-signoff: final eco1-final eco1-views grade-final grade-views spare-final spare-views eco2-final eco2-views
+signoff: final eco1-final eco1-views grade-final grade-views spare-final spare-views eco2-final eco2-views \
+         revb-final revb-views
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -265,6 +270,8 @@ signoff: final eco1-final eco1-views grade-final grade-views spare-final spare-v
 	$(MAKE) spare-own-checks || status=1; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco2.toml --out $(ECO2_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco2-own-checks || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_rev_b.toml --out $(REVB_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) revb-own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------

@@ -6,7 +6,7 @@ CI_OUT  := build/ci
 UNIT_OUT := build/unit
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS)
 
-.PHONY: ci ci-function ci-eco1 ci-grade ci-spare ci-eco2 ci-base ci-levels ci-model unit
+.PHONY: ci ci-function ci-eco1 ci-grade ci-spare ci-eco2 ci-revb ci-base ci-levels ci-model unit
 
 # ----------------------------------------------------------------------
 # Reference model and vectors
@@ -91,6 +91,19 @@ ci-eco2:
 	$(ECO2_MAKE) synth
 	signoff run signoff/$(DESIGN)_eco2.toml --early $(ECO2)/synth/$(DESIGN).v
 
+# Revision B: its sign-off groups with coverage and mutants on the
+# revision's RTL, its flow through placement with the spares and the flow
+# checks, the pin table, the spare report, the equivalence proof and the
+# early check
+ci-revb: $(REVB_DESIGN)
+	signoff run signoff/$(DESIGN)_rev_b.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff_rev_b
+	$(REVB_MAKE) ci-flow
+	$(REVB_MAKE) check-pins
+	$(REVB_MAKE) spare-report
+	$(REVB_MAKE) spare-report-fault
+	$(REVB_MAKE) equivalence
+	$(REVB_MAKE) early
+
 # ----------------------------------------------------------------------
 # Everything that CI runs
 # ----------------------------------------------------------------------
@@ -108,12 +121,13 @@ ci-base:
 	$(MAKE) equivalence
 	$(MAKE) early
 
-ci-levels: ci-base ci-eco1 ci-grade ci-spare ci-eco2
+ci-levels: ci-base ci-eco1 ci-grade ci-spare ci-eco2 ci-revb
 
 ci:
 	$(MAKE) ci-model
 	$(MAKE) unit
 	$(MAKE) grade-src
 	$(MAKE) eco2-src
-	$(MAKE) -j5 --output-sync=recurse THREADS=$(CI_LEVEL_THREADS) ci-levels
+	$(MAKE) revb-src
+	$(MAKE) -j6 --output-sync=recurse THREADS=$(CI_LEVEL_THREADS) ci-levels
 	@echo "ci: passed"

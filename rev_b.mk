@@ -51,3 +51,49 @@ revb-own-checks: $(REVB_DESIGN)
 	$(REVB_MAKE) revb-targets
 
 endif
+
+# ----------------------------------------------------------------------
+# Targets that sign-off does not measure
+# ----------------------------------------------------------------------
+
+ifeq ($(LEVEL),gunsan_fec_rev_b)
+
+.PHONY: revb-targets revb-targets-fault
+
+# Hold buffers, leakage and area on the final layout (specification,
+# section 23.6).  Each report is made again from the final layout.
+REVB_HOLD_MAX       := 3200
+REVB_CHIEN_HOLD_MAX := 369
+REVB_LEAKAGE_MAX_UW := 10.5
+REVB_AREA_MAX_UM2   := 11711
+REVB_TARGETS        := $(OWN)/targets
+REVB_LEAKAGE        := $(BUILD)/leakage/final_typical/leakage_typical.rpt
+
+# $(call revision_targets,hold report,leakage report,area report,folder)
+revision_targets = python3 signoff/scripts/revision_targets.py --hold-report $(1) --leakage-report $(2) \
+  --area-report $(3) --hold-max $(REVB_HOLD_MAX) --chien-hold-max $(REVB_CHIEN_HOLD_MAX) \
+  --leakage-max-uw $(REVB_LEAKAGE_MAX_UW) --area-max-um2 $(REVB_AREA_MAX_UM2) --out $(4)
+
+revb-targets: $(FINAL_IF_MISSING)
+	$(MAKE) --no-print-directory hold-classes
+	$(call layout,flow/leakage.tcl,$(FINAL_DB),$(dir $(REVB_LEAKAGE)),LEAKAGE_CORNER=typical)
+	$(call revision_targets,$(BUILD)/hold_classes/hold_classes.rpt,$(REVB_LEAKAGE),$(BUILD)/final/final.rpt,$(REVB_TARGETS))
+
+# A copy of the leakage report whose cells draw 10.60 uW, and a copy of
+# the area report with no cell area line
+revb-targets-fault:
+	@rm -rf $(REVB_TARGETS)/fault
+	@mkdir -p $(REVB_TARGETS)/fault
+	sed -E 's/^(cells +[0-9]+ +[0-9.]+ +)[0-9.]+$$/\110.60/' $(REVB_LEAKAGE) > $(REVB_TARGETS)/fault/leakage.rpt
+	grep -v '^cell area' $(BUILD)/final/final.rpt > $(REVB_TARGETS)/fault/final.rpt
+	@if $(call revision_targets,$(BUILD)/hold_classes/hold_classes.rpt,$(REVB_TARGETS)/fault/leakage.rpt,$(REVB_TARGETS)/fault/final.rpt,$(REVB_TARGETS)/fault) > /dev/null; then \
+	  echo "revb-targets-fault: the target check passed a leakage over its limit and a report without area"; false; \
+	elif grep -Eq '^standard-cell leakage, TT, uW +10.60 +10.50  FAIL$$' $(REVB_TARGETS)/fault/revision_targets.rpt \
+	  && grep -q '^revision_targets  FAIL  .*final.rpt gives the standard-cell area, um2 on 0 lines, not one' $(REVB_TARGETS)/fault/revision_targets.rpt; then \
+	  echo "revb-targets-fault: the target check failed on the leakage and the missing area, as it must"; \
+	else \
+	  cat $(REVB_TARGETS)/fault/revision_targets.rpt; \
+	  echo "revb-targets-fault: the target check failed, but not on the leakage and the missing area"; false; \
+	fi
+
+endif
