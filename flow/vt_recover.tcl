@@ -123,28 +123,31 @@ if {!$recover} {
 
 # The _R, _L and _SL cells of one function share footprint and pins, so
 # swapMaster changes no wire.  Cells on no timed path (clock tree, tie
-# and constant nets) keep their flavour.
-set candidates {}
-set untimed    0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {!$recover || [$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
-    continue
+# and constant nets) keep their flavour.  Most slack first, by name where
+# slacks are equal.
+proc candidates_of {flavours} {
+  global recover untimed
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {!$recover || [$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
+      continue
+    }
+    if {![regexp {_ASAP7_75t_(L|SL)$} [$master getName] -> flavour] || [string match u_kes.* [$inst getName]]} {
+      continue
+    }
+    if {$flavour ni $flavours} {
+      continue
+    }
+    set slack [output_slack $inst]
+    if {$slack eq ""} {
+      incr untimed
+      continue
+    }
+    lappend candidates [list [$inst getName] [format %.3f $slack] $flavour]
   }
-  if {![regexp {_ASAP7_75t_(L|SL)$} [$master getName] -> flavour] || [string match u_kes.* [$inst getName]]} {
-    continue
-  }
-  set slack [output_slack $inst]
-  if {$slack eq ""} {
-    incr untimed
-    continue
-  }
-  lappend candidates [list [$inst getName] [format %.3f $slack] $flavour]
+  return [lsort -real -decreasing -index 1 [lsort -index 0 $candidates]]
 }
-
-# Most slack first, by name where slacks are equal.
-set candidates [lsort -real -decreasing -index 1 [lsort -index 0 $candidates]]
-puts "vt_recover  candidates [llength $candidates], on no timed path $untimed"
 
 # ----------------------------------------------------------------------
 # Swap
@@ -178,41 +181,57 @@ proc settle {changes} {
   }
 }
 
-# Each cell is tried at RVT, and an SLVT cell that cannot go that far at
-# LVT.  The trial reads the cell's slack with the earlier swaps of the
+# Each cell is tried at the flavours that its own flavour maps to, in
+# order.  The trial reads the cell's slack with the earlier swaps of the
 # batch in place, so swaps on one path add up before the batch is timed.
-set pending  {}
-set rejected 0
-foreach candidate $candidates {
-  lassign $candidate name slack flavour
-  set inst   [$block findInst $name]
-  set master [$inst getMaster]
-  set targets [expr {$flavour eq "SL" ? {R L} : {R}}]
-  set placed 0
-  foreach target $targets {
-    set to [twin $master $target]
-    if {$to eq "NULL"} {
-      continue
+proc swap_candidates {candidates targets_of} {
+  global block setup_margin batch_size rejected
+  set pending {}
+  foreach candidate $candidates {
+    lassign $candidate name slack flavour
+    set inst   [$block findInst $name]
+    set master [$inst getMaster]
+    set placed 0
+    foreach target [dict get $targets_of $flavour] {
+      set to [twin $master $target]
+      if {$to eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $to
+      set trial [output_slack $inst]
+      if {$trial ne "" && $trial >= $setup_margin} {
+        lappend pending [list $inst $master $to]
+        set placed 1
+        break
+      }
+      $inst swapMaster $master
     }
-    $inst swapMaster $to
-    set trial [output_slack $inst]
-    if {$trial ne "" && $trial >= $setup_margin} {
-      lappend pending [list $inst $master $to]
-      set placed 1
-      break
+    if {!$placed} {
+      incr rejected
     }
-    $inst swapMaster $master
+    if {[llength $pending] >= $batch_size} {
+      settle $pending
+      set pending {}
+    }
   }
-  if {!$placed} {
-    incr rejected
-  }
-  if {[llength $pending] >= $batch_size} {
+  if {[llength $pending]} {
     settle $pending
-    set pending {}
   }
 }
-if {[llength $pending]} {
-  settle $pending
+
+# One pass by default: each cell at RVT, and an SLVT cell that cannot go
+# that far at LVT.  A level may set its own passes, each a list of the
+# flavours tried and the flavours that each goes to.
+if {![info exists vt_recover_passes]} {
+  set vt_recover_passes {{{L SL} {SL {R L} L R}}}
+}
+set untimed  0
+set rejected 0
+foreach pass $vt_recover_passes {
+  lassign $pass flavours targets_of
+  set candidates [candidates_of $flavours]
+  puts "vt_recover  candidates [llength $candidates] of $flavours, on no timed path $untimed"
+  swap_candidates $candidates $targets_of
 }
 
 lassign [vt_shares [vt_mix]] total slvt lvt rvt

@@ -75,3 +75,16 @@ set clock_balance_setup_margin 10.0
 # its clock pins.  The nearest leaf's BUFx4 left the data SRAM's pins
 # 17 ps after its launch mean at SS.
 set sram_clock_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------
+# Leakage recovery
+# ----------------------------------------------------------------------
+
+# Every SLVT cell is first tried at LVT, and every LVT cell then at RVT.
+# An SLVT cell leaks about ten times what an LVT cell does at TT, and an
+# LVT swap costs less delay than an RVT swap, so the slack
+# of a shared path goes to the largest savings first (specification,
+# section 23.6).
+#                       flavours  to
+set vt_recover_passes {{SL        {SL L}}
+                       {L         {L R}}}
