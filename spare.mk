@@ -43,7 +43,12 @@ ifneq ($(filter gunsan_fec_spare gunsan_fec_rev_b,$(LEVEL)),)
 # Every stage from the insertion up to it is read, and nothing is rebuilt.
 SPARE_REPORT_STAGE ?= place
 SPARE_LEFS         := $(call settings_value,$$cell_lefs $$macro_lefs)
-SPARE_REPORT        = python3 flow/spare_report.py --build $(BUILD) --cells flow/levels/$(LEVEL).tcl --lef $(SPARE_LEFS)
+SPARE_REPORT        = python3 flow/spare_report.py --build $(BUILD) --cells flow/levels/$(LEVEL).tcl --lef $(SPARE_LEFS) \
+                      $(SPARE_PENDING)
+
+# A failure of the revision's report that signoff/pending names under
+# revb-spare-report stays open, and the report fails on any other.
+SPARE_PENDING := $(if $(filter gunsan_fec_rev_b,$(LEVEL)),--pending signoff/pending --pending-key revb-spare-report)
 
 spare-report:
 	@$(SPARE_REPORT) --stage $(SPARE_REPORT_STAGE) --out $(BUILD)/check/spare_$(SPARE_REPORT_STAGE)

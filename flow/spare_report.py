@@ -744,6 +744,20 @@ def case_lines(layout, case, modules, centres, gates_of, flop_points, gates_per_
 # Report
 # ----------------------------------------------------------------------
 
+def read_pending(path, key):
+    """Failure texts that the pending list names under a key."""
+    rows = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split(None, 1)
+        if len(fields) != 2:
+            sys.exit(f"spare_report: {path} line {number} has no reason")
+        if fields[0] == key:
+            rows.append(fields[1].split("  (", 1)[0].strip())
+    return rows
+
+
 def table(header, rows):
     rows = [header] + rows
     widths = [max(len(str(row[i])) for row in rows) for i in range(len(header))]
@@ -768,6 +782,8 @@ def main():
     parser.add_argument("--cells", required=True, help="level file with spare_cells")
     parser.add_argument("--lef", required=True, nargs="+")
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--pending", help="pending list whose rows under --pending-key stay open")
+    parser.add_argument("--pending-key", default="spare-report")
     args = parser.parse_args()
     if args.eco_map and not args.layout:
         parser.error("--eco-map needs the ECO's layout as --def")
@@ -997,13 +1013,25 @@ def main():
     else:
         lines.append(f"checked  {len(expected)} spare cells at {len(stages)} stages, "
                      f"the wiring of {len(modules)} modules at {args.stage}")
-    lines += faults
-    lines.append("spare_report  FAIL" if faults else "spare_report  pass")
+    # A failure that the pending list names under the level's key stays
+    # open, and a row that names no failure is itself a failure.
+    listed = []
+    if args.pending:
+        rows = read_pending(args.pending, args.pending_key)
+        prefix = "spare_report  FAIL  "
+        listed = [line for line in faults if any(line[len(prefix):] == row for row in rows)]
+        for row in rows:
+            if prefix + row not in faults:
+                faults.append(f"{prefix}{args.pending} lists '{row}', which does not fail")
+    open_items = [line.replace("  FAIL  ", "  OPEN  ", 1) for line in listed]
+    failed = [line for line in faults if line not in listed]
+    lines += failed + open_items
+    lines.append("spare_report  FAIL" if failed else "spare_report  OPEN" if open_items else "spare_report  pass")
 
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "spare_report.rpt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    return 1 if faults else 0
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
