@@ -53,9 +53,10 @@ proc electrical_violations {} {
 }
 
 proc timing_holds {} {
-  global scene_names setup_margin hold_margin electrical_before lane_floor
+  global scene_names setup_floor hold_floor electrical_before lane_floor
   foreach scene $scene_names {
-    if {[sta::worst_slack -max -scene $scene] < $setup_margin || [sta::worst_slack -min -scene $scene] < $hold_margin} {
+    if {[sta::worst_slack -max -scene $scene] < [dict get $setup_floor $scene]
+        || [sta::worst_slack -min -scene $scene] < [dict get $hold_floor $scene]} {
       return 0
     }
   }
@@ -109,13 +110,20 @@ set electrical_before [electrical_violations]
 # any swap, to half a picosecond.  Its own cells are not tried.
 set lane_floor [expr {$lane_before - 0.5}]
 
+# A scene that the routed design already leaves below a margin keeps the
+# slack that it has, and every other scene keeps the margin.  Detailed
+# routing can take a few ps of hold from a short path that global routing
+# repaired, and no swap then lowers that path further.
+set setup_floor [dict create]
+set hold_floor  [dict create]
+foreach scene $scene_names {
+  dict set setup_floor $scene [expr {min($setup_margin, [sta::worst_slack -max -scene $scene])}]
+  dict set hold_floor  $scene [expr {min($hold_margin, [sta::worst_slack -min -scene $scene])}]
+}
+
 lassign [vt_shares $mix_before] total slvt lvt rvt
 puts [format "vt_recover  before: SLVT %.1f %%  LVT %.1f %%  RVT %.1f %%  of %d" $slvt $lvt $rvt $total]
 puts [format "vt_recover  lane loop %.1f ps, electrical violations %d" $lane_before $electrical_before]
-set recover [timing_holds]
-if {!$recover} {
-  puts "vt_recover  the routed design misses a margin before any swap, so nothing is swapped"
-}
 
 # ----------------------------------------------------------------------
 # Candidates
@@ -126,11 +134,11 @@ if {!$recover} {
 # and constant nets) keep their flavour.  Most slack first, by name where
 # slacks are equal.
 proc candidates_of {flavours} {
-  global recover untimed
+  global untimed
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {!$recover || [$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
       continue
     }
     if {![regexp {_ASAP7_75t_(L|SL)$} [$master getName] -> flavour] || [string match u_kes.* [$inst getName]]} {
@@ -237,7 +245,7 @@ foreach pass $vt_recover_passes {
 lassign [vt_shares [vt_mix]] total slvt lvt rvt
 puts [format "vt_recover  kept %d swaps, undid %d, %d cells short of the margin at trial" $kept_swaps $undone_swaps $rejected]
 puts [format "vt_recover  after: SLVT %.1f %%  LVT %.1f %%  RVT %.1f %%  of %d" $slvt $lvt $rvt $total]
-if {$recover && ![timing_holds]} {
+if {![timing_holds]} {
   error "vt_recover: the swaps that were kept leave a scene below its margin"
 }
 
