@@ -389,7 +389,7 @@ if {[info exists spare_case_units]} {
   }
   set counter_clock [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $counts]] 0]
 
-  # Modules in reach of a box, nearest first
+  # Modules in reach of each case, nearest first
   proc in_reach {box} {
     global choices spare_case_reach
     set near {}
@@ -413,48 +413,91 @@ if {[info exists spare_case_units]} {
     return $count
   }
 
-  # Every spare flop by its distance from a box, nearest first
-  proc flop_distances {box} {
+  # Modules on the case's clock are taken first, so that the rule
+  # overrides as few votes as it can.  A module taken by one case keeps
+  # that case's clock.
+  proc take_modules {label clock box wanted} {
     global choices
-    set distances {}
-    dict for {name choice} $choices {
-      foreach point [dict get $choice flops] {
-        lappend distances [list [box_distance $point $box] $name]
+    set near [in_reach $box]
+    set have 0
+    set taken {}
+    foreach pass {agree override} {
+      foreach name $near {
+        if {$have >= $wanted} {
+          break
+        }
+        set choice [dict get $choices $name]
+        set agrees [expr {[dict get $choice clock] eq $clock}]
+        set held   [expr {[dict get $choice rule] ne "-"}]
+        if {$pass eq "agree" ? !$agrees : ($agrees || $held)} {
+          continue
+        }
+        dict set choices $name clock $clock
+        if {!$held} {
+          dict set choices $name rule $label
+        }
+        incr have [flops_in_reach $name $box]
+        lappend taken $name
       }
     }
-    return [lsort -real -index 0 [lsort -index 1 $distances]]
+    return [list $label $clock [llength $near] $taken $have]
   }
 
-  # Flops wanted of each counter group, fewer for a listed exception
-  set module_flops 0
-  foreach {role cell row tie} $spare_cells {
-    if {[string match flop* $role]} {
-      incr module_flops
-    }
-  }
-  if {![info exists spare_case_short]} {
-    set spare_case_short {}
-  }
-
-  # Counter groups, the group with fewer modules in reach first and the
-  # name breaking a tie.  That order only names the group that a shared
-  # module is taken for.
+  # Counter groups first.  Where two of them reach one module, the group
+  # with fewer modules in reach takes it, the group name breaking a tie,
+  # since it has the fewer places to go.
   set counter_cases {}
   dict for {group boxes} $group_boxes {
     if {[string match $spare_case_counter.* $group]} {
       set box [body $boxes]
-      set wanted $spare_case_flops
-      if {[dict exists $spare_case_short $group]} {
-        set wanted [expr {min($wanted, [dict get $spare_case_short $group] * $module_flops)}]
-      }
-      lappend counter_cases [list [llength [in_reach $box]] $group $box $wanted [flop_distances $box]]
+      lappend counter_cases [list [llength [in_reach $box]] $group $box]
     }
   }
-  set counter_cases [lsort -integer -index 0 [lsort -index 1 $counter_cases]]
+  set rule_cases {}
+  foreach case [lsort -integer -index 0 [lsort -index 1 $counter_cases]] {
+    lassign $case count group box
+    lappend rule_cases [take_modules $group $counter_clock $box $spare_case_flops]
+  }
 
-  # The AHB slave is judged by the body of all its cells, as the report
-  # draws a unit, with a margin of its own.
-  lassign $spare_case_port port_net port_unit port_flops port_margin
+  # Then fab_clk, on the modules nearest the median point of the AHB
+  # slave's fab_clk registers that no counter group holds, until they
+  # carry the flops wanted.  The slave's body is not used to choose them,
+  # since placement pulls the slave down onto its bus pins and the body at
+  # the first placement loses most of its height.  The AHB register groups
+  # take no clock by rule, since their worked case counts flops by place.
+  lassign $spare_case_port port_net port_unit port_flops
+  set port_registers [lsearch -all -inline -index 1 -exact \
+    [lsearch -all -inline -glob -index 0 $case_registers $port_unit.*] $port_net]
+  if {![llength $port_registers]} {
+    error "spare_insert: no $port_net register in $port_unit"
+  }
+  set port_point [list \
+    [median [lmap register $port_registers {expr {([lindex $register 2] + [lindex $register 4]) / 2.0}}]] \
+    [median [lmap register $port_registers {expr {([lindex $register 3] + [lindex $register 5]) / 2.0}}]]]
+
+  set nearest {}
+  dict for {name choice} $choices {
+    lassign [dict get $choice centre] x y
+    lappend nearest [list [expr {hypot($x - [lindex $port_point 0], $y - [lindex $port_point 1])}] $name]
+  }
+  set port_have  0
+  set port_taken {}
+  foreach entry [lsort -real -index 0 [lsort -index 1 $nearest]] {
+    set name [lindex $entry 1]
+    if {$port_have >= $port_flops} {
+      break
+    }
+    if {[dict get $choices $name rule] ne "-"} {
+      continue
+    }
+    dict set choices $name clock $port_net
+    dict set choices $name rule  $port_unit
+    incr port_have [llength [dict get $choices $name flops]]
+    lappend port_taken $name
+  }
+
+  # Body of the slave from all of its cells, as the report draws a unit,
+  # for the summary only
   set port_boxes {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -465,175 +508,12 @@ if {[info exists spare_case_units]} {
     set box [$inst getBBox]
     lappend port_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
-  if {![llength $port_boxes]} {
-    error "spare_insert: no cell in $port_unit"
+  set port_body  [body $port_boxes]
+  set port_reach 0
+  foreach name $port_taken {
+    incr port_reach [flops_in_reach $name $port_body]
   }
-  set port_box [body $port_boxes]
-  set port_distances [flop_distances $port_box]
-
-  # Slack of a case in um, the reach less the margin and less the distance
-  # of its last wanted flop among those that it may count.  A case with
-  # too few flops on the die loses 1000 um for each one missing.
-  proc case_slack {distances wanted margin usable} {
-    global spare_case_reach
-    set found 0
-    foreach entry $distances {
-      lassign $entry distance name
-      if {[dict exists $usable $name]} {
-        incr found
-        if {$found == $wanted} {
-          return [expr {round(($spare_case_reach - $margin - $distance) * 1000) / 1000.0}]
-        }
-      }
-    }
-    return [expr {-1000.0 * ($wanted - $found)}]
-  }
-
-  # Modules that a counter group takes, its nearest flops first
-  proc counter_take {distances wanted usable} {
-    set taken {}
-    set found 0
-    foreach entry $distances {
-      lassign $entry distance name
-      if {$found >= $wanted} {
-        break
-      }
-      if {[dict exists $usable $name]} {
-        incr found
-        if {$name ni $taken} {
-          lappend taken $name
-        }
-      }
-    }
-    return $taken
-  }
-
-  # Lexicographic comparison of two score lists, 1 where the first wins
-  proc better {first second} {
-    foreach a $first b $second {
-      if {$a > $b} {
-        return 1
-      }
-      if {$a < $b} {
-        return 0
-      }
-    }
-    return 0
-  }
-
-  # The modules within reach of the slave are searched exhaustively for
-  # the set that takes fab_clk, and every other module is open to the
-  # counter groups, each of which takes the modules of its nearest flops.
-  # Placement moves the bodies after insertion, so every case wants its
-  # last flop within the reach less its margin.  The score ranks, in
-  # order: the slacks of the counter groups up to their margin, the
-  # slave's slack up to its margin, all slacks in full, and fewer votes
-  # overridden.  So the counter groups win a module only where both sides
-  # cannot keep their margin, and the first set by name wins a tie.
-  set port_candidates {}
-  foreach entry $port_distances {
-    lassign $entry distance name
-    if {$distance <= $spare_case_reach && $name ni $port_candidates} {
-      lappend port_candidates $name
-    }
-  }
-  if {[llength $port_candidates] > 12} {
-    error "spare_insert: [llength $port_candidates] modules within reach of $port_unit, too many to search"
-  }
-  set port_candidates [lsort $port_candidates]
-
-  set all_modules [dict create]
-  foreach name [dict keys $choices] {
-    dict set all_modules $name 1
-  }
-  set best_score {}
-  for {set mask 0} {$mask < (1 << [llength $port_candidates])} {incr mask} {
-    set port_set {}
-    foreach name $port_candidates bit [lsearch -all $port_candidates *] {
-      if {$mask & (1 << $bit)} {
-        lappend port_set $name
-      }
-    }
-    set usable [dict remove $all_modules {*}$port_set]
-
-    set clipped {}
-    set slacks  {}
-    set ruled   [dict create]
-    foreach case $counter_cases {
-      lassign $case near group box wanted distances
-      set slack [case_slack $distances $wanted $spare_case_margin $usable]
-      lappend clipped [expr {min($slack, 0.0)}]
-      lappend slacks $slack
-      foreach name [counter_take $distances $wanted $usable] {
-        dict set ruled $name $counter_clock
-      }
-    }
-    set on_port [dict create]
-    foreach name $port_set {
-      dict set on_port $name 1
-      dict set ruled $name $port_net
-    }
-    dict for {name choice} $choices {
-      if {![dict exists $ruled $name] && [dict get $choice clock] eq $port_net} {
-        dict set on_port $name 1
-      }
-    }
-    set port_slack [case_slack $port_distances $port_flops $port_margin $on_port]
-    lappend slacks $port_slack
-    set overridden 0
-    dict for {name clock} $ruled {
-      if {[dict get $choices $name clock] ne $clock} {
-        incr overridden
-      }
-    }
-    set score [concat [lsort -real $clipped] [expr {min($port_slack, 0.0)}] [lsort -real $slacks] [expr {-$overridden}]]
-    if {![llength $best_score] || [better $score $best_score]} {
-      set best_score $score
-      set best_set   $port_set
-      set best_slack $slacks
-    }
-  }
-
-  # The winning set, each counter group's modules named after the first
-  # group to take them
-  set usable [dict remove $all_modules {*}$best_set]
-  foreach case $counter_cases {
-    lassign $case near group box wanted distances
-    foreach name [counter_take $distances $wanted $usable] {
-      if {[dict get $choices $name rule] eq "-"} {
-        dict set choices $name rule $group
-      }
-      dict set choices $name clock $counter_clock
-    }
-  }
-  foreach name $best_set {
-    dict set choices $name clock $port_net
-    dict set choices $name rule  $port_unit
-  }
-
-  # Modules on a clock with flops in reach of a box, and those flops
-  proc on_clock {clock box} {
-    global choices
-    set names {}
-    set flops 0
-    dict for {name choice} $choices {
-      set count [flops_in_reach $name $box]
-      if {[dict get $choice clock] eq $clock && $count} {
-        lappend names $name
-        incr flops $count
-      }
-    }
-    return [list $names $flops]
-  }
-
-  set rule_cases {}
-  foreach case $counter_cases slack [lrange $best_slack 0 end-1] {
-    lassign $case near group box wanted distances
-    lappend rule_cases [concat [list $group $counter_clock [llength [in_reach $box]]] [on_clock $counter_clock $box] \
-      [list $wanted [expr {$spare_case_reach - $spare_case_margin - $slack}] $spare_case_margin]]
-  }
-  lappend rule_cases [concat [list $port_unit $port_net [llength [in_reach $port_box]]] [on_clock $port_net $port_box] \
-    [list $port_flops [expr {$spare_case_reach - $port_margin - [lindex $best_slack end]}] $port_margin]]
+  lappend rule_cases [list $port_unit $port_net [llength [in_reach $port_body]] $port_taken $port_have]
 }
 
 # ----------------------------------------------------------------------
@@ -763,16 +643,17 @@ foreach clock_name [lsort [dict keys $by_clock]] {
   puts $summary [format "%-44s %6d" $clock_name [dict get $by_clock $clock_name]]
 }
 if {[info exists spare_case_units]} {
-  puts $summary "\nclock by rule          clock net (source)            reach  flops  wanted  last um  margin  modules on the clock"
+  puts $summary "\nclock by rule                 clock net (source)                   reach  flops  modules on the clock"
   foreach case $rule_cases {
-    lassign $case label clock_name near taken flops wanted last margin
+    lassign $case label clock_name near taken flops
     set source_name [expr {[dict exists $source_names $clock_name] ? [dict get $source_names $clock_name] : "-"}]
-    set last [expr {$last > 500 ? "-" : [format %.1f $last]}]
-    puts $summary [format "%-22s %-29s %5d  %5d  %6d  %7s  %6.1f  %s" $label "$clock_name ($source_name)" \
-      $near $flops $wanted $last $margin [expr {[llength $taken] ? [join $taken] : "none"}]]
+    puts $summary [format "%-29s %-36s %5d  %5d  %s" $label "$clock_name ($source_name)" $near $flops \
+      [expr {[llength $taken] ? [join $taken] : "none"}]]
   }
-  puts $summary "\nThe last um column gives the distance of the last flop wanted on the clock"
-  puts $summary "from the body here, which must lie within the reach less the margin."
+  puts $summary [format "\n%s modules nearest the median point of the %d %s registers of %s" \
+    $port_net [llength $port_registers] $port_net $port_unit]
+  puts $summary [format "(%.1f, %.1f um), %d of their %d flops within %.0f um of its body here" \
+    {*}$port_point $port_reach $port_have $spare_case_reach]
   set ruled [lsort [dict keys [dict filter $choices script {name choice} {expr {[dict get $choice rule] ne "-"}}]]]
   puts $summary "\nmodules with a clock by rule  [llength $ruled]"
 }

@@ -27,22 +27,21 @@ set spare_case_gates 40
 set spare_case_flops 8
 
 # A counter group counts only the spare flops on the counter block's unit
-# gate, which the rule finds as the clock of most u_stats registers.  An
-# AHB register group counts its flops by place, whatever their clock, and
-# takes no clock by rule.  The slave as a unit wants 8 spare flops on
-# fab_clk, and counter groups win the modules that both cannot spare.
+# gate, which the rule finds as the clock of most u_stats registers.
+# Modules in reach of a counter group take that gate in place of the vote,
+# those already on it first and then the nearest, until the group has its
+# 8 flops.  An AHB register group counts its flops by place, whatever
+# their clock, and takes no clock by rule.
 set spare_case_counter u_stats
 
-# Every case wants its last flop within the reach less a margin, since
-# placement moves the bodies after insertion.  On the base and on the
-# revision as built, placement took a spare flop up to 4.7 um farther
-# from a counter group (u_stats.word_1, whose top edge comes down), and
-# the slave's body at insertion stood out of its placed body by up to
-# 5.9 um.
-set spare_case_margin 5.0
-
-#                    net      unit   flops  margin
-set spare_case_port {fab_clk  u_ahb  8      6.0}
+# Then fab_clk, on the modules nearest the median point of the AHB
+# slave's fab_clk registers that no counter group holds, until 8 spare
+# flops are on it.  The slave's body at the first placement misleads:
+# on the revision it measured 46.0 x 27.9 um there and 52.3 x 11.3 um
+# after placement, which pulls it down onto its bus pins, while the
+# median point of its fab_clk registers moved 2.2 um.
+#                    net      unit   flops
+set spare_case_port {fab_clk  u_ahb  8}
 
 # The channel between the counter SRAMs holds three grid points, so
 # word_0 is held to 3 modules (36 gates, 6 flops on the gate).
