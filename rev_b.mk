@@ -42,13 +42,14 @@ revb-%: $(REVB_DESIGN) FORCE
 
 # Those of the base (scan shift, four-state reset, Vt mix, the target and
 # pin checks on the placed and final layouts, the spare report on both)
-# and the revision's own targets
+# and the revision's own targets with their fault run
 revb-own-checks: $(REVB_DESIGN)
 	$(REVB_MAKE) own-checks
 	$(REVB_MAKE) spare-report
 	$(REVB_MAKE) spare-report SPARE_REPORT_STAGE=final
 	$(call placed_and_final_checks,$(REVB_MAKE),$(REVB))
 	$(REVB_MAKE) revb-targets
+	$(REVB_MAKE) revb-targets-fault
 
 endif
 
@@ -95,5 +96,21 @@ revb-targets-fault:
 	  cat $(REVB_TARGETS)/fault/revision_targets.rpt; \
 	  echo "revb-targets-fault: the target check failed, but not on the leakage and the missing area"; false; \
 	fi
+
+# ----------------------------------------------------------------------
+# Clock picture
+# ----------------------------------------------------------------------
+
+# Unit-gate branches, delay cells and SRAM clock buffers on the final
+# layout, which is read as it stands.
+.PHONY: clock-picture
+clock-picture:
+	@test -f $(BUILD)/final/$(DESIGN).def || { echo "clock-picture: no $(BUILD)/final/$(DESIGN).def"; false; }
+	mkdir -p $(BUILD)/picture
+	$(GDS_RUN) -r flow/clock_image.py -rd def_file=$(BUILD)/final/$(DESIGN).def \
+	  -rd lef_files="$(GDS_LEFS)" -rd out_file=$(BUILD)/picture/clock_rev_b.png -rd width=1000 \
+	  > $(BUILD)/picture/clock_image.log 2>&1 || { tail -n 20 $(BUILD)/picture/clock_image.log; false; }
+	@cat $(BUILD)/picture/clock_image.log
+	cp $(BUILD)/picture/clock_rev_b.png doc/clock_rev_b.png
 
 endif
