@@ -67,6 +67,23 @@ gunsan_fec_eco2,std_cell_power_mw,17.23
 gunsan_fec_eco2,synth_cells,69212
 gunsan_fec_eco2,timed_endpoints,43236
 gunsan_fec_eco2,wire_length_um,435849
+gunsan_fec_rev_b,bench_latency_cycles,256
+gunsan_fec_rev_b,bench_throughput_mbps,11521.2
+gunsan_fec_rev_b,block_power_mw,41.9725
+gunsan_fec_rev_b,cell_area_um2,11493.8
+gunsan_fec_rev_b,core_area_um2,29349.5
+gunsan_fec_rev_b,die_area_um2,30936.5
+gunsan_fec_rev_b,excepted_endpoints,7728
+gunsan_fec_rev_b,exceptions,12
+gunsan_fec_rev_b,hold_slack_ns,0.013807
+gunsan_fec_rev_b,max_delays_ns,6.111
+gunsan_fec_rev_b,period_ns,1.111
+gunsan_fec_rev_b,power_mw,41.9725
+gunsan_fec_rev_b,setup_slack_ns,0.024936
+gunsan_fec_rev_b,std_cell_power_mw,15.9112
+gunsan_fec_rev_b,synth_cells,68415
+gunsan_fec_rev_b,timed_endpoints,43250
+gunsan_fec_rev_b,wire_length_um,435985
 gunsan_fec_spare,bench_latency_cycles,256
 gunsan_fec_spare,bench_throughput_mbps,11521.2
 gunsan_fec_spare,block_power_mw,43.2883
