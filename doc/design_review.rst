@@ -385,3 +385,55 @@ Specification, section 22, follows from the rows of the following table.
      - Serious
      - A tap must equal its signal for every value of its variables, so it holds in every cycle in which the spare flop's clock runs. The flag's next state was not tapped, because it matches the count only under the invariant, which a register-by-register proof does not assume. The mapped next state holds the count itself when no event, clear or reset comes (Block Specification, section 22.3).
      - Equivalence check of gunsan_fec_eco2, which compares next-state functions register by register, and the netlist bench with events between reads
+
+Revision B of Release 1.6
+=========================
+
+The plan of revision B, release 1.5's function built from synthesis with
+both ECOs in the RTL and the power of the base recovered, was reviewed
+against the requirements, the specification, the runs table, the run
+records, the scheduler's RTL and the sign-off configurations, with cases
+worked through the revision. Three serious and three minor faults were
+found, and the plan was fixed before its limits were locked. The plan of
+the Block Specification, section 23, follows from the rows of the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R-1
+     - Placing the unit gates near their sinks before the tree was tried in run 14 and added 393 hold buffers, since the tree builder places the gates itself. The plan's 369 buffers on the Chien FIFO class rested on that step.
+     - Serious
+     - The clock-tree stage balances after the tree is built: it reads the branches' insertion delays and adds delay at the root side of the earlier ones, for the lane, the erasure unit, the Chien unit, the syndrome and ranker pair and the queue gates, and then at the leaves that launch into the Chien FIFO (Block Specification, section 23.3). A change is kept only where the hold-class report beats run 41's build.
+     - Hold-class report of revision B against run 41's, class by class, in its run record (runs 47, 48 and 56: 3,397 to 2,325 buffers, the Chien FIFO class 713 to 99; scan and port classes rose, listed there)
+   * - R-2
+     - 3,397 buffers less the 344 saved on the Chien FIFO class gives 3,053, not the plan's 3,000, and gating the decode queue puts its two entries on separate gated branches, so the 406 short paths from entry 1 to entry 0 cross branches (about 130 buffers at 0.14 a gated bit). Builds of one netlist differ by up to 159 buffers.
+     - Serious
+     - The bound is derived by class: 2,684 outside the Chien FIFO class, 369 in it and about 130 for the new branches, 3,183, so at most 3,200, taken from the signed-off layout (Block Specification, section 23.6).
+     - Hold-class report on the signed-off layout of revision B and the revision's target script (2,325 of 3,200, run 57's layout)
+   * - R-3
+     - The frozen macro places leave three grid points in the channel between the counter SRAMs, so u_stats.word_0 has 3 modules (36 gates, 6 flops) within 20 µm whatever their clocks, and forcing clocks breaks the rule that spare flops take their neighbours' clock.
+     - Serious
+     - Named modules near the counters and the AHB slave take their clocks by rule in place of the vote, until the worked case holds for every counter and AHB register group with 8 fab_clk flops in reach of the AHB slave. u_stats.word_0 is the listed exception at 3 modules (Block Specification, section 23.5).
+     - Spare report on the placed and final layouts of revision B, with the worked case by group; u_stats.word_1 has 6 of 8 flops and stands in signoff/pending, since the modules near word_1 and the AHB slave hold 14 flops for 16
+   * - R-4
+     - The clock vote stops at a gate of the clock gate wrapper, so modules near the queue would take the queue's gated clock, which opens only on a push or pop, and could serve no fix but one to the queue.
+     - Minor
+     - The vote passes through the scheduler's new gates as through the gates that synthesis infers (Block Specification, section 23.5).
+     - Spare report's clock table of the spare flops near the queue and slot table (none on a passed gate on run 57's layout)
+   * - R-5
+     - The CI share of the revision had no coverage or mutants, and a mutant that widens a gate's enable changes only power, so it survives every port-level test unseen.
+     - Minor
+     - CI runs coverage and mutants on the revision's RTL, and survivors that widen an enable are listed with that reason (rev_b/survivors.rst).
+     - Bench, coverage and mutant groups of gunsan_fec_rev_b in CI and in run 57 (29 of 30 and 18 of 20; no drawn mutant falls on the new enables)
+   * - R-6
+     - The area bound was the lowest of four base builds (11,617 to 11,711 µm²) and leakage the base's figure exactly, while the revision adds the ECO 2 cells and new gates.
+     - Minor
+     - Area at most 11,711 µm², recorded against the base, and leakage at most 10.5 µW (Block Specification, section 23.6).
+     - The revision's target script on its final layout (10.40 µW, 11,494 µm²) and its sign-off record (run 57)

@@ -771,3 +771,52 @@ layout into ``build/eco2/final/views/``. The abstract and the timing
 models at SS and FF are committed in ``views/eco2/`` by ``make
 eco2-views-update``, and the ECO's sign-off compares them with the
 rebuilt ones. The Liberty views, GDS, netlists, SPEF and SDC are rebuilt.
+
+14 Revision B
+=============
+
+Release 1.6, ``gunsan_fec_rev_b``, is revision B of the 900 MHz block:
+release 1.5's function with both ECOs in the RTL, built from synthesis
+with the spare grid of section 12. It takes the place of release 1.2 in
+the same chip floorplan, as the base does. Its abstract is equal to
+release 1.2's byte for byte, which the frozen table of its sign-off
+holds for ports, pins, pin order and outline. Ports, timing budgets,
+clocks, resets, the register map and the software sequences are those
+of release 1.5, so nothing changes for software.
+
+14.1 What Differs for the Chip
+------------------------------
+
+The layout inside the outline is the revision's own, so the chip must
+use its timing models, parasitics, netlist and scan chain table, never
+those of release 1.2, 1.4 or 1.5. The following table gives what differs
+from the base.
+
+======================  ===============================  =====================================
+Item                    Spare-cell base (1.4, 1.5)       Revision B
+======================  ===============================  =====================================
+RTL                     release 1.2's, ECO 2 as a        release 1.5's function in the RTL,
+                        metal fix                        with three scheduler clock gates
+Spare cells             1,680 in 105 modules,            1,680 in 105 modules, all unused
+                        48 used by ECO 2
+Scan flops              10,540, 210 of them spares       10,544, 210 of them spares
+Clock gates             235                              238
+Standard-cell power,    17.23 mW                         15.91 mW
+TT, workload
+======================  ===============================  =====================================
+
+The three new gates are latch-based ICGs with scan_en on their test
+enable like every other gate of the block, so shift and capture are
+unchanged. The chip's test patterns must be generated for the revision's
+netlist and chain table.
+
+14.2 Hand-off Views
+-------------------
+
+``make revb-views`` builds the views of section 10 from the revision's
+final layout into ``build/flow_rev_b/final/views/``. The abstract and
+the timing models at SS and FF, each written in a session of its own
+with only that corner loaded, are committed in ``views/rev_b/`` by
+``make revb-views-update``, and the revision's sign-off compares them
+with the rebuilt ones. The GDS, netlists, SPEF, SDC, Vt mix and scan
+chain table are built by ``make revb-views`` and not committed.

@@ -1918,3 +1918,306 @@ response_data[19]        +57.8 ps     +110.1 ps   +261.3 ps
 
 Hold at FF is met by 41.3 ps or more at every one of them, so no spare
 inverter pair was bound as delay.
+
+23 Revision B (Release 1.6)
+===========================
+
+23.1 Revision
+-------------
+
+Revision B (``gunsan_fec_rev_b``) is the next base-layer revision of the
+900 MHz block. It carries the function of release 1.5, both ECOs in the
+RTL, and is built by the full flow from synthesis, so the spare grid of
+section 21 is whole again. Its RTL is the copy of rtl/ with the ECO 1 and
+ECO 2 patches applied (sections 19 and 22) and then the revision's own
+patch, rev_b/rtl.patch, which holds the power changes of section 23.2
+alone. Its testbench is tb/ with both ECO bench patches, unchanged.
+Nothing at the ports or in the register map changes, and latency and
+throughput are those of release 1.5.
+
+The revision is a drop-in for release 1.2 in the same chip floorplan, as
+the base is (section 21.1). The outline, the pins with their layer, place
+and order, the M7 straps and the four macro places come from the same
+settings, and the abstract is equal to release 1.2's byte for byte. The
+revision differs from the base in the scheduler's clock gates, the
+balance of the clock tree after it is built (section 23.3), the SRAM clock
+buffers (section 23.4), the clocks of the spare flops near the counters
+and the AHB slave (section 23.5) and the order of the leakage recovery
+(section 23.6). The released levels are not changed by any of them.
+
+23.2 Scheduler Clock Gates
+--------------------------
+
+The two decode queue entries and the slot table of the scheduler (section
+7) load once or twice per codeword, but synthesis leaves them on the free
+clock, since their full load condition settles late (section 14.2). On the
+workload they drew 1.03 mW of the 1.94 mW of all free-running flops
+(power analysis of the release 1.2 layout). The revision gives each queue
+entry a gate and the slot table one gate, all through the clock gate
+wrapper with scan_en on the test enable. Each enable is an early superset
+of its registers' loads, and the registers keep their own load
+multiplexers, so a cycle in which a gate opens without a load changes
+nothing. The valid bits, the head copy, the pending flags and the beat
+pointers (slot_next) stay on core_clk. The following table gives the
+gates.
+
+======================  ====  ======================================  ===========
+Gate                    Bits  Enable                                  Duty,
+                                                                      workload
+======================  ====  ======================================  ===========
+u_sched.u_queue_gate_0  406   pop, or a decode close to an empty      0.56%
+                              queue
+u_sched.u_queue_gate_1  406   a decode close while the head is        0%
+                              valid
+u_sched.u_slot_gate     140   every close, discards included          0.56%
+======================  ====  ======================================  ===========
+
+Each enable is built from the lane's registered ready flags, the head's
+valid bit and the input stage's close, which comes from its registers and
+the PCS inputs. An assertion of the RTL checks in every cycle that each
+load implies its gate's enable. One gate serves the four slots, because
+the slot decode put the per-slot enables at 361 to 384 ps, while the close
+alone settles at 235 ps. The following table gives the enable timing of
+the synthesized netlist at SS with ideal clocks and the 33 ps uncertainty.
+
+======================  ================  ===========  ===========  ========
+Gate                    Path starts at    Arrival      Required     Slack
+======================  ================  ===========  ===========  ========
+u_sched.u_queue_gate_0  u_kes.running     288.5 ps     1,016.5 ps   +727.9 ps
+u_sched.u_queue_gate_1  u_input.in_start  284.9 ps     1,016.6 ps   +731.7 ps
+u_sched.u_slot_gate     u_input.in_start  235.3 ps     1,015.9 ps   +780.5 ps
+======================  ================  ===========  ===========  ========
+
+On the release 1.2 layout the unit gates' enable paths grew by 143 to
+217 ps from synthesis to the final layout, and a gate near the root saw
+its clock 190 to 300 ps earlier than its flops. Allowing both, the queue
+gates keep about +230 ps and the slot gate about +285 ps. The gates are
+timed in both modes at every corner like every other gate (section 14.3).
+
+The saving follows from section 14.2. At a duty near 0 each gated bit
+saves about 0.9 µW of its clock pin, 0.86 mW for the 952 bits, and the
+three gates add about 1.6 µW. The leaf buffers of the 952 bits stop with
+them, which the estimate leaves out. Sign-off measured 15.91 mW for the
+standard cells of the revision against the base's 17.23 mW (run 57 of
+the runs table), with the leaf buffers and the rest of the new layout in
+the 1.32 mW. The queue entries had to become
+packed arrays to be clocked by their own gates, so the netlist numbers
+their bits across both entries (queue_syn[0] to queue_syn[511], of which
+[256] is bit 0 of entry 1). No other register group of the power analysis
+draws more than 0.1 mW of clock pin power at a duty below 0.5: the input
+stage's write data and masks draw 100 to 107 µW each but load in 69% of
+the cycles.
+
+23.3 Clock Tree Balance
+-----------------------
+
+The base's tree delivered the Chien unit's gated branch later than the
+branches that write its FIFO, and the FIFO's write paths took 713 of its
+3,397 hold buffers. Moving the unit gates toward their flops before the
+tree added 393 buffers (run 14 of the runs table), because the tree
+builder places the gates itself. The revision therefore balances once the
+tree is built and before timing repair (flow/clock_balance.tcl, called
+from the clock-tree stage).
+
+The balance first reads the mean sink arrival of each branch of the set
+that exchanges data at FF: the lane, the erasure unit, the Chien unit, the
+syndrome and ranker pair (u_stream_gate, whose registers reach the lane
+directly through the bypass of eng_syn and eng_rank_index) and the two
+queue gates. An earlier branch would take a delay cell on its gate's clock
+pin until every mean lies within 3 ps of the latest, but on the revision
+the means already lie within 5 ps, and one cell would overshoot. The
+FIFO's hold misses came instead from the leaves: each FIFO register loads
+from a snapshot register of the erasure unit, through the lane, over one
+inverter, and the two leaves share only the tree above the unit gates, so
+the 5% derate on the rest of their branches outweighed the data path.
+
+The balance then finds, by query, every leaf net whose registers start a
+hold path into the Chien FIFO (u_chien.fifo_*) with less than 20 ps of
+slack at FF, and puts one delay cell at its leaf buffer's input. The cell
+is the smallest of BUFx2, BUFx3 and BUFx4 that reaches the aim, measured
+cell by cell, and its delay is capped so that hold into the leaf's own
+registers keeps 20 ps at FF and setup out of them 10 ps at SS. The aim
+lies above the global-route stage's hold margin of 16 ps, since routed
+wires move a leaf by a few ps. The clock-tree stage writes the branches
+and leaves before and after (clock_balance.rpt).
+
+23.4 SRAM Clocks
+----------------
+
+The plan of section 21.4 feeds each SRAM's clock buffer from the tree net
+whose arrival comes nearest its target, and took the buffer cell of the
+nearest leaf. That cell (BUFx4) drives the SRAM's clock pins about 85 ps
+slowly, so the base's data SRAM was clocked 7 ps after the mean arrival
+at its launching registers at SS instead of 50 ps before it, and the four
+SRAMs' write paths took 572 hold buffers. The revision chooses each
+SRAM's feed net and buffer cell by the lead measured at the SRAM's clock
+pins: every tree net within 40 µm whose driver switches before the aim
+is tried with BUFx4, BUFx6f, BUFx8 and BUFx12f, and the pair nearest a
+lead of 50 ps at SS is kept. Section 21.4 holds each feed net within
+20 ps of its target. The revision holds the lead measured at the pins
+within 10 ps of 50 ps at SS, which keeps the FF lead near the 25 ps of
+section 20.5. The following table gives the plan of the signed-off layout
+(sram_clock.rpt of the clock-tree stage).
+
+===========  =========  ============  ========  ===========  ===========
+SRAM         Launching  Mean launch   Buffer    Lead at SS   Lead at FF
+             registers  arrival (ps)
+===========  =========  ============  ========  ===========  ===========
+u_data_ram   144        429.9         BUFx12f   57.3 ps      29.3 ps
+u_rel_ram    181        432.5         BUFx12f   48.0 ps      23.6 ps
+u_cnt_ram_0  92         428.7         BUFx6f    50.7 ps      33.1 ps
+u_cnt_ram_1  87         430.3         BUFx8     47.9 ps      31.1 ps
+===========  =========  ============  ========  ===========  ===========
+
+23.5 Spare Clocks
+-----------------
+
+The grid, the module and the rules of section 21 are kept: 105 modules
+of 16 RVT cells on the 15 µm grid, the flops on the 12 chains, the gates
+and ties fixed and kept from repair. Two changes reach the clocks of the
+spare flops.
+
+The clock vote passes through the scheduler's new gates as through the
+register gates that synthesis infers, because a spare behind one would
+clock only on a push, a pop or a close. The modules near the queue
+therefore keep core_clk. The spare report lists the clocks of the spare
+flops within 20 µm of the queue and slot registers and fails on one that
+a passed gate clocks.
+
+ECO 2 found the counters and the AHB slave short of spare flops on their
+own clocks (section 22.4). In the revision the modules near them take
+their clocks by rule in place of the vote. Counter groups come first:
+each register group of u_stats with 8 flops or more takes the counters'
+unit gate for the modules within 20 µm of it, those already voting that
+gate first and then the nearest, until 8 of its spare flops lie on the
+gate. Where two groups reach one module, the group with fewer modules in
+reach takes it. Then fab_clk goes to the modules nearest the median point
+of the AHB slave's fab_clk registers that no counter group holds, until 8
+flops carry it. The slave's body at the first placement, where the rule
+runs, is no guide: it measured 46.0 × 27.9 µm there and 52.3 × 11.3 µm
+once placed, while the median point moved by 2.2 µm. u_stats.word_0 is
+held to 3 modules (36 gates, 6 flops), since the frozen macro places
+leave three grid points in the channel between the counter SRAMs. The
+AHB register groups take no clock by rule, since their worked case counts
+flops by place.
+
+The spare report checks on the placed and the final layout that the
+worked case of section 21.5 holds for every counter group with its flops
+counted on the counters' unit gate, and for every register group of the
+AHB slave with its flops counted by place, and that at least 8 fab_clk
+flops lie within 20 µm of the slave.
+
+The rule cannot serve u_stats.word_1 and the slave at once. After
+placement the modules within 20 µm of the two hold 14 spare flops, and
+the two want 16. The revision as built gives the slave its 8 fab_clk
+flops and word_1 6 flops on the counters' gate, which the pending list
+of the sign-off names. Two other rules were tried. Giving the slave's
+groups their clocks first left op_onu, uncorr_onu and word_1 4 to 6
+flops short. An exhaustive choice at the insertion, with margins for the
+bodies' movement during placement (up to 4.7 µm for a counter group and
+5.9 µm for the slave), served every counter group but left the slave 4
+of 8 fab_clk flops, and its placement left the leakage at 10.67 to
+11.04 µW.
+
+23.6 Targets
+------------
+
+The following table gives the revision's targets beside the base's
+figures (run 41's build, signed off as release 1.4).
+
+===================================  ===================  ==================
+Target                               Revision B           Base
+===================================  ===================  ==================
+Standard-cell power, TT, workload,   at most 16.5 mW      17.23 mW
+spares included
+Hold buffers (named hold)            at most 3,200        3,397
+Of them on the Chien FIFO, written   at most 369          713
+from the lane
+Standard-cell leakage, TT            at most 10.5 µW      10.39 µW
+Standard-cell area                   at most 11,711 µm²   11,617 µm²
+===================================  ===================  ==================
+
+The power bound takes the 0.86 mW of section 23.2 from the base's
+17.23 mW and leaves about 0.13 mW for the ECO 2 logic and the new gates.
+The hold buffer bound adds, by class, the base's 2,684 outside the Chien
+FIFO class, the grade's 369 in it and about 130 for the new gated branches
+of the queue (0.14 buffers a gated bit, as in release 1.1), 3,183 in all.
+Builds of one netlist differ by up to 159 buffers, so the figure is taken
+from the signed-off layout. Leakage and area carry the ECO 2 cells and the
+new gates, and the area bound is the largest of the base's four builds.
+
+The Chien FIFO class counts the hold buffers whose worst endpoint is the
+D pin of a u_chien.fifo_* register on a register-to-register path. The
+FIFO loads only from the lane's hand-over (tr_t and tr_gamma), which
+passes the erasure unit's snapshot through, so the report also splits the
+class by the unit in which the worst path starts.
+
+The leakage recovery of section 18.2 keeps its margins. At the revision
+it runs in two passes: every SLVT cell is first tried at LVT, and every
+LVT cell then at RVT. An SLVT cell leaks about ten times an LVT cell at
+TT, and an LVT swap costs less delay than an RVT swap, so the slack of a
+shared path goes to the largest savings first. The single pass of
+section 18.2 left 160 SLVT cells and 11.62 µW on the revision, the two
+passes 34 cells and 10.40 µW. Where the routed design leaves a scene
+below a margin before the first swap, the recovery keeps that scene's
+own slack as its floor instead of swapping nothing. On one placement of
+the revision detailed routing took a scan_in path to +2.6 ps of hold at
+FF, and the recovery had stopped there with 22.94 µW.
+
+The power bound is a goal of the sign-off configuration, and the block's
+total is recorded beside it. The hold buffer, leakage and area bounds are
+checked on the final layout by the project's own script
+(signoff/scripts/revision_targets.py, make revb-revb-targets), which reads
+the hold-class report, the leakage report at TT and the final stage's
+cell area and fails on a missing figure as on one over its bound. The
+remaining targets are the locked limits of the base. The following table
+gives the signed-off layout's figures (run 57 of the runs table, with
+the target script on the same layout).
+
+===================================  ==================  ==================
+Target                               Bound               Revision B
+===================================  ==================  ==================
+Standard-cell power, TT, workload    16.5 mW             15.91 mW
+Hold buffers                         3,200               2,325
+Of them on the Chien FIFO            369                 99
+Standard-cell leakage, TT            10.5 µW             10.40 µW
+Standard-cell area                   11,711 µm²          11,494 µm²
+===================================  ==================  ==================
+
+23.7 Levels and Sign-off
+------------------------
+
+The revision is built with LEVEL=gunsan_fec_rev_b, and its targets run as
+make revb-TARGET (for example revb-place, revb-final, revb-own-checks and
+revb-spare-report), which first makes the patched copy's design file. Its
+stages are the base's. The following table gives the files that the
+revision owns.
+
+=======================  ==========================================
+Item                     gunsan_fec_rev_b
+=======================  ==========================================
+Build folder             build/flow_rev_b
+RTL patch                rev_b/rtl.patch, after both ECO patches
+Design file              build/flow_rev_b/src/design.json
+Functional constraints   constraints/func.sdc
+Committed views          views/rev_b
+Layout picture           doc/layout_rev_b.png
+Layout choices           flow/levels/gunsan_fec_rev_b.tcl over
+                         flow/levels/gunsan_fec_spare.tcl
+Sign-off configuration   signoff/gunsan_fec_rev_b.toml
+Sign-off limits          signoff/gunsan_fec_rev_b.limits.toml
+Mutant survivors         rev_b/survivors.rst
+=======================  ==========================================
+
+The sign-off configuration holds ports, pins, pin order and outline
+against release 1.2's final layout in a frozen table, the 16.5 mW goal,
+the rebuilt views and the faults of the own checks on the revision's
+layout, among them an unknown forced onto a queue gate's enable. The
+own checks are those of the base (scan shift through the 12 chains, the
+four-state reset check on RTL and netlist, which also requires the new
+gates' enables to be known, the Vt mix, the target and pin checks on the
+placed and final layouts and the spare report on both) and the target
+script of section 23.6. CI runs the lock, design and bench groups with
+coverage and mutants on the revision's RTL, its flow through placement
+with the flow checks, the pin table, the spare report and its fault runs,
+the equivalence proof and the early check.

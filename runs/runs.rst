@@ -9,8 +9,10 @@ Gunsan-FEC Flow Runs
 Each row is a run of the flow to GDS, or of the sign-off command on its
 result, that decided something. Rows 18 to 27 are runs of ECO 1 on the
 release 1.1 database (level gunsan_fec_eco1), rows 28 to 34 runs of
-the 1 GHz grade (level gunsan_fec_1ghz, core_clk at 1,000 ps), rows from
-35 on runs of the spare-cell base (level gunsan_fec_spare). Slacks are in ps. Setup is taken at SS in
+the 1 GHz grade (level gunsan_fec_1ghz, core_clk at 1,000 ps), rows 35
+to 43 runs of the spare-cell base (level gunsan_fec_spare), rows 44 to
+46 of ECO 2 (level gunsan_fec_eco2) and rows from 47 on runs of revision
+B (level gunsan_fec_rev_b). Slacks are in ps. Setup is taken at SS in
 functional mode and hold at FF. Flow rows give the flow's own timing on
 global-route estimates, sign-off rows the command's timing on extracted
 parasitics. The cell area counts standard cells without fill and taps.
@@ -168,4 +170,32 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
      the project       levels,                                                   PASS (32, lock compared); own checks pass
                        release)                                                  on all five; 373 files of the released
                                                                                  levels and ECO 2's 73 byte-identical
+47   work tree of      flow final    +22.0  0    13.9  .         0    11,588     Revision B, first build: 16.04 mW
+     0b32eae                                                                     (sign-off power), 3,054 hold buffers (191
+                                                                                 Chien FIFO), leakage 11.42 uW, data SRAM
+                                                                                 lead -17.0 ps
+48   3548728           flow final    +22.1  0    14.5  2         0    11,494     SRAM feed and cell by measured lead, FIFO
+                                                                                 leaves delayed: 2,325 buffers (99), leads
+                                                                                 47.9 to 57.3 ps; leakage 11.62 uW
+49   work tree of      flow final    +22.1  0    14.5  2         0    11,494     SLVT cells tried first: 125 left, 11.29
+     f6e2f65                                                                     uW
+50   625e4fc           flow final    +22.5  0    14.5  2         0    11,494     Recovery in two passes: 34 SLVT, 10.40
+                                                                                 uW; spare report fails on word_1 (6 of 8)
+51   7f6956f           flow final    +135   0    2.6   .         0    11,568     Exhaustive spare rule: counters met, AHB
+                                                                                 slave 4 of 8; hold FF 2.6 ps stopped the
+                                                                                 recovery, 22.94 uW
+52   work tree of      flow final    +22.2  0    2.6   .         0    11,568     Recovery keeps a scene's own slack as
+     7f6956f                                                                     floor: 11.04 uW
+53   work tree of      flow final    +22.2  0    16.1  .         0    11,615     Last repair mends hold below 5 ps: 612
+     7f6956f                                                                     cells, 1,374 nets, 10.77 uW; dropped
+54   work tree of      flow final    +15.2  0    2.6   .         0    11,568     Lane cells tried, 15 ps setup margin:
+     7f6956f                                                                     10.67 uW; dropped
+55   work tree of      flow final    +14.9  0    16.1  .         0    11,581     Power recovery at global route: 11.11
+     7f6956f                                                                     uW, lane loop 93.1 ps; dropped
+56   5fd8230           flow final    +22.5  0    14.5  2         0    11,494     Run 50's spare rule again, floors kept:
+                                                                                 run 50's figures, every revision target
+                                                                                 met
+57   8a643e6 (layout   sign-off      +24.9  0    13.8  2         0    11,494     SIGNOFF PASS (31), recorded in
+     of 5fd8230)                                                                 signoff.csv; 15.91 mW, IR 0.99 %; own
+                                                                                 checks pass, spare report open on word_1
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
