@@ -1952,7 +1952,7 @@ The two decode queue entries and the slot table of the scheduler (section
 7) load once or twice per codeword, but synthesis leaves them on the free
 clock, since their full load condition settles late (section 14.2). On the
 workload they drew 1.03 mW of the 1.94 mW of all free-running flops
-(power analysis of the release 1.2 layout). The revision gives each queue
+(power analysis of the release 1.1 layout). The revision gives each queue
 entry a gate and the slot table one gate, all through the clock gate
 wrapper with scan_en on the test enable. Each enable is an early superset
 of its registers' loads, and the registers keep their own load
@@ -2000,13 +2000,12 @@ three gates add about 1.6 µW. The leaf buffers of the 952 bits stop with
 them, which the estimate leaves out. Sign-off measured 15.91 mW for the
 standard cells of the revision against the base's 17.23 mW (run 57 of
 the runs table), with the leaf buffers and the rest of the new layout in
-the 1.32 mW. The queue entries had to become
-packed arrays to be clocked by their own gates, so the netlist numbers
-their bits across both entries (queue_syn[0] to queue_syn[511], of which
-[256] is bit 0 of entry 1). No other register group of the power analysis
-draws more than 0.1 mW of clock pin power at a duty below 0.5: the input
-stage's write data and masks draw 100 to 107 µW each but load in 69% of
-the cycles.
+the 1.32 mW. The queue entries had to become packed arrays to be clocked
+by their own gates, so the netlist numbers their bits across both
+entries (queue_syn[0] to queue_syn[511], of which [256] is bit 0 of
+entry 1). No other register group of the power analysis draws more than
+0.1 mW of clock pin power at a duty below 0.5: the input stage's write
+data and masks draw 100 to 107 µW each but load in 69% of the cycles.
 
 23.3 Clock Tree Balance
 -----------------------
