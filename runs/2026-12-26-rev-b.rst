@@ -167,7 +167,27 @@ word_1 row. The equivalence proof of the placed netlist with the team's
 tools passed in CI's target (``make revb-equivalence``), as did the early
 check on the placed DEF.
 
-4 Not Run or Not Shown
+4 Release
+=========
+
+Run 58, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+455c40c beside the project, built all six levels and signed each off at
+the release bars: release 1.1 ``SIGNOFF PASS`` (31 passed), ECO 1, the
+1 GHz grade, the spare-cell base, ECO 2 and revision B ``SIGNOFF PASS``
+(32 passed each, the lock compared). The project's own checks passed on
+all six layouts, the revision's spare report open on its listed row
+alone and its target script passing. It took 143.8 minutes, beside a CI
+run. By SHA-256, the stage and view files of the 900 MHz level (90), ECO 1
+(84), the grade (100), the base (99) and ECO 2 (73) equalled those of the
+project's build, and those of revision B (99) equalled run 56's. The
+project's build of the five released levels had been rebuilt after each
+change of the clock-tree stage, the spare insertion and the Vt recovery
+during the revision's work and compared equal to its state before that
+work each time. CI (``bash .ci/run`` in a clean clone with an empty home)
+passed at 455c40c in 15.1 minutes and at ca32e82 in 19.2 minutes, both
+beside run 58.
+
+5 Not Run or Not Shown
 ======================
 
 - u_stats.word_1 has 6 of its 8 spare flops on the counters' unit gate

@@ -198,4 +198,10 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
 57   8a643e6 (layout   sign-off      +24.9  0    13.8  2         0    11,494     SIGNOFF PASS (31), recorded in
      of 5fd8230)                                                                 signoff.csv; 15.91 mW, IR 0.99 %; own
                                                                                  checks pass, spare report open on word_1
+58   455c40c, clean    sign-off      +24.9  0    13.8  2         0    11,494     make signoff SIGNOFF_FLAGS=--release: 1.1
+     clone beside      (six                                                      PASS (31), ECO 1, grade, base, ECO 2,
+     the project       levels,                                                   revision B PASS (32, lock compared); own
+                       release)                                                  checks pass on all six; released levels'
+                                                                                 446 files and revision B's 99
+                                                                                 byte-identical
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
