@@ -370,6 +370,7 @@ include reports.mk
 include power.mk
 include views.mk
 include tools/eco.mk
+include patched.mk
 include eco.mk
 ifeq ($(LEVEL),gunsan_fec)
 include grade.mk

@@ -17,18 +17,7 @@ ECO1_START   := $(BUILD)/eco/$(DESIGN).odb
 # Patched copy of the sources
 # ----------------------------------------------------------------------
 
-$(ECO1_SRC)/inputs.sha256: FORCE
-	$(call hash_inputs,$(sort $(wildcard rtl/*.sv rtl/macros/*.v tb/*.sv)) design.json $(ECO1_PATCHES) flow/eco_design.py eco.mk)
-
-# The copy's design file names the copy's RTL and testbench, so that
-# sign-off of the ECO level reads the patched files.
-# A patch may change design.json too, such as the bench runs; the copy's
-# file then names the copy's files.
-$(ECO1_DESIGN): $(ECO1_SRC)/inputs.sha256
-	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/design.json
-	cp -r rtl tb design.json $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
-	python3 flow/eco_design.py --design $@ --root $(ECO1_SRC) --out $@
+$(eval $(call patched_copy,$(ECO1_SRC),$(ECO1_PATCHES)))
 
 eco1-src: $(ECO1_DESIGN)
 

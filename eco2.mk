@@ -15,14 +15,7 @@ ECO2_MAKE     = $(MAKE) --no-print-directory LEVEL=gunsan_fec_eco2
 # Patched copy of the sources
 # ----------------------------------------------------------------------
 
-$(ECO2_SRC)/inputs.sha256: FORCE
-	$(call hash_inputs,$(sort $(wildcard rtl/*.sv rtl/macros/*.v tb/*.sv)) design.json $(ECO2_PATCHES) flow/eco_design.py eco2.mk)
-
-$(ECO2_DESIGN): $(ECO2_SRC)/inputs.sha256
-	rm -rf $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/design.json
-	cp -r rtl tb design.json $(ECO2_SRC)/
-	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
-	python3 flow/eco_design.py --design $@ --root $(ECO2_SRC) --out $@
+$(eval $(call patched_copy,$(ECO2_SRC),$(ECO2_PATCHES)))
 
 ifneq ($(LEVEL),gunsan_fec_eco2)
 

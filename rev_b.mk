@@ -18,14 +18,7 @@ REVB_MAKE     = $(MAKE) --no-print-directory LEVEL=gunsan_fec_rev_b
 # Patched copy of the sources
 # ----------------------------------------------------------------------
 
-$(REVB_SRC)/inputs.sha256: FORCE
-	$(call hash_inputs,$(sort $(wildcard rtl/*.sv rtl/macros/*.v tb/*.sv)) design.json $(REVB_PATCHES) flow/eco_design.py rev_b.mk)
-
-$(REVB_DESIGN): $(REVB_SRC)/inputs.sha256
-	rm -rf $(REVB_SRC)/rtl $(REVB_SRC)/tb $(REVB_SRC)/design.json
-	cp -r rtl tb design.json $(REVB_SRC)/
-	for patch in $(REVB_PATCHES); do patch -p1 -s -d $(REVB_SRC) < $$patch || exit 1; done
-	python3 flow/eco_design.py --design $@ --root $(REVB_SRC) --out $@
+$(eval $(call patched_copy,$(REVB_SRC),$(REVB_PATCHES)))
 
 ifneq ($(LEVEL),gunsan_fec_rev_b)
 
