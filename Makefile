@@ -143,8 +143,12 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
 $(1): $(BUILD)/$(1)/$(DESIGN).odb
 endef
 
-# From the clock tree on, every stage times both modes at both corners.
+# From the clock tree on, every stage times the level's modes at both
+# corners.  Revision B adds the capture mode.
 SCENES := $(FUNC_SDC) constraints/shift.sdc flow/report.tcl
+ifeq ($(LEVEL),gunsan_fec_rev_b)
+SCENES += constraints/capture.sdc
+endif
 
 # ECO 2 builds no stage of its own from synthesis: its stages run on the
 # base's final layout (eco2.mk).

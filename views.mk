@@ -7,6 +7,9 @@
 
 .PHONY: views views-update views-scan-fault
 
+# Revision B hands off its capture constraints beside the other two.
+CAPTURE_SDC := $(if $(filter gunsan_fec_rev_b,$(LEVEL)),$(VIEWS)/$(DESIGN)_capture.sdc)
+
 HANDOFF := \
   $(VIEWS)/$(DESIGN).gds \
   $(VIEWS)/$(DESIGN).lef \
@@ -18,6 +21,7 @@ HANDOFF := \
   $(VIEWS)/$(DESIGN)_fast.spef \
   $(VIEWS)/$(DESIGN)_func.sdc \
   $(VIEWS)/$(DESIGN)_shift.sdc \
+  $(CAPTURE_SDC) \
   $(VIEWS)/$(DESIGN)_vt_mix.rpt \
   $(VIEWS)/$(DESIGN)_scan_chains.rpt
 
@@ -30,7 +34,7 @@ views: $(HANDOFF)
 
 STAGE_WRITES := \
   $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN)_power.v \
-  $(addprefix $(VIEWS)/$(DESIGN),.lef _slow.spef _fast.spef _func.sdc _shift.sdc _vt_mix.rpt)
+  $(addprefix $(VIEWS)/$(DESIGN),.lef _slow.spef _fast.spef _func.sdc _shift.sdc _vt_mix.rpt) $(CAPTURE_SDC)
 
 $(STAGE_WRITES): $(FINAL)/$(DESIGN).odb
 	@test -s $@ || { echo "views: the final stage wrote no $@"; false; }

@@ -29,7 +29,7 @@ file mkdir $flow_out
 # The input is the synthesized netlist for the first stage and the
 # previous stage's database after that.  The checks also take a DEF.
 # From the clock tree on, a stage opens with both corners' Liberty and
-# times the func and shift modes at each (read_scenes).
+# times the level's modes at each (read_scenes).
 proc open_stage {{corners slow}} {
   global flow_in design_top tech_lef cell_lefs macro_lefs slow_libs fast_libs macro_libs
   global dont_use_layout platform_dir
@@ -81,20 +81,23 @@ proc read_constraints {mode {tree_built 0}} {
   read_sdc [constraints_file $mode]
 }
 
-# Four scenes: each mode at the slow corner for setup and the fast one
-# for hold, both checks timed at both.  A second call after the tree
-# reads the files again over the first, as the port budgets then move to
-# the tree's mean arrival.
-set scene_names {func_slow func_fast shift_slow shift_fast}
+# Two scenes a mode: the slow corner for setup and the fast one for hold,
+# both checks timed at both.  The level names its modes (timing_modes),
+# func first.  A second call after the tree reads the files again over
+# the first, as the port budgets then move to the tree's mean arrival.
+set scene_names {}
+foreach mode $timing_modes {
+  lappend scene_names ${mode}_slow ${mode}_fast
+}
 
 proc read_scenes {{tree_built 0}} {
-  global slow_libs fast_libs macro_libs
+  global slow_libs fast_libs macro_libs timing_modes scene_names
   set ::clock_tree_built $tree_built
-  foreach mode {func shift} {
+  foreach mode $timing_modes {
     read_sdc -mode $mode [constraints_file $mode]
   }
-  if {[llength [sta::scenes]] < 4} {
-    foreach mode {func shift} {
+  if {[llength [sta::scenes]] < [llength $scene_names]} {
+    foreach mode $timing_modes {
       define_scene ${mode}_slow -mode $mode -liberty [concat $slow_libs $macro_libs]
       define_scene ${mode}_fast -mode $mode -liberty [concat $fast_libs $macro_libs]
     }
@@ -102,19 +105,25 @@ proc read_scenes {{tree_built 0}} {
   set_mode func
 }
 
-# Case analysis holds scan_en and test_mode in every mode, so the timer
-# sees no slew on their buffer trees, which sign-off checks all the same.
-# Repairs of slew and capacitance run with the two ports set free.
-proc free_test_ports {free {modes {func shift}}} {
-  set values [dict create func 0 shift 1]
+# Case analysis holds test_mode in every mode and scan_en in func and
+# shift, so the timer sees no slew on their buffer trees, which sign-off
+# checks all the same.  Repairs of slew and capacitance run with the
+# held ports set free.  Capture leaves scan_en free in its own file.
+proc free_test_ports {free {modes ""}} {
+  global timing_modes
+  if {$modes eq ""} {
+    set modes $timing_modes
+  }
+  set held   [dict create func {scan_en test_mode} shift {scan_en test_mode} capture test_mode]
+  set values [dict create func 0 shift 1 capture 1]
   foreach mode $modes {
     if {[llength $modes] > 1} {
       set_mode $mode
     }
     if {$free} {
-      unset_case_analysis [get_ports {scan_en test_mode}]
+      unset_case_analysis [get_ports [dict get $held $mode]]
     } else {
-      set_case_analysis [dict get $values $mode] [get_ports {scan_en test_mode}]
+      set_case_analysis [dict get $values $mode] [get_ports [dict get $held $mode]]
     }
   }
   if {[llength $modes] > 1} {

@@ -2,9 +2,31 @@
 # gunsan_fec_rev_b.toml   Sign-off configuration of revision B
 # ----------------------------------------------------------------------
 
-include  = ["signoff/gunsan_fec_rev_b.limits.toml", "signoff/gunsan_fec_900mhz.toml", "signoff/gunsan_fec_common.toml"]
+include  = ["signoff/gunsan_fec_rev_b.limits.toml", "signoff/gunsan_fec_capture.limits.toml",
+            "signoff/gunsan_fec_900mhz.toml", "signoff/gunsan_fec_common.toml"]
 design   = "build/flow_rev_b/src/design.json"
 patience = 2
+
+# ----------------------------------------------------------------------
+# Capture mode
+# ----------------------------------------------------------------------
+
+# Launch-off-capture at speed, after the functional and shift modes of
+# the included file, so that func stays the main mode.
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# The chains' ends keep the functional fifth of the core period.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["capture"]
+input_ns = [0.0, 0.222]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["capture"]
+output_ns = [0.0, 0.222]
 
 # ----------------------------------------------------------------------
 # Files from the revision's flow

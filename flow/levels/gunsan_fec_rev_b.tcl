@@ -5,6 +5,14 @@
 source [file join [file dirname [info script]] gunsan_fec_spare.tcl]
 
 # ----------------------------------------------------------------------
+# Timing modes
+# ----------------------------------------------------------------------
+
+# Capture adds the scan_en network, which the other two modes hold by
+# case analysis, so its scenes join the repairs.
+set timing_modes {func shift capture}
+
+# ----------------------------------------------------------------------
 # Spare modules
 # ----------------------------------------------------------------------
 
