@@ -173,6 +173,12 @@ $(eval $(call stage,spare_insert,flow/spare_insert.tcl,$(BUILD)/global_place/$(D
 $(eval $(call stage,spare_free,flow/spare_free.tcl,$(BUILD)/place/$(DESIGN).odb,flow/scan_query.tcl))
 STITCH_FROM := spare_insert
 CTS_FROM    := spare_free
+# Revision B adds the extra modules of its level file to the kept
+# placement, with every other cell held.
+ifeq ($(LEVEL),gunsan_fec_rev_b)
+$(eval $(call stage,spare_extra,flow/spare_extra.tcl,$(BUILD)/spare_free/$(DESIGN).odb,flow/scan_query.tcl))
+CTS_FROM    := spare_extra
+endif
 else
 STITCH_FROM := global_place
 endif

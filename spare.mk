@@ -41,7 +41,9 @@ ifneq ($(filter gunsan_fec_spare gunsan_fec_rev_b,$(LEVEL)),)
 
 # The placed base by default, the final one with SPARE_REPORT_STAGE=final.
 # Every stage from the insertion up to it is read, and nothing is rebuilt.
-SPARE_REPORT_STAGE ?= place
+# Revision B's placed layout is the one with its extra modules.
+SPARE_PLACED       := $(if $(filter gunsan_fec_rev_b,$(LEVEL)),spare_extra,place)
+SPARE_REPORT_STAGE ?= $(SPARE_PLACED)
 SPARE_LEFS         := $(call settings_value,$$cell_lefs $$macro_lefs)
 SPARE_REPORT        = python3 flow/spare_report.py --build $(BUILD) --cells flow/levels/$(LEVEL).tcl --lef $(SPARE_LEFS) \
                       $(SPARE_PENDING)
@@ -57,7 +59,7 @@ spare-report:
 # module's nand0, and its inv0 input moves from the high tie net to the
 # low one.
 SPARE_FAULT        := $(BUILD)/fault/spare
-SPARE_FAULT_STAGE  ?= place
+SPARE_FAULT_STAGE  ?= $(SPARE_PLACED)
 SPARE_FAULT_MODULE := spare_c05_r00
 SPARE_FAULT_REPORT := $(SPARE_FAULT)/check/spare_report.rpt
 
@@ -90,31 +92,33 @@ spare-report-fault: spare-report-cut
 
 ifeq ($(LEVEL),gunsan_fec_rev_b)
 
-.PHONY: spare-report-reach-cut spare-report-reach-fault
+.PHONY: spare-report-reach-cut spare-report-reach-fault spare-report-macro-cut spare-report-macro-fault
 
-# A copy of the placed layout (or of SPARE_FAULT_STAGE's) has both flops
-# of one of word_0's three modules moved from the counters' unit gate to
-# core_clk.  The report must fail on the two flops and on word_0 short of
-# its 6 flops, and on nothing that the untouched layout does not fail on.
-SPARE_REACH_FAULT        := $(BUILD)/fault/spare_reach
-SPARE_REACH_FAULT_MODULE := spare_c01_r00
-SPARE_REACH_FAULT_NET    := core_clk
-SPARE_REACH_FAULT_LINES  := $(SPARE_REACH_FAULT)/expected.txt
+# A copy of the placed layout (or of SPARE_FAULT_STAGE's) has the flops of
+# word_0's two extra modules moved from the counters' unit gate to
+# core_clk.  The report must fail on the four flops and on word_0 short
+# of its 8 flops, and on nothing that the untouched layout does not fail
+# on.
+SPARE_REACH_FAULT         := $(BUILD)/fault/spare_reach
+SPARE_REACH_FAULT_MODULES := spare_e01_r00 spare_e01_r01
+SPARE_REACH_FAULT_NET     := core_clk
+SPARE_REACH_FAULT_LINES   := $(SPARE_REACH_FAULT)/expected.txt
 
 spare-report-reach-cut:
 	@test -f $(BUILD)/$(SPARE_FAULT_STAGE)/$(DESIGN).def || { echo "spare-report-reach-cut: no $(BUILD)/$(SPARE_FAULT_STAGE)/$(DESIGN).def"; false; }
 	@rm -rf $(SPARE_REACH_FAULT)
 	@mkdir -p $(SPARE_REACH_FAULT)
-	awk -v module=$(SPARE_REACH_FAULT_MODULE) -v clock=$(SPARE_REACH_FAULT_NET) ' \
+	awk -v modules="$(SPARE_REACH_FAULT_MODULES)" -v clock=$(SPARE_REACH_FAULT_NET) ' \
+	  BEGIN { count = split(modules, module, " ") } \
 	  $$1 == "NETS" { nets = 1 } \
 	  $$1 == "END" && $$2 == "NETS" { nets = 0 } \
-	  nets { gsub("\\( " module "_flop[01] CLK \\) ?", "") } \
-	  nets && $$1 == "-" && $$2 == clock { sub(clock, clock " ( " module "_flop0 CLK ) ( " module "_flop1 CLK )") } \
+	  nets { for (i = 1; i <= count; i++) gsub("\\( " module[i] "_flop[01] CLK \\) ?", "") } \
+	  nets && $$1 == "-" && $$2 == clock { for (i = 1; i <= count; i++) sub(clock, clock " ( " module[i] "_flop0 CLK ) ( " module[i] "_flop1 CLK )") } \
 	  { print }' $(BUILD)/$(SPARE_FAULT_STAGE)/$(DESIGN).def > $(SPARE_REACH_FAULT)/$(DESIGN).def
-	@printf 'spare_report  FAIL  %s\n' \
-	  '$(SPARE_REACH_FAULT_MODULE)_flop0 clocked from $(SPARE_REACH_FAULT_NET), from u_stats_gate.u_cell in spares.tsv' \
-	  '$(SPARE_REACH_FAULT_MODULE)_flop1 clocked from $(SPARE_REACH_FAULT_NET), from u_stats_gate.u_cell in spares.tsv' \
-	  'u_stats.word_0 worked case: 4 flops on u_stats_gate.u_cell within 20 um, 6 wanted' \
+	@{ for module in $(SPARE_REACH_FAULT_MODULES); do for flop in flop0 flop1; do \
+	  echo "spare_report  FAIL  $${module}_$$flop clocked from $(SPARE_REACH_FAULT_NET), from u_stats_gate.u_cell in spares.tsv"; \
+	  done; done; \
+	  echo 'spare_report  FAIL  u_stats.word_0 worked case: 6 flops on u_stats_gate.u_cell within 20 um, 8 wanted'; } \
 	  | sort > $(SPARE_REACH_FAULT_LINES)
 
 spare-report-reach-fault: spare-report-reach-cut
@@ -133,6 +137,49 @@ spare-report-reach-fault: spare-report-reach-cut
 	else \
 	  diff $(SPARE_REACH_FAULT_LINES) $(SPARE_REACH_FAULT)/added.txt; cat $(SPARE_REACH_FAULT)/lost.txt; \
 	  echo "spare-report-reach-fault: the report failed, but not on the moved flops and word_0's worked case alone"; false; \
+	fi
+
+# A copy of the placed layout (or of SPARE_FAULT_STAGE's) has counter
+# SRAM 1 moved 4.5 um west, so that its halo stands between word_0 and
+# the modules in the channel, which stay within 20 um of its body.  The
+# report must then count none of them for word_0 and fail on its gates
+# and flops, and on nothing that the untouched layout does not fail on.
+SPARE_MACRO_FAULT       := $(BUILD)/fault/spare_macro
+SPARE_MACRO_FAULT_INST  := u_cnt_ram_1.u_macro
+SPARE_MACRO_FAULT_SHIFT := 4500
+SPARE_MACRO_FAULT_LINES := $(SPARE_MACRO_FAULT)/expected.txt
+
+spare-report-macro-cut:
+	@test -f $(BUILD)/$(SPARE_FAULT_STAGE)/$(DESIGN).def || { echo "spare-report-macro-cut: no $(BUILD)/$(SPARE_FAULT_STAGE)/$(DESIGN).def"; false; }
+	@rm -rf $(SPARE_MACRO_FAULT)
+	@mkdir -p $(SPARE_MACRO_FAULT)
+	awk -v inst=$(SPARE_MACRO_FAULT_INST) -v shift=$(SPARE_MACRO_FAULT_SHIFT) ' \
+	  $$1 == "COMPONENTS" { components = 1 } \
+	  $$1 == "END" && $$2 == "COMPONENTS" { components = 0 } \
+	  components && $$1 == "-" && $$2 == inst && $$6 == "(" { $$7 = $$7 - shift; moved++ } \
+	  { print } \
+	  END { if (moved != 1) exit 1 }' $(BUILD)/$(SPARE_FAULT_STAGE)/$(DESIGN).def > $(SPARE_MACRO_FAULT)/$(DESIGN).def
+	@printf 'spare_report  FAIL  %s\n' \
+	  'u_stats.word_0 worked case: 0 gates within 20 um, 40 wanted' \
+	  'u_stats.word_0 worked case: 0 flops on u_stats_gate.u_cell within 20 um, 8 wanted' \
+	  | sort > $(SPARE_MACRO_FAULT_LINES)
+
+spare-report-macro-fault: spare-report-macro-cut
+	@$(SPARE_REPORT) --stage $(SPARE_FAULT_STAGE) --out $(SPARE_MACRO_FAULT)/untouched > /dev/null || true
+	@test -f $(SPARE_MACRO_FAULT)/untouched/spare_report.rpt || { echo "spare-report-macro-fault: the untouched layout gave no report"; false; }
+	@if $(SPARE_REPORT) --stage $(SPARE_FAULT_STAGE) --def $(SPARE_MACRO_FAULT)/$(DESIGN).def --out $(SPARE_MACRO_FAULT)/check > /dev/null; then \
+	  echo "spare-report-macro-fault: the report passed a layout with a macro between word_0 and its modules"; false; \
+	fi
+	@grep '^spare_report  FAIL  ' $(SPARE_MACRO_FAULT)/untouched/spare_report.rpt | sort > $(SPARE_MACRO_FAULT)/untouched.txt || true
+	@grep '^spare_report  FAIL  ' $(SPARE_MACRO_FAULT)/check/spare_report.rpt | sort > $(SPARE_MACRO_FAULT)/faulted.txt || true
+	@comm -13 $(SPARE_MACRO_FAULT)/untouched.txt $(SPARE_MACRO_FAULT)/faulted.txt > $(SPARE_MACRO_FAULT)/added.txt
+	@comm -23 $(SPARE_MACRO_FAULT)/untouched.txt $(SPARE_MACRO_FAULT)/faulted.txt > $(SPARE_MACRO_FAULT)/lost.txt
+	@if cmp -s $(SPARE_MACRO_FAULT)/added.txt $(SPARE_MACRO_FAULT_LINES) && test ! -s $(SPARE_MACRO_FAULT)/lost.txt; then \
+	  cat $(SPARE_MACRO_FAULT)/added.txt; \
+	  echo "spare-report-macro-fault: the report failed on word_0's worked case alone, as it must"; \
+	else \
+	  diff $(SPARE_MACRO_FAULT_LINES) $(SPARE_MACRO_FAULT)/added.txt; cat $(SPARE_MACRO_FAULT)/lost.txt; \
+	  echo "spare-report-macro-fault: the report failed, but not on word_0's worked case alone"; false; \
 	fi
 
 endif

@@ -49,6 +49,29 @@ foreach {role cell orient} $macro_roles {
 puts "cts  SRAM clock pins set aside: [llength $macro_clock_pins]"
 
 # ----------------------------------------------------------------------
+# Extra spare flops off the tree
+# ----------------------------------------------------------------------
+
+# The extra spare modules of a level go into a kept placement.  Their
+# flops leave their gate's net here and join its nearest leaf once the
+# tree is built.  With the eight of revision B on the counters' gate, the
+# tree builder clustered the whole core_clk tree anew, and the leakage
+# after recovery rose from 10.40 to 10.92 uW.
+set extra_clock_pins {}
+if {[info exists spare_extra]} {
+  foreach {name group x y} $spare_extra {
+    foreach inst [$block getInsts] {
+      if {[string match ${name}_* [$inst getName]] && [is_flop $inst]} {
+        set iterm [$inst findITerm CLK]
+        lappend extra_clock_pins [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+      }
+    }
+  }
+  puts "cts  extra spare clock pins set aside: [llength $extra_clock_pins]"
+}
+
+# ----------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------
 
@@ -328,6 +351,43 @@ if {[llength $plan_lines]} {
   puts $plan [join $plan_lines \n]
   close $plan
   puts [join $plan_lines \n]
+}
+
+# ----------------------------------------------------------------------
+# Extra spare flops onto the tree
+# ----------------------------------------------------------------------
+
+foreach pin $extra_clock_pins {
+  lassign $pin iterm root_name
+  lassign [center [[$iterm getInst] getBBox]] px py
+  set leaf ""
+  foreach net [repeater_nets [$block findNet $root_name]] {
+    set driver [net_driver $net]
+    if {![string match *dbITerm* $driver] || ![is_repeater [$driver getInst]]} {
+      continue
+    }
+    set clocks_flop 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [is_flop [$load getInst]] && [[$load getMTerm] getName] eq "CLK"} {
+        set clocks_flop 1
+      }
+    }
+    if {!$clocks_flop} {
+      continue
+    }
+    lassign [center [[$driver getInst] getBBox]] dx dy
+    set distance [expr {abs($px - $dx) + abs($py - $dy)}]
+    if {$leaf eq "" || $distance < $best_distance} {
+      set leaf $net
+      set best_distance $distance
+    }
+  }
+  if {$leaf eq ""} {
+    set leaf [$block findNet $root_name]
+  }
+  $iterm connect $leaf
+  puts [format "cts  %s onto %s (%.1f um from its driver)" [[$iterm getInst] getName] [$leaf getName] \
+    [expr {$leaf eq [$block findNet $root_name] ? 0.0 : $best_distance / double($dbu)}]]
 }
 
 # ----------------------------------------------------------------------

@@ -14,7 +14,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 DESIGN = "gunsan_fec"
-STAGES = ["spare_insert", "scan_stitch", "place", "spare_free", "cts", "global_route", "detail_route",
+STAGES = ["spare_insert", "scan_stitch", "place", "spare_free", "spare_extra", "cts", "global_route", "detail_route",
           "vt_recover", "eco", "fill", "final"]
 
 REACH         = 20.0
@@ -381,7 +381,7 @@ def read_cell_table(path):
     return {tokens[i]: (tokens[i + 1], tokens[i + 2], tokens[i + 3]) for i in range(0, len(tokens), 4)}
 
 
-def read_spares(path, cell_table):
+def read_spares(path, cell_table, stage="spare_insert"):
     modules = {}
     if not path.is_file():
         fail(f"no {path}")
@@ -398,7 +398,7 @@ def read_spares(path, cell_table):
             if role not in cell_table:
                 fail(f"{path}:{number}: role {role} is not in spare_cells")
         modules[fields[0]] = {"clock_source": fields[6], "roles": [role for role in roles if role in cell_table],
-                              "rule": fields[10] if len(fields) == 11 else "-"}
+                              "rule": fields[10] if len(fields) == 11 else "-", "stage": stage}
     if not modules:
         fail(f"{path}: no spare modules")
     return modules
@@ -594,6 +594,38 @@ def distance(point, box):
     return math.hypot(max(box[0] - x, 0.0, x - box[2]), max(box[1] - y, 0.0, y - box[3]))
 
 
+def crosses(start, end, box):
+    """Whether the segment runs through the inside of the box."""
+    (x0, y0), (x1, y1) = start, end
+    low, high = 0.0, 1.0
+    for step, near, far in ((x1 - x0, box[0] - x0, box[2] - x0), (y1 - y0, box[1] - y0, box[3] - y0)):
+        if abs(step) < 1e-9:
+            if near >= 0.0 or far <= 0.0:
+                return False
+            continue
+        enter, leave = sorted((near / step, far / step))
+        low, high = max(low, enter), min(high, leave)
+    return high - low > 1e-9
+
+
+def macro_boxes(layout, halo):
+    boxes = []
+    for inst, (name, _, _, _) in layout.components.items():
+        master = layout.masters.get(name)
+        if master is not None and master.block:
+            x0, y0, x1, y1 = layout.box(inst)
+            boxes.append((x0 - halo, y0 - halo, x1 + halo, y1 + halo))
+    return boxes
+
+
+def in_reach(point, box, reach, macros):
+    """Within reach of the body, and with macros given, with none of them between."""
+    if distance(point, box) > reach:
+        return False
+    nearest = (min(max(point[0], box[0]), box[2]), min(max(point[1], box[1]), box[3]))
+    return not any(crosses(point, nearest, macro) for macro in macros)
+
+
 def unit_cells(layout, group_units=GROUP_UNITS, group_min=GROUP_MIN):
     units = defaultdict(list)
     groups = defaultdict(list)
@@ -626,8 +658,7 @@ class Case:
         self.port    = level["spare_case_port"][0]
         self.slave   = level["spare_case_port"][1]
         self.at_port = int(level["spare_case_port"][2])
-        short        = level.get("spare_case_short", [])
-        self.short   = {short[i]: int(short[i + 1]) for i in range(0, len(short), 2)}
+        self.clear   = level.get("spare_case_clear", ["0"])[0] == "1"
         self.passed  = level.get("spare_clock_pass", [])
         self.queue   = level.get("spare_queue_registers", [])
 
@@ -651,7 +682,7 @@ def own_clock(layout, cells, case):
     return sorted(sources.items(), key=lambda item: (-item[1], str(item[0])))[0][0]
 
 
-def case_lines(layout, case, modules, centres, gates_of, flop_points, gates_per_module, flops_per_module):
+def case_lines(layout, case, modules, centres, gates_of, flop_points, macros):
     """Worked case by group, the port's flops at its unit and the clocks near the queue."""
     # A spare flop's clock is traced up to the first unit gate, passed or
     # not, so that one on a queue gate shows as such.
@@ -659,8 +690,8 @@ def case_lines(layout, case, modules, centres, gates_of, flop_points, gates_per_
                 for inst, _ in flop_points}
 
     def reach(box):
-        near = sorted(module for module, point in centres.items() if distance(point, box) <= case.reach)
-        flops = [inst for inst, point in flop_points if distance(point, box) <= case.reach]
+        near = sorted(module for module, point in centres.items() if in_reach(point, box, case.reach, macros))
+        flops = [inst for inst, point in flop_points if in_reach(point, box, case.reach, macros)]
         return near, sum(sum(gates_of[module].values()) for module in near), flops
 
     lines = heading(f"Worked case by group, {case.gates} gates and {case.flops} flops within {case.reach:g} um")
@@ -681,24 +712,18 @@ def case_lines(layout, case, modules, centres, gates_of, flop_points, gates_per_
         else:
             counted = len(flops)
             counted_on = ""
-        gates_wanted, flops_wanted = case.gates, case.flops
-        if label in case.short:
-            gates_wanted = min(case.gates, case.short[label] * gates_per_module)
-            flops_wanted = min(case.flops, case.short[label] * flops_per_module)
-        if gates >= gates_wanted and counted >= flops_wanted:
-            result = "PASS" if label not in case.short else f"PASS, exception at {case.short[label]} modules"
+        if gates >= case.gates and counted >= case.flops:
+            result = "PASS"
         else:
             result = "FAIL"
-            if gates < gates_wanted:
-                fail(f"{label} worked case: {gates} gates within {case.reach:g} um, {gates_wanted} wanted")
-            if counted < flops_wanted:
+            if gates < case.gates:
+                fail(f"{label} worked case: {gates} gates within {case.reach:g} um, {case.gates} wanted")
+            if counted < case.flops:
                 fail(f"{label} worked case: {counted} flops {counted_on + ' ' if counted_on else ''}"
-                     f"within {case.reach:g} um, {flops_wanted} wanted")
+                     f"within {case.reach:g} um, {case.flops} wanted")
         rows.append([label, counter_clock if counter else "any", len(near), ruled, gates, len(flops), counted,
                      at_port, result])
     lines += table(["group", "flops on", "modules", "by rule", "gates", "flops", "counted", case.port, "case"], rows)
-    for label in sorted(set(case.short) - set(groups)):
-        fail(f"{label}, the listed exception, is no register group of {case.size} flops or more")
     lines.append("")
     note = (f"A group of {case.counter} counts only the spare flops on the unit gate of {case.counter}, "
             f"any other group every spare flop in reach whatever its clock. The {case.port} column is given "
@@ -788,9 +813,14 @@ def main():
     if args.eco_map and not args.layout:
         parser.error("--eco-map needs the ECO's layout as --def")
 
+    # The extra modules' stage is read only at a level that lists them.
+    settings = read_level(args.cells)
+    extra = "spare_extra" in settings
+    if args.stage == "spare_extra" and not extra:
+        parser.error(f"{args.cells} lists no spare_extra modules, so there is no spare_extra stage")
     checked = args.layout or str(args.build / args.stage / f"{DESIGN}.def")
-    stages = STAGES[:STAGES.index(args.stage) + 1]
-    chain_stage = "cts" if "cts" in stages else "scan_stitch"
+    stages = [stage for stage in STAGES[:STAGES.index(args.stage) + 1] if stage != "spare_extra" or extra]
+    chain_stage = next(stage for stage in ("cts", "spare_extra", "scan_stitch") if stage in stages)
 
     # Layouts read, the ECO's after the base's own
     sources = [(stage, str(args.build / stage / f"{DESIGN}.def")) for stage in stages]
@@ -802,9 +832,11 @@ def main():
 
     masters = read_lefs(args.lef)
     cell_table = read_cell_table(args.cells)
-    case = Case.of(read_level(args.cells), args.cells)
+    case = Case.of(settings, args.cells)
     level = Path(args.cells).stem
     modules = read_spares(args.build / "spare_insert" / "spares.tsv", cell_table)
+    if extra:
+        modules.update(read_spares(args.build / "spare_extra" / "spares.tsv", cell_table, "spare_extra"))
     chains = read_chains(args.build / chain_stage / "chains.map")
     moved = read_eco_map(args.eco_map) if args.eco_map else {}
 
@@ -839,6 +871,8 @@ def main():
             base = found
         for inst, (module, role) in sorted(expected.items()):
             inserted = cell_table[role][0]
+            if stage in STAGES and STAGES.index(stage) < STAGES.index(modules[module]["stage"]):
+                continue
             if inst not in found.components:
                 fail(f"{inst} ({inserted}) missing at {stage}")
                 continue
@@ -968,14 +1002,24 @@ def main():
         units, groups = unit_cells(layout)
         small = []
 
+        # Macros with their halos, where the level counts only modules that
+        # no macro separates from a body
+        macros = []
+        if case and case.clear:
+            halo = read_level(Path(args.cells).parent.parent / "settings.tcl").get("macro_halo")
+            if not halo:
+                fail(f"no macro_halo in the settings beside {args.cells}")
+            else:
+                macros = macro_boxes(layout, float(halo[0]))
+
         def reach_rows(sets):
             rows = []
             for label, cells in sorted(sets.items()):
                 box = body(layout, cells)
                 width, height = box[2] - box[0], box[3] - box[1]
-                near = sorted(module for module, point in centres.items() if distance(point, box) <= REACH)
+                near = sorted(module for module, point in centres.items() if in_reach(point, box, REACH, macros))
                 gates = sum((gates_of[module] for module in near), Counter())
-                flops = sum(1 for point in flop_points if distance(point, box) <= REACH)
+                flops = sum(1 for point in flop_points if in_reach(point, box, REACH, macros))
                 mark = ""
                 if max(width, height) < REACH:
                     mark = "small"
@@ -994,6 +1038,9 @@ def main():
                 f"A module counts when the mean of its cells lies within {REACH:g} um of the box, and a flop "
                 f"when its own centre does. Small bodies are under {REACH:g} um both ways, and these modules "
                 f"are near them.")
+        if macros:
+            note += (" Neither counts where the line from it to the nearest point of the box crosses a macro "
+                     "with its halo.")
         if args.eco_map:
             note += " Gates and flops that the ECO uses are not counted."
         lines += textwrap.wrap(note, 76)
@@ -1001,9 +1048,7 @@ def main():
         lines += table(["body", "modules"], [[label, " ".join(near) or "none"] for label, near in small])
 
         if case:
-            lines += case_lines(layout, case, modules, centres, gates_of, named_flops,
-                                sum(1 for kind in kinds.values() if kind == "gate"),
-                                sum(1 for kind in kinds.values() if kind == "flop"))
+            lines += case_lines(layout, case, modules, centres, gates_of, named_flops, macros)
 
     # Verdict
     lines += heading("Checks")

@@ -43,10 +43,32 @@ set spare_case_counter u_stats
 #                    net      unit   flops
 set spare_case_port {fab_clk  u_ahb  8}
 
-# The channel between the counter SRAMs holds three grid points, so
-# word_0 is held to 3 modules (36 gates, 6 flops on the gate).
-#                     group           modules
-set spare_case_short {u_stats.word_0  3}
+# A module or flop counts for a group only where the line from it to the
+# group's body crosses no macro with its halo, since a metal-only fix
+# cannot cross an SRAM on M1 to M4.
+set spare_case_clear 1
+
+# ----------------------------------------------------------------------
+# Extra spare modules
+# ----------------------------------------------------------------------
+
+# The grid leaves word_0 three modules in the channel between the counter
+# SRAMs and word_1 six flops on the counters' gate, so each gets two more
+# in the soft hold strip by its SRAM's pins: x 19.96 to 25.36 um at the
+# west side of the channel for word_0, 47.5 to 52.9 um east of counter
+# SRAM 1 for word_1.  Two rather than one, because the grid's third
+# module in the channel reaches word_0 at about 19 um and may drift out
+# once its flops are set free.  Each module takes the clear place nearest
+# its listed lower left corner (um), and its flops take the counters'
+# unit gate.
+#                 module          group           x       y
+set spare_extra {
+                  spare_e01_r00   u_stats.word_0  20.142  12.42
+                  spare_e01_r01   u_stats.word_0  20.142  16.47
+                  spare_e03_r00   u_stats.word_1  47.682  10.80
+                  spare_e03_r01   u_stats.word_1  47.682  16.20
+}
+set spare_extra_gate u_stats_gate.u_cell
 
 # ----------------------------------------------------------------------
 # Clock tree
