@@ -40,11 +40,14 @@ revb-%: $(REVB_DESIGN) FORCE
 # Own checks on the revision's layout
 # ----------------------------------------------------------------------
 
-# Those of the base (scan shift, four-state reset, Vt mix, the target and
-# pin checks on the placed and final layouts, the spare report on both)
-# and the revision's own targets with their fault run
+# Those of the base (scan shift, here through the STIL view, four-state
+# reset, Vt mix, the target and pin checks on the placed and final
+# layouts, the spare report on both), the STIL view's fault runs and the
+# revision's own targets with their fault run
 revb-own-checks: $(REVB_DESIGN)
 	$(REVB_MAKE) own-checks
+	$(REVB_MAKE) stil-view-fault
+	$(REVB_MAKE) own-scan-stil-fault
 	$(REVB_MAKE) spare-report
 	$(REVB_MAKE) spare-report SPARE_REPORT_STAGE=final
 	$(call placed_and_final_checks,$(REVB_MAKE),$(REVB))

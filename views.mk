@@ -21,6 +21,11 @@ HANDOFF := \
   $(VIEWS)/$(DESIGN)_vt_mix.rpt \
   $(VIEWS)/$(DESIGN)_scan_chains.rpt
 
+# Revision B hands off its scan test protocol as well.
+ifeq ($(LEVEL),gunsan_fec_rev_b)
+HANDOFF += $(VIEWS)/$(DESIGN).stil
+endif
+
 views: $(HANDOFF)
 	@echo "views: $(words $(HANDOFF)) views of $(DESIGN) in $(VIEWS)"
 
@@ -79,12 +84,58 @@ views-scan-fault: $(FINAL)/$(DESIGN).odb $(SCAN_MAP)
 	fi
 
 # ----------------------------------------------------------------------
+# Test protocol
+# ----------------------------------------------------------------------
+
+# The chains are traced in the final netlist, and their lengths must agree
+# with the map of the stage that ordered them.
+ifeq ($(LEVEL),gunsan_fec_rev_b)
+.PHONY: stil-view stil-view-fault
+
+$(VIEWS)/$(DESIGN).stil: $(FINAL)/$(DESIGN).v $(SCAN_MAP) flow/stil_view.py
+	@mkdir -p $(@D)
+	python3 flow/stil_view.py --netlist $< --map $(SCAN_MAP) --out $@ --made-by "make revb-stil-view"
+
+stil-view: $(VIEWS)/$(DESIGN).stil
+
+# The trace must fail on a map that lacks one flop of chain 4, and on a
+# netlist whose chain 7 is cut.
+STIL_FAULT := $(BUILD)/fault/stil_view
+
+stil-view-fault: $(FINAL)/$(DESIGN).v $(SCAN_MAP)
+	@rm -rf $(STIL_FAULT)
+	@mkdir -p $(STIL_FAULT)
+	awk '$$1 == 4 && $$4 ~ /^SDF/ && !dropped { dropped = 1; next } { print }' $(SCAN_MAP) > $(STIL_FAULT)/chains.map
+	@if python3 flow/stil_view.py --netlist $(FINAL)/$(DESIGN).v --map $(STIL_FAULT)/chains.map \
+	  --out $(STIL_FAULT)/short_map.stil --made-by test > $(STIL_FAULT)/short_map.log; then \
+	  echo "stil-view-fault: the trace passed a map one flop short"; false; \
+	elif grep -q '^stil_view  FAIL  chain 4: the trace gives' $(STIL_FAULT)/short_map.log; then \
+	  echo "stil-view-fault: the trace failed on the length of chain 4, as it must"; \
+	else \
+	  cat $(STIL_FAULT)/short_map.log; echo "stil-view-fault: the trace failed, but not on chain 4"; false; \
+	fi
+	python3 signoff/scripts/cut_chain.py --map $(SCAN_MAP) --netlist $(FINAL)/$(DESIGN).v \
+	  --chain 7 --out $(STIL_FAULT)/gunsan_fec.v
+	@if python3 flow/stil_view.py --netlist $(STIL_FAULT)/gunsan_fec.v --map $(SCAN_MAP) \
+	  --out $(STIL_FAULT)/cut.stil --made-by test > $(STIL_FAULT)/cut.log; then \
+	  echo "stil-view-fault: the trace passed a cut chain"; false; \
+	elif grep -q '^stil_view  FAIL  chain 7 does not reach scan_out' $(STIL_FAULT)/cut.log; then \
+	  echo "stil-view-fault: the trace failed on chain 7, as it must"; \
+	else \
+	  cat $(STIL_FAULT)/cut.log; echo "stil-view-fault: the trace failed, but not on chain 7"; false; \
+	fi
+endif
+
+# ----------------------------------------------------------------------
 # Committed copies
 # ----------------------------------------------------------------------
 
 # Sign-off's rebuilt check compares the level's committed folder with the
 # built files, so the copies are taken only from a finished build.
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib
+ifeq ($(LEVEL),gunsan_fec_rev_b)
+COMMITTED_VIEWS += $(DESIGN).stil
+endif
 
 views-update: views
 	mkdir -p $(VIEWS_DIR)

@@ -74,17 +74,40 @@ built     = "build/flow_rev_b/final/views/gunsan_fec_ss.lib"
 committed = "views/rev_b/gunsan_fec_ff.lib"
 built     = "build/flow_rev_b/final/views/gunsan_fec_ff.lib"
 
+[[rebuilt]]
+committed = "views/rev_b/gunsan_fec.stil"
+built     = "build/flow_rev_b/final/views/gunsan_fec.stil"
+
 # ----------------------------------------------------------------------
 # Faults of the own checks on the revision's layout
 # ----------------------------------------------------------------------
 
-# Chain 7 is cut halfway in the revision's final netlist.
+# Chain 7 is cut halfway in the revision's final netlist.  The shift check
+# reads the chains from the STIL view, which stays as built.
 [[fault]]
 name    = "cut_scan_chain"
 build   = "python3 signoff/scripts/cut_chain.py --map build/flow_rev_b/cts/chains.map --netlist build/flow_rev_b/final/gunsan_fec.v --chain 7 --out build/flow_rev_b/final/gunsan_fec.v"
 command = "make revb-own-scan"
 says    = "scan_check  FAIL  1 of 12 chains"
-needs   = ["build/flow_rev_b/final/gunsan_fec.v"]
+needs   = ["build/flow_rev_b/final/gunsan_fec.v", "build/flow_rev_b/final/views/gunsan_fec.stil"]
+
+# Entries 100 and 102 of chain 2 change places in the STIL view.  Both
+# cells have the same polarity, so the all-zero pattern passes them and
+# only the position codes tell them apart.
+[[fault]]
+name    = "swapped_scan_cells"
+build   = "python3 signoff/scripts/stil_fault.py --view build/flow_rev_b/final/views/gunsan_fec.stil --chain 2 --swap 100 --out build/flow_rev_b/final/views/gunsan_fec.stil"
+command = "make revb-own-scan"
+says    = "scan_check  FAIL  chain 2 position 100 "
+needs   = ["build/flow_rev_b/final/gunsan_fec.v", "build/flow_rev_b/final/views/gunsan_fec.stil"]
+
+# Chain 5 of the STIL view is given one flop more than it lists.
+[[fault]]
+name    = "scan_chain_length"
+build   = "python3 signoff/scripts/stil_fault.py --view build/flow_rev_b/final/views/gunsan_fec.stil --chain 5 --longer --out build/flow_rev_b/final/views/gunsan_fec.stil"
+command = "make revb-own-scan"
+says    = "scan_check  FAIL  chain_5: ScanLength"
+needs   = ["build/flow_rev_b/final/gunsan_fec.v", "build/flow_rev_b/final/views/gunsan_fec.stil"]
 
 # The output scheduler's stack_count loses its reset in the RTL that the
 # revision is built from.

@@ -20,35 +20,82 @@ include tools/fourstate.mk
 
 .PHONY: own-checks own-checks-faults \
         own-scan own-reset-x own-reset-x-rtl own-reset-x-synth own-vt-mix \
-        own-scan-fault own-reset-x-fault own-reset-x-gate-fault own-vt-mix-fault \
+        own-scan-fault own-scan-stil-fault own-reset-x-fault own-reset-x-gate-fault own-vt-mix-fault \
         own-vt-swap own-pin-move
 
 own-checks: own-scan own-reset-x own-vt-mix
 	@echo "own-checks: passed"
 
-own-checks-faults: own-scan-fault own-reset-x-fault own-vt-mix-fault $(if $(RESET_X_GATES),own-reset-x-gate-fault)
+own-checks-faults: own-scan-fault own-reset-x-fault own-vt-mix-fault $(if $(RESET_X_GATES),own-reset-x-gate-fault) \
+                   $(if $(SCAN_VIEW),own-scan-stil-fault)
 	@echo "own-checks-faults: every check failed on its broken input"
 
 # ----------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------
 
+# Revision B reads its chains from its STIL view and checks every cell by
+# name.  The view is made only when it is missing, so that the check
+# judges the view as it stands against the netlist as it stands.
+SCAN_VIEW := $(if $(filter gunsan_fec_rev_b,$(LEVEL)),$(VIEWS)/$(DESIGN).stil)
+
+ifneq ($(SCAN_VIEW),)
+SCAN_RUN    := signoff/scripts/scan_load.sh
+SCAN_CHAINS := $(SCAN_VIEW)
+
+own-scan: | $(SCAN_VIEW)
+	signoff/scripts/scan_load.sh $(OWN_NETLIST) $(SCAN_VIEW) $(OWN)/scan
+else
+SCAN_RUN    := signoff/scripts/scan_shift.sh
+SCAN_CHAINS := $(CHAIN_MAP)
+
 own-scan:
 	signoff/scripts/scan_shift.sh $(OWN_NETLIST) $(CHAIN_MAP) $(OWN)/scan
+endif
 
 # Chain 7 is cut halfway by tying one flop's scan input low.
-own-scan-fault:
+own-scan-fault: | $(SCAN_VIEW)
 	@rm -rf $(OWN)/faults/scan
 	@mkdir -p $(OWN)/faults/scan
 	python3 signoff/scripts/cut_chain.py --map $(CHAIN_MAP) --netlist $(OWN_NETLIST) \
 	  --chain 7 --out $(OWN)/faults/scan/gunsan_fec.v
-	@if signoff/scripts/scan_shift.sh $(OWN)/faults/scan/gunsan_fec.v $(CHAIN_MAP) $(OWN)/faults/scan/run; then \
+	@if $(SCAN_RUN) $(OWN)/faults/scan/gunsan_fec.v $(SCAN_CHAINS) $(OWN)/faults/scan/run; then \
 	  echo "own-scan-fault: the shift check passed a cut chain"; false; \
 	elif grep -q '^scan_check  FAIL  1 of 12 chains' $(OWN)/faults/scan/run/scan_check.rpt \
 	  && grep -Eq '^scan_check +7 .* FAIL$$' $(OWN)/faults/scan/run/scan_check.rpt; then \
 	  echo "own-scan-fault: the shift check failed on chain 7 alone, as it must"; \
 	else \
 	  echo "own-scan-fault: the shift check failed, but not on chain 7 alone"; false; \
+	fi
+
+# Two copies of the view: one with two cells of chain 2 swapped that have
+# the same polarity, so that the all-zero pattern passes them, and one
+# whose chain 5 is a flop longer.
+SCAN_STIL_FAULT := $(OWN)/faults/scan_stil
+
+own-scan-stil-fault: | $(SCAN_VIEW)
+	@test -n "$(SCAN_VIEW)" || { echo "own-scan-stil-fault: $(LEVEL) has no STIL view"; false; }
+	@rm -rf $(SCAN_STIL_FAULT)
+	@mkdir -p $(SCAN_STIL_FAULT)
+	python3 signoff/scripts/stil_fault.py --view $(SCAN_VIEW) --chain 2 --swap 100 \
+	  --names $(SCAN_STIL_FAULT)/swapped.txt --out $(SCAN_STIL_FAULT)/swapped.stil
+	@if signoff/scripts/scan_load.sh $(OWN_NETLIST) $(SCAN_STIL_FAULT)/swapped.stil $(SCAN_STIL_FAULT)/swapped; then \
+	  echo "own-scan-stil-fault: the shift check passed a view with two cells swapped"; false; \
+	elif grep -q '^scan_check  FAIL  1 of 12 chains' $(SCAN_STIL_FAULT)/swapped/scan_check.rpt \
+	  && grep -Eq '^scan_check +2 .* FAIL$$' $(SCAN_STIL_FAULT)/swapped/scan_check.rpt \
+	  && grep -qF "$$(sed -n 1p $(SCAN_STIL_FAULT)/swapped.txt) holds" $(SCAN_STIL_FAULT)/swapped/scan_check.rpt \
+	  && grep -qF "$$(sed -n 2p $(SCAN_STIL_FAULT)/swapped.txt) holds" $(SCAN_STIL_FAULT)/swapped/scan_check.rpt; then \
+	  echo "own-scan-stil-fault: the shift check failed on both swapped cells of chain 2, as it must"; \
+	else \
+	  echo "own-scan-stil-fault: the shift check failed, but not on the two swapped cells"; false; \
+	fi
+	python3 signoff/scripts/stil_fault.py --view $(SCAN_VIEW) --chain 5 --longer --out $(SCAN_STIL_FAULT)/longer.stil
+	@if signoff/scripts/scan_load.sh $(OWN_NETLIST) $(SCAN_STIL_FAULT)/longer.stil $(SCAN_STIL_FAULT)/longer; then \
+	  echo "own-scan-stil-fault: the shift check passed a view with a wrong chain length"; false; \
+	elif grep -Eq '^scan_check  FAIL  chain_5: ScanLength [0-9]+, but ScanCells lists [0-9]+ flops' $(SCAN_STIL_FAULT)/longer/scan_check.rpt; then \
+	  echo "own-scan-stil-fault: the shift check failed on the length of chain 5, as it must"; \
+	else \
+	  echo "own-scan-stil-fault: the shift check failed, but not on the length of chain 5"; false; \
 	fi
 
 # ----------------------------------------------------------------------
