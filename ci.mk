@@ -94,7 +94,8 @@ ci-eco2:
 # Revision B: its sign-off groups with coverage and mutants on the
 # revision's RTL, its flow through placement with the spares and the flow
 # checks, the pin table, the extra spare modules, the spare report with
-# its three fault runs, the equivalence proof and the early check
+# its three fault runs, the STIL view's scan_en rule with its fault run,
+# the equivalence proof and the early check
 ci-revb: $(REVB_DESIGN)
 	signoff run signoff/$(DESIGN)_rev_b.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff_rev_b
 	$(REVB_MAKE) ci-flow
@@ -104,6 +105,8 @@ ci-revb: $(REVB_DESIGN)
 	$(REVB_MAKE) spare-report-fault
 	$(REVB_MAKE) spare-report-reach-fault
 	$(REVB_MAKE) spare-report-macro-fault
+	$(REVB_MAKE) stil-protocol
+	$(REVB_MAKE) stil-protocol-fault
 	$(REVB_MAKE) equivalence
 	$(REVB_MAKE) early
 

@@ -40,6 +40,8 @@ revb-%: $(REVB_DESIGN) FORCE
 revb-own-checks: $(REVB_DESIGN)
 	$(REVB_MAKE) own-checks
 	$(REVB_MAKE) stil-view-fault
+	$(REVB_MAKE) stil-protocol
+	$(REVB_MAKE) stil-protocol-fault
 	$(REVB_MAKE) own-scan-stil-fault
 	$(REVB_MAKE) spare-report
 	$(REVB_MAKE) spare-report SPARE_REPORT_STAGE=final

@@ -7,7 +7,6 @@
 
 .PHONY: views views-update views-scan-fault
 
-# Revision B hands off its capture constraints beside the other two.
 CAPTURE_SDC := $(if $(filter gunsan_fec_rev_b,$(LEVEL)),$(VIEWS)/$(DESIGN)_capture.sdc)
 
 HANDOFF := \
@@ -21,14 +20,11 @@ HANDOFF := \
   $(VIEWS)/$(DESIGN)_fast.spef \
   $(VIEWS)/$(DESIGN)_func.sdc \
   $(VIEWS)/$(DESIGN)_shift.sdc \
-  $(CAPTURE_SDC) \
   $(VIEWS)/$(DESIGN)_vt_mix.rpt \
   $(VIEWS)/$(DESIGN)_scan_chains.rpt
 
-# Revision B hands off its scan test protocol as well.
-ifeq ($(LEVEL),gunsan_fec_rev_b)
-HANDOFF += $(VIEWS)/$(DESIGN).stil
-endif
+# Revision B also hands off its capture constraints and test protocol.
+HANDOFF += $(CAPTURE_SDC) $(if $(CAPTURE_SDC),$(VIEWS)/$(DESIGN).stil)
 
 views: $(HANDOFF)
 	@echo "views: $(words $(HANDOFF)) views of $(DESIGN) in $(VIEWS)"
@@ -94,7 +90,7 @@ views-scan-fault: $(FINAL)/$(DESIGN).odb $(SCAN_MAP)
 # The chains are traced in the final netlist, and their lengths must agree
 # with the map of the stage that ordered them.
 ifeq ($(LEVEL),gunsan_fec_rev_b)
-.PHONY: stil-view stil-view-fault
+.PHONY: stil-view stil-view-fault stil-protocol stil-protocol-fault
 
 $(VIEWS)/$(DESIGN).stil: $(FINAL)/$(DESIGN).v $(SCAN_MAP) flow/stil_view.py
 	@mkdir -p $(@D)
@@ -127,6 +123,27 @@ stil-view-fault: $(FINAL)/$(DESIGN).v $(SCAN_MAP)
 	  echo "stil-view-fault: the trace failed on chain 7, as it must"; \
 	else \
 	  cat $(STIL_FAULT)/cut.log; echo "stil-view-fault: the trace failed, but not on chain 7"; false; \
+	fi
+
+# scan_en may move only in a settle vector with both clocks off, which is
+# what lets the capture constraints drop its hold check.  The rule is read
+# from the committed view, and must fail on a copy whose capture
+# procedures open with a core_clk pulse.
+STIL_PROTOCOL_VIEW ?= $(VIEWS_DIR)/$(DESIGN).stil
+
+stil-protocol:
+	python3 signoff/scripts/stil_protocol.py --view $(STIL_PROTOCOL_VIEW)
+
+stil-protocol-fault:
+	@rm -rf $(STIL_FAULT)/protocol
+	@mkdir -p $(STIL_FAULT)/protocol
+	sed 's/"scan_en" = 0; clocks = 00;/"scan_en" = 0; clocks = P0;/' $(STIL_PROTOCOL_VIEW) > $(STIL_FAULT)/protocol/pulsed.stil
+	@if python3 signoff/scripts/stil_protocol.py --view $(STIL_FAULT)/protocol/pulsed.stil > $(STIL_FAULT)/protocol/pulsed.log; then \
+	  echo "stil-protocol-fault: the rule passed scan_en moving with a pulse"; false; \
+	elif grep -q '^stil_protocol  FAIL  capture_core_clk vector 0 sets scan_en beside the settle vector' $(STIL_FAULT)/protocol/pulsed.log; then \
+	  echo "stil-protocol-fault: the rule failed on the pulsed settle vector, as it must"; \
+	else \
+	  cat $(STIL_FAULT)/protocol/pulsed.log; echo "stil-protocol-fault: the rule failed, but not on the settle vector"; false; \
 	fi
 endif
 
