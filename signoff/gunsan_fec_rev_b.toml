@@ -171,7 +171,7 @@ command = "make revb-spare-report SPARE_REPORT_STAGE=final"
 says    = "spare_report  FAIL  spare_c05_r00_nand0 (NAND2x1_ASAP7_75t_R) missing at final"
 needs   = ["build/flow_rev_b/spare_insert/gunsan_fec.def", "build/flow_rev_b/scan_stitch/gunsan_fec.def",
            "build/flow_rev_b/place/gunsan_fec.def", "build/flow_rev_b/spare_free/gunsan_fec.def",
-           "build/flow_rev_b/cts/gunsan_fec.def",
+           "build/flow_rev_b/spare_extra/gunsan_fec.def", "build/flow_rev_b/cts/gunsan_fec.def",
            "build/flow_rev_b/global_route/gunsan_fec.def", "build/flow_rev_b/detail_route/gunsan_fec.def",
            "build/flow_rev_b/vt_recover/gunsan_fec.def", "build/flow_rev_b/eco/gunsan_fec.def",
            "build/flow_rev_b/fill/gunsan_fec.def", "build/flow_rev_b/final/gunsan_fec.def"]

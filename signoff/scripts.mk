@@ -35,15 +35,16 @@ own-checks-faults: own-scan-fault own-reset-x-fault own-vt-mix-fault $(if $(RESE
 # ----------------------------------------------------------------------
 
 # Revision B reads its chains from its STIL view and checks every cell by
-# name.  The view is made only when it is missing, so that the check
-# judges the view as it stands against the netlist as it stands.
+# name.  The view is never made here, so that the check judges the view
+# as it stands against the netlist as it stands (make revb-views writes
+# it).
 SCAN_VIEW := $(if $(filter gunsan_fec_rev_b,$(LEVEL)),$(VIEWS)/$(DESIGN).stil)
 
 ifneq ($(SCAN_VIEW),)
 SCAN_RUN    := signoff/scripts/scan_load.sh
 SCAN_CHAINS := $(SCAN_VIEW)
 
-own-scan: | $(SCAN_VIEW)
+own-scan:
 	signoff/scripts/scan_load.sh $(OWN_NETLIST) $(SCAN_VIEW) $(OWN)/scan
 else
 SCAN_RUN    := signoff/scripts/scan_shift.sh
@@ -54,7 +55,7 @@ own-scan:
 endif
 
 # Chain 7 is cut halfway by tying one flop's scan input low.
-own-scan-fault: | $(SCAN_VIEW)
+own-scan-fault:
 	@rm -rf $(OWN)/faults/scan
 	@mkdir -p $(OWN)/faults/scan
 	python3 signoff/scripts/cut_chain.py --map $(CHAIN_MAP) --netlist $(OWN_NETLIST) \
@@ -73,7 +74,7 @@ own-scan-fault: | $(SCAN_VIEW)
 # whose chain 5 is a flop longer.
 SCAN_STIL_FAULT := $(OWN)/faults/scan_stil
 
-own-scan-stil-fault: | $(SCAN_VIEW)
+own-scan-stil-fault:
 	@test -n "$(SCAN_VIEW)" || { echo "own-scan-stil-fault: $(LEVEL) has no STIL view"; false; }
 	@rm -rf $(SCAN_STIL_FAULT)
 	@mkdir -p $(SCAN_STIL_FAULT)
