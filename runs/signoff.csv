@@ -69,21 +69,21 @@ gunsan_fec_eco2,timed_endpoints,43236
 gunsan_fec_eco2,wire_length_um,435849
 gunsan_fec_rev_b,bench_latency_cycles,256
 gunsan_fec_rev_b,bench_throughput_mbps,11521.2
-gunsan_fec_rev_b,block_power_mw,41.9725
-gunsan_fec_rev_b,cell_area_um2,11493.8
+gunsan_fec_rev_b,block_power_mw,42.0278
+gunsan_fec_rev_b,cell_area_um2,11586.6
 gunsan_fec_rev_b,core_area_um2,29349.5
 gunsan_fec_rev_b,die_area_um2,30936.5
-gunsan_fec_rev_b,excepted_endpoints,7728
-gunsan_fec_rev_b,exceptions,12
-gunsan_fec_rev_b,hold_slack_ns,0.013807
-gunsan_fec_rev_b,max_delays_ns,6.111
+gunsan_fec_rev_b,excepted_endpoints,29682
+gunsan_fec_rev_b,exceptions,20
+gunsan_fec_rev_b,hold_slack_ns,0.012616
+gunsan_fec_rev_b,max_delays_ns,8.611
 gunsan_fec_rev_b,period_ns,1.111
-gunsan_fec_rev_b,power_mw,41.9725
-gunsan_fec_rev_b,setup_slack_ns,0.024936
-gunsan_fec_rev_b,std_cell_power_mw,15.9112
+gunsan_fec_rev_b,power_mw,42.0278
+gunsan_fec_rev_b,setup_slack_ns,0.018558
+gunsan_fec_rev_b,std_cell_power_mw,15.9663
 gunsan_fec_rev_b,synth_cells,68415
-gunsan_fec_rev_b,timed_endpoints,43250
-gunsan_fec_rev_b,wire_length_um,435985
+gunsan_fec_rev_b,timed_endpoints,75681
+gunsan_fec_rev_b,wire_length_um,440659
 gunsan_fec_spare,bench_latency_cycles,256
 gunsan_fec_spare,bench_throughput_mbps,11521.2
 gunsan_fec_spare,block_power_mw,43.2883
