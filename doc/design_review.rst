@@ -437,3 +437,42 @@ following table.
      - Minor
      - Area at most 11,711 µm², recorded against the base, and leakage at most 10.5 µW (Block Specification, section 23.6).
      - The revision's target script on its final layout (10.40 µW, 11,494 µm²) and its sign-off record (run 57)
+
+Revision B for Tape-out of Release 1.7
+======================================
+
+The plan of release 1.7, revision B with capture timed at speed, the
+spare worked case at every counter group and a test protocol view, was
+reviewed against the block requirements before work began. Its text in
+the Block Specification, sections 15 and 24, and in the integration
+notes, section 15, follows from the rows of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T-1
+     - Rebuilding the revision from the first global placement with new spare modules would likely break the leakage bound: 10.40 µW against 10.5 µW leaves about 11 SLVT swaps, and the one other placement that the two-pass recovery ran on (run 51, a spare clock rule change only) moved setup from +22.5 to +135.3 ps and gave 10.67 to 11.11 µW.
+     - Serious
+     - The extra modules go into run 56's placed database with every other cell held (stage spare_extra), their flops join the nearest chains within the one-flop balance, and the flow runs again from the clock tree (Block Specification, section 24.1). The clock tree stage also keeps the new flops off the tree until it is built, since with them on it the tree builder clustered the core_clk tree anew and the leakage rose to 10.92 µW (run 60).
+     - The revision's target script on the final layout of run 62 (10.34 µW at TT) and the comparison with run 56 in its run record
+   * - T-2
+     - No module in the counter channel can serve u_stats.word_1: counter SRAM 1 spans x = 29.70 to 46.42 µm with a 1.08 µm halo, word_1 stands at its east edge from x = 47.5 µm, and a module in the channel lies 21.2 µm or more from it. A metal-only fix cannot cross the macro on M1 to M4.
+     - Serious
+     - Two modules for word_1 east of counter SRAM 1 in the strip by its pins and two for word_0 at the west side of the channel (Block Specification, section 24.1). The revision's spare report counts a module or flop for a group only where no macro with its halo stands between them, and a fault run with counter SRAM 1 moved 4.5 µm west shows the rule at work.
+     - Spare report on the placed and final layouts of run 62: word_0 10 and word_1 10 flops on the counters' gate, every counter and AHB register group PASS, no pending row
+   * - T-3
+     - The plan bounded scan_en by one shift period, 5,000 ps, while the protocol had capture timing at the functional period only. With scan_en falling in a capture procedure's first vector, the launch pulse on core_clk follows within 2 × 1,111 = 2,222 ps, and the block's bound left nothing for the chip's route to eight instances.
+     - Serious
+     - Each capture procedure opens with one 200 MHz vector with scan_en at 0 and both clocks off, and load_unload with one at scan_en 1. The 5,000 ps window is split 2,500 ps for the chip and 2,500 ps for the block, and the block's share is the capture constraint's bound (Block Specification, sections 15.1 and 15.2; Integration Notes, section 15.2).
+     - Capture mode timing of the sign-off at SS, TT and FF (run 62), and the procedures of the STIL view
+   * - T-4
+     - One loaded pattern gives each cell one expected bit, so about half of a chain's 880 cells share a value and any two of them can be swapped in the view unseen. With flops that invert along the chain, an alternating pattern leaves every cell at 0.
+     - Minor
+     - The scan shift simulation loads eleven patterns, all zeros to fix each cell's polarity and ten that give every position of a chain its own binary code, and checks every cell by instance name and polarity before each unload (Block Specification, section 24.3).
+     - The revision's scan shift simulation and its fault run on a view with two cells of one polarity swapped

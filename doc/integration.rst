@@ -784,31 +784,38 @@ holds for ports, pins, pin order and outline. Ports, timing budgets,
 clocks, resets, the register map and the software sequences are those
 of release 1.5, so nothing changes for software.
 
+Release 1.7 replaces release 1.6's layout of the revision for the chip's
+tape-out. It adds four spare modules beside the counter SRAMs, is timed in
+a capture mode and hands off a test protocol view (section 15). Its
+abstract, ports, timing budgets and function are release 1.6's, so the
+chip floorplan and the software do not change.
+
 14.1 What Differs for the Chip
 ------------------------------
 
 The layout inside the outline is the revision's own, so the chip must
 use its timing models, parasitics, netlist and scan chain table, never
-those of release 1.2, 1.4 or 1.5. The following table gives what differs
+those of release 1.2, 1.4, 1.5 or 1.6. The following table gives what differs
 from the base.
 
 ======================  ===============================  =====================================
-Item                    Spare-cell base (1.4, 1.5)       Revision B
+Item                    Spare-cell base (1.4, 1.5)       Revision B (1.7)
 ======================  ===============================  =====================================
 RTL                     release 1.2's, ECO 2 as a        release 1.5's function in the RTL,
                         metal fix                        with three scheduler clock gates
-Spare cells             1,680 in 105 modules,            1,680 in 105 modules, all unused
-                        48 used by ECO 2
-Scan flops              10,540, 210 of them spares       10,544, 210 of them spares
+Spare cells             1,680 in 105 modules,            1,744 in 109 modules (4 beside the
+                        48 used by ECO 2                 counter SRAMs), all unused
+Scan flops              10,540, 210 of them spares       10,552, 218 of them spares
 Clock gates             235                              238
-Standard-cell power,    17.23 mW                         15.91 mW
+Standard-cell power,    17.23 mW                         15.97 mW
 TT, workload
+Modes timed             functional, shift                functional, shift, capture
 ======================  ===============================  =====================================
 
 The three new gates are latch-based ICGs with scan_en on their test
 enable like every other gate of the block, so shift and capture are
 unchanged. The chip's test patterns must be generated for the revision's
-netlist and chain table.
+netlist and its STIL view (section 15).
 
 14.2 Hand-off Views
 -------------------
@@ -819,4 +826,95 @@ the timing models at SS and FF, each written in a session of its own
 with only that corner loaded, are committed in ``views/rev_b/`` by
 ``make revb-views-update``, and the revision's sign-off compares them
 with the rebuilt ones. The GDS, netlists, SPEF, SDC, Vt mix and scan
-chain table are built by ``make revb-views`` and not committed.
+chain table are built by ``make revb-views`` and not committed. From
+release 1.7 the views also hold the capture constraints as timed on the
+layout (``gunsan_fec_capture.sdc``) and the STIL view
+(``gunsan_fec.stil``), which is committed in ``views/rev_b/`` beside the
+abstract and compared with the rebuilt one by the revision's sign-off.
+
+15 Test of Revision B
+=====================
+
+From release 1.7 revision B is timed in a capture mode beside the
+functional and shift modes, and its test protocol is handed off as a STIL
+(IEEE 1450) view, ``views/rev_b/gunsan_fec.stil``. The chip's test
+program and pattern generator must follow the rules of this section. The
+other levels keep the rules of section 6.
+
+15.1 Clocks in Capture
+----------------------
+
+Capture is launch-off-capture at speed. The chip's clock controller must
+give two pulses, launch and capture, on one clock in each capture window,
+spaced by that clock's functional period (1,111 ps on core_clk, 2,500 ps
+on fab_clk), and must never pulse both clocks in one window. The bridge's
+paths between the clocks are bounded but have no hold check between
+them, so a window with both clocks would capture them untimed. Shift is
+unchanged: both clock ports at 200 MHz from one source, in phase.
+
+15.2 Scan Enable
+----------------
+
+scan_en changes only in a settle vector at 200 MHz with both clocks off.
+Each capture procedure of the view opens with one such vector at
+scan_en = 0, and load_unload with one at scan_en = 1, so scan_en has
+5,000 ps from its change at the chip's test controller to the next pulse.
+The following table gives the split of that window.
+
+=========================================  ========
+Share                                      Time
+=========================================  ========
+Chip route from the test controller to     2,500 ps
+the scan_en pins of the eight instances
+Block, from the scan_en pin to every       2,500 ps
+scan-enable and test-enable pin
+=========================================  ========
+
+The block's share is the bound of its capture constraints, met at SS on
+the layout of release 1.7. The chip must time its route to the eight
+scan_en pins within 2,500 ps at its slow corner.
+
+15.3 Test Mode and Resets
+-------------------------
+
+test_mode must be 1 through shift and capture. It takes core_rst_n and
+fab_rst_n past their synchronizers into the synchronous resets and the
+unit gates' enables, so the tester must hold both resets inactive (1)
+from test_setup to the end of the pattern. The capture constraints hold
+them at 1, and the shift constraints time their bypass paths.
+
+15.4 Values to Mask
+-------------------
+
+The pattern generator must treat the following sources as unknown in
+capture and mask the scan cells that capture them.
+
+=============================================  ==========================================
+Source                                         Reason
+=============================================  ==========================================
+Read data of the four SRAMs                    not scanned and never initialized by a
+                                               pattern
+First stage of each synchronizer of the        samples a register of the other clock
+bridge (u_ahb.u_request_sync, u_ack_sync,      on a path that only the crossing bound
+u_ready_sync, u_core_mask_sync,                covers, with no hold check
+u_fab_mask_sync, stage1)
+=============================================  ==========================================
+
+The SRAMs have no memory self-test and no bypass, so their cells are not
+tested by the block's patterns. Testing them is left to the chip.
+
+15.5 Protocol View
+------------------
+
+The view holds the signals and signal groups, the shift and capture
+timing, the 12 chains in shift order with every cell by instance name,
+the lockup latches and the inversion of each cell, a test_setup, the
+load_unload procedure and the procedures capture_core_clk and
+capture_fab_clk. ``make revb-views`` writes it from the final layout's
+netlist, and the revision's sign-off compares the committed copy with the
+rebuilt one. The revision's scan shift simulation reads its chains and
+checks each cell by name and inversion with eleven loaded patterns.
+
+No pattern generator is installed in the project, so no fault coverage
+is claimed, and the chip's patterns must be generated from the view and
+the revision's scan-inserted netlist.

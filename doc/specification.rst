@@ -535,6 +535,8 @@ register bridge of section 13 crosses between them.
 In the functional mode (``func``) scan_en and test_mode are 0. In the scan
 shift mode (``shift``) the tester drives both clock ports at 200 MHz in phase,
 scan_en and test_mode are 1, and the two domains are timed together.
+Revision B is also timed in the capture mode (``capture``) of section 15.1,
+at the functional periods with test_mode at 1.
 
 12 Resets
 =========
@@ -747,15 +749,90 @@ reset synchronizers are kept off the chains and are bypassed by test_mode.
 Every clock gate, in the RTL or inferred by synthesis, has scan_en on its
 test enable.
 
-In capture scan_en is 0 and test_mode is 1. The tester pulses core_clk and
-fab_clk in separate capture cycles, never both in one, so no path between
-the two domains is captured on a shared edge, and the bridge's crossings
-need no hold check between the clocks. Within a domain the capture paths
-are the functional ones at the shift rate, which the functional mode times
-at full rate. The raw reset ports feed the synchronous resets and the unit
-gates' enables through the bypass in capture, and the tester holds them
-inactive. This rule binds the chip's test program. The block has no
-constraint set of its own for capture.
+15.1 Capture
+------------
+
+Capture is launch-off-capture at speed. The chip's clock controller gives
+two pulses on one clock in each capture window, launch and capture, spaced
+by that clock's functional period, and never pulses both clocks in one
+window. No path between the two domains is therefore launched and
+captured at speed, and the bridge's crossings keep the functional bound
+of section 18.1 with no hold check between the clocks. In capture scan_en
+is 0 and test_mode is 1. The raw reset ports then feed the synchronous
+resets and the unit gates' enables through the bypass, and the tester
+holds them inactive.
+
+Revision B (section 24) is timed in a third mode, ``capture``, by
+constraints/capture.sdc. The earlier levels were signed off in the
+functional and shift modes only, and for them the rule above binds the
+chip's test program. The following table gives the capture constraints.
+
+=======================  ==============================================
+Item                     Capture mode
+=======================  ==============================================
+Clocks                   core_clk 1,111 ps and fab_clk 2,500 ps, with
+                         the functional uncertainties
+Derates, drivers, loads  as in the functional mode
+Port budgets             as in the functional mode, scan ports 222 ps
+Clock crossing           as in the functional mode
+test_mode                1 by case analysis
+core_rst_n, fab_rst_n    1 (inactive) by case analysis
+scan_en                  free, at most 2,500 ps from the port to every
+                         scan-enable and test-enable pin, no hold check
+=======================  ==============================================
+
+The resets are held by case analysis because the tester holds them for
+the whole pattern, and the shift mode already times their bypass paths.
+The functional mode times the scan flops' SI inputs and the lockup
+latches' steps between the clocks, so capture adds the test_mode paths
+and the scan_en network.
+
+15.2 Scan Enable Window
+-----------------------
+
+scan_en changes only in a settle vector at the 200 MHz shift rate with
+both clocks off. Each capture procedure opens with one such vector at
+scan_en = 0, and each load_unload procedure with one at scan_en = 1, so
+scan_en has 5,000 ps to settle at every flop and gate before the next
+clock pulse. The chip's scan_en route to its eight instances takes
+2,500 ps of that window and the block 2,500 ps, which is the capture
+constraint's bound. Without the settle vector the launch pulse on
+core_clk would follow scan_en within 2 × 1,111 = 2,222 ps, with nothing
+left for the chip's route.
+
+15.3 Test Protocol
+------------------
+
+The test protocol of revision B is a STIL (IEEE 1450) view,
+views/rev_b/gunsan_fec.stil, which make writes from the chains traced in
+the final layout's netlist. It holds the signals and signal groups, a
+timing block for shift at 200 MHz and one for each clock's capture at its
+functional period, the 12 chains in shift order, a test_setup, a
+load_unload procedure and one capture procedure for each clock. The
+following table gives the procedures.
+
+=================  =====================================================
+Procedure          Vectors
+=================  =====================================================
+test_setup         test_mode = 1, core_rst_n and fab_rst_n = 1, both
+                   clocks off
+load_unload        one settle vector at scan_en = 1, then the shift at
+                   200 MHz with both clocks in phase
+capture_core_clk   one settle vector at scan_en = 0, then launch and
+                   capture pulses on core_clk, 1,111 ps apart
+capture_fab_clk    one settle vector at scan_en = 0, then launch and
+                   capture pulses on fab_clk, 2,500 ps apart
+=================  =====================================================
+
+Each chain lists its scan-in and scan-out ports, its length and every
+cell by instance name in shift order, the lockup latches included. A cell
+is marked inverted where an odd number of inversions precede it from the
+scan-in port. The ASAP7 scan flop has only an inverting output, so the
+marks alternate along a chain.
+
+No pattern generator is installed, so no fault coverage is claimed for
+the block. The view is checked by the scan shift simulation of the
+revision (section 24), which reads its chains.
 
 16 Floorplan
 ============
@@ -864,6 +941,8 @@ Item                    Value
 core_clk                1,111 ps at SS 0.63 V 100 °C, hold also at FF
 fab_clk                 2,500 ps
 Shift mode              both clocks 5,000 ps, in phase
+Capture mode            functional clocks, revision B only
+                        (section 15.1)
 Uncertainty             setup 33 ps on core_clk and 75 ps on fab_clk,
                         hold 8 ps
 On-chip variation       5% early and late
@@ -2220,3 +2299,122 @@ script of section 23.6. CI runs the lock, design and bench groups with
 coverage and mutants on the revision's RTL, its flow through placement
 with the flow checks, the pin table, the spare report and its fault runs,
 the equivalence proof and the early check.
+
+24 Revision B for Tape-out (Release 1.7)
+========================================
+
+24.1 Extra Spare Modules
+------------------------
+
+Release 1.7 readies revision B for the chip's tape-out. Its function, RTL,
+testbench, outline, pins, pin order, straps and macro places are those of
+release 1.6, and its abstract stays equal to release 1.2's. The layout
+differs only by four extra spare modules and what the stages after them
+redo, and the capture mode of section 15.1 is timed beside the functional
+and shift modes.
+
+The frozen macro places leave two counter groups short of the worked case
+of section 21.5. u_stats.word_0 lies in the channel between the counter
+SRAMs, where the grid has three modules, and u_stats.word_1 lies at the
+east edge of counter SRAM 1 (the macro ends at x = 46.42 µm), where the
+modules within 20 µm are shared with the AHB slave. A module in the channel
+lies 21.2 µm or more from word_1, and a metal-only fix cannot cross the
+SRAM on M1 to M4. The revision therefore adds modules on each group's own
+side of its SRAM, in the stage spare_extra between the placement and the
+clock tree. The following table gives the modules and their places (lower
+left corner).
+
+=============  ===============  =================  =========================================
+Module         Group            Place (µm)         Site
+=============  ===============  =================  =========================================
+spare_e01_r00  u_stats.word_0   20.142, 12.420     west side of the channel between the
+spare_e01_r01  u_stats.word_0   20.142, 16.470     counter SRAMs (x 19.96 to 25.36 µm)
+spare_e03_r00  u_stats.word_1   47.682, 10.800     strip by the pins of counter SRAM 1
+spare_e03_r01  u_stats.word_1   47.682, 16.200     (x 47.5 to 52.9 µm)
+=============  ===============  =================  =========================================
+
+Each group takes two modules rather than one, because the grid's third
+module in the channel reaches word_0 at about 19 µm and could drift out of
+reach once its flops are set free. The modules are the grid's (16 RVT
+cells, section 21.3), with the same do-not-touch and fixed rules. The
+stage places them on free sites of run 56's placed database with every
+other cell held, and the legalizer moved no cell. Their flops take the
+counters' unit gate and join the nearest chains, and 36 functional flops
+pass between neighbouring chains so that the 12 chains stay balanced
+within one flop: chains 0 to 3 hold 880 flops and chains 4 to 11 hold 879,
+10,552 scan flops in all, of which 218 are spares.
+
+The clock tree stage takes the eight new flops off the gate's net before
+the tree is built and connects each to the nearest leaf of the gate's
+branch afterwards. With the flops on the net the tree builder clustered
+the whole core_clk tree anew, branch latencies moved by about 12 ps at FF,
+and the leakage after recovery rose from 10.40 to 10.92 µW (run 60).
+
+24.2 Reach Across Macros
+------------------------
+
+The revision's spare report counts a module or a spare flop for a group
+only where the line from it to the nearest point of the group's body
+crosses no macro with its halo, since a metal-only fix cannot route across
+an SRAM. The worked case (40 gates and 8 flops on the group's clock within
+20 µm) then holds for every counter and AHB register group on the placed
+and final layouts, word_0 and word_1 included, with 8 fab_clk flops within
+20 µm of the AHB slave. The exception of section 23.5 for word_0 does not
+apply to the revision, and the base keeps its own reports.
+
+24.3 Scan Shift Check and Protocol View
+---------------------------------------
+
+The STIL view of section 15.3 is written by make from the final netlist.
+Its generator traces each chain from its scan-in port through buffers,
+inverters, the flops' SI to QN and the lockup latches' D to Q, fails on a
+chain that does not reach its own scan-out port, branches or loops, and
+compares each chain's length with the chain map of the clock tree stage.
+
+The scan shift simulation of the revision reads the chains from the view
+and loads eleven patterns. The first is all zeros, which fixes each
+cell's polarity. Pattern k (k = 1 to 10) loads bit k − 1 of each cell's
+position in its chain, so every position of a chain carries its own
+10-bit code. With the clocks stopped after each load, every cell's stored
+value is compared by instance name with the view's polarity, and the
+chains are then unloaded and compared with the load. A view with two
+cells of one polarity swapped passes the first pattern and fails the
+check.
+
+The procedures of the view are checked against the scan enable rule of
+section 15.2: scan_en is set only in the first vector of each procedure,
+at the shift rate with both clocks off, and each capture procedure pulses
+its own clock twice and the other never. That rule is the ground for the
+capture constraints' missing hold check on scan_en: the port changes at
+least one functional period after the last clock edge.
+
+24.4 Targets
+------------
+
+Revision B's targets of section 23.6 hold on the new layout, with the
+locked limits in all three modes. The following table gives the figures
+of the layout of run 62 of the runs table, which release run 63 signed
+off, beside release 1.6's (run 57).
+
+===================================  ==================  ==============  ==============
+Target                               Bound               Run 62          Run 57
+===================================  ==================  ==============  ==============
+Standard-cell power, TT, workload    16.5 mW             15.97 mW        15.91 mW
+Hold buffers                         3,200               2,339           2,325
+Of them on the Chien FIFO            369                 63              99
+Standard-cell leakage, TT            10.5 µW             10.34 µW        10.40 µW
+Standard-cell area                   11,711 µm²          11,587 µm²      11,494 µm²
+Capture setup, SS, TT, FF            met                 +24.5, +337.3,  not timed
+                                                         +414.2 ps
+Capture hold, SS, TT, FF             met                 +29.5, +20.9,   not timed
+                                                         +12.6 ps
+scan_en to scan-enable pins, SS      2,500 ps            +1,104.9 ps     not timed
+                                                         slack
+Spare worked case, every group       met                 met             word_1 6 of 8
+===================================  ==================  ==============  ==============
+
+The flow's repairs run on six scenes at the revision: each of the three
+modes at the slow and the fast corner. The clock tree, global route and
+ECO stages repair over all six, the leakage recovery keeps the setup and
+hold floors of all six, and the SRAM clock plan and the branch balance
+use the functional scenes, whose clocks the capture mode shares.
