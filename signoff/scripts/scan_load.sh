@@ -43,7 +43,7 @@ MODELS_OUT=$out/cells.v TMPDIR=/tmp timeout "$limit" \
 # the cell models are not the netlist's and are not reviewed here.
 timeout "$limit" verilator --binary --timing -j "$threads" --top-module scan_load_tb \
   -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-  -I"$out/include" -Mdir "$out/obj" -o scan_load \
+  -Isignoff/scripts -I"$out/include" -Mdir "$out/obj" -o scan_load \
   "$out/cells.v" rtl/macros/*.v "$netlist" signoff/scripts/scan_load_tb.sv \
   > "$out/build.log" 2>&1 \
   || { tail -n 20 "$out/build.log"; echo "scan_check  FAIL  the build failed"; exit 1; }

@@ -37,6 +37,7 @@ MODELS_OUT=$out/cells.v TMPDIR=/tmp timeout "$limit" \
 # The state starts random, as two-state simulation allows.  Warnings of
 # the cell models are not the netlist's and are not reviewed here.
 timeout "$limit" verilator --binary --timing -j "$threads" --top-module scan_shift_tb \
+  -Isignoff/scripts \
   -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
   -Mdir "$out/obj" -o scan_shift \
   "$out/cells.v" rtl/macros/*.v "$netlist" signoff/scripts/scan_shift_tb.sv \
