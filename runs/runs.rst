@@ -11,8 +11,9 @@ result, that decided something. Rows 18 to 27 are runs of ECO 1 on the
 release 1.1 database (level gunsan_fec_eco1), rows 28 to 34 runs of
 the 1 GHz grade (level gunsan_fec_1ghz, core_clk at 1,000 ps), rows 35
 to 43 runs of the spare-cell base (level gunsan_fec_spare), rows 44 to
-46 of ECO 2 (level gunsan_fec_eco2) and rows from 47 on runs of revision
-B (level gunsan_fec_rev_b). Slacks are in ps. Setup is taken at SS in
+46 of ECO 2 (level gunsan_fec_eco2), rows 47 to 58 runs of revision B
+(level gunsan_fec_rev_b) for release 1.6 and rows from 59 on runs of
+revision B for release 1.7. Slacks are in ps. Setup is taken at SS in
 functional mode and hold at FF. Flow rows give the flow's own timing on
 global-route estimates, sign-off rows the command's timing on extracted
 parasitics. The cell area counts standard cells without fill and taps.
@@ -204,4 +205,24 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
                        release)                                                  checks pass on all six; released levels'
                                                                                  446 files and revision B's 99
                                                                                  byte-identical
+59   work tree of      flow final    +25.1  0    12.2  .         0    11,556     Capture scenes in the repairs, no extra
+     656a333                                                                     modules: 10.17 uW, 2,422 hold buffers;
+                                                                                 timing group alone passes in three modes
+60   work tree of      flow final    .      .    .     .         .    .          Extra modules with their flops on the
+     e6c178b                                                                     gate through the tree build: 10.92 uW,
+                                                                                 leakage bound missed; dropped
+61   e6c178b           flow final    +22.1  0    9.9   .         0    11,512     Extra flops kept off the tree until it
+                                                                                 is built: 10.42 uW, 2,357 hold buffers
+62   694dca8           flow final    +22.3  0    12.4  1         0    11,587     Runs 59 and 61 together: 10.34 uW,
+                                                                                 2,339 hold buffers, every spare group
+                                                                                 met
+62   694dca8           sign-off      +18.6  0    12.6  .         0    11,587     FAIL on faults only (view remade in the
+                                                                                 copies, a DEF missing); figures
+                                                                                 recorded; faults 9 of 9 after 4cf533b
+63   694dca8, clean    sign-off      +18.6  0    12.6  .         0    11,587     make signoff SIGNOFF_FLAGS=--release: 1.1
+     clone beside      (six                                                      PASS (31), ECO 1, grade, base, ECO 2,
+     the project       levels,                                                   revision B PASS (32, lock compared); own
+                       release)                                                  checks pass on all six; released levels'
+                                                                                 446 files and revision B's 104
+                                                                                 byte-identical; 156 minutes
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
