@@ -173,14 +173,14 @@ $(eval $(call stage,global_place,flow/global_place.tcl,$(BUILD)/$(GLOBAL_PLACE_F
 # grid after the first placement, so that the chains take in the spare
 # flops, and set the spare flops free after placement.
 ifneq ($(filter gunsan_fec_spare gunsan_fec_rev_b,$(LEVEL)),)
-$(eval $(call stage,spare_insert,flow/spare_insert.tcl,$(BUILD)/global_place/$(DESIGN).odb,flow/scan_query.tcl))
+$(eval $(call stage,spare_insert,flow/spare_insert.tcl,$(BUILD)/global_place/$(DESIGN).odb,flow/scan_query.tcl flow/spare_module.tcl))
 $(eval $(call stage,spare_free,flow/spare_free.tcl,$(BUILD)/place/$(DESIGN).odb,flow/scan_query.tcl))
 STITCH_FROM := spare_insert
 CTS_FROM    := spare_free
 # Revision B adds the extra modules of its level file to the kept
 # placement, with every other cell held.
 ifeq ($(LEVEL),gunsan_fec_rev_b)
-$(eval $(call stage,spare_extra,flow/spare_extra.tcl,$(BUILD)/spare_free/$(DESIGN).odb,flow/scan_query.tcl))
+$(eval $(call stage,spare_extra,flow/spare_extra.tcl,$(BUILD)/spare_free/$(DESIGN).odb,flow/scan_query.tcl flow/spare_module.tcl))
 CTS_FROM    := spare_extra
 endif
 else

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scan_query.tcl]
+source [file join [file dirname [info script]] spare_module.tcl]
 open_stage
 
 set block [ord::get_db_block]
@@ -210,6 +211,11 @@ proc nearest_enable {x y} {
   return $nearest
 }
 
+proc flop_enable {inst} {
+  set box [$inst getBBox]
+  return [nearest_enable [um [$box xMin]] [um [$box yMin]]]
+}
+
 # ----------------------------------------------------------------------
 # Insert
 # ----------------------------------------------------------------------
@@ -221,49 +227,11 @@ set new_flops   {}
 set new_cells   {}
 foreach place $places {
   lassign $place name group left lower orients distance
-  set tie_nets [dict create \
-    low  [odb::dbNet_create $block "${name}_low"] \
-    high [odb::dbNet_create $block "${name}_high"]]
-
-  set x [list $left $left]
-  set cells {}
-  foreach {role cell row tie} $spare_cells {
-    set master [$db findMaster $cell]
-    set inst   [odb::dbInst_create $block $master "${name}_$role"]
-    $inst setOrient [lindex $orients $row]
-    $inst setLocation [expr {round([lindex $x $row] * $dbu)}] [expr {round(($lower + $row * $row_height) * $dbu)}]
-    $inst setPlacementStatus PLACED
-    lset x $row [expr {[lindex $x $row] + [um [$master getWidth]]}]
-    lappend cells $role
-    lappend new_cells $inst
-
-    switch -glob $role {
-      flop* {
-        set box [$inst getBBox]
-        [$inst findITerm CLK] connect $clock_net
-        [$inst findITerm SE]  connect [nearest_enable [um [$box xMin]] [um [$box yMin]]]
-        [$inst findITerm D]   connect [dict get $tie_nets $tie]
-        lappend new_flops $inst
-      }
-      tielo {
-        [$inst findITerm [lindex $tie_low 1]] connect [dict get $tie_nets low]
-        lappend held $inst
-      }
-      tiehi {
-        [$inst findITerm [lindex $tie_high 1]] connect [dict get $tie_nets high]
-        lappend held $inst
-      }
-      default {
-        foreach iterm [signal_iterms $inst in] {
-          $iterm connect [dict get $tie_nets $tie]
-        }
-        lappend held $inst
-      }
-    }
-  }
-  foreach net [dict values $tie_nets] {
-    $net setDoNotTouch 1
-  }
+  set made [spare_module $name $left $lower $orients $clock_net flop_enable]
+  set cells  [dict get $made roles]
+  lappend new_cells {*}[dict get $made cells]
+  lappend new_flops {*}[dict get $made flops]
+  lappend held {*}[dict get $made held]
   set centre_x [expr {$left + $module_width / 2.0}]
   set centre_y [expr {$lower + $row_height}]
   puts $table [format "%s  -  -  %.3f  %.3f  %s  %s  -  -  %s  %s" $name $centre_x $centre_y \

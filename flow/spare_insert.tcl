@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scan_query.tcl]
+source [file join [file dirname [info script]] spare_module.tcl]
 open_stage
 
 set block [ord::get_db_block]
@@ -535,6 +536,11 @@ set source_names [dict create]
 set held         {}
 set spare_flops  {}
 
+proc port_enable {inst} {
+  global scan_en
+  return $scan_en
+}
+
 foreach module $modules {
   lassign $module column line left lower orients grid_x grid_y
   set name [module_name $column $line]
@@ -548,51 +554,13 @@ foreach module $modules {
   }
   set source_name [expr {[string match *dbBTerm* $source] ? [$source getName] : [[$source getInst] getName]}]
 
-  set tie_nets [dict create \
-    low  [odb::dbNet_create $block "${name}_low"] \
-    high [odb::dbNet_create $block "${name}_high"]]
-
-  set x [list $left $left]
-  set cells {}
-  foreach {role cell row tie} $spare_cells {
-    set master [$db findMaster $cell]
-    set inst   [odb::dbInst_create $block $master "${name}_$role"]
-    set row_y  [expr {$lower + $row * $row_height}]
-    $inst setOrient [lindex $orients $row]
-    $inst setLocation [expr {round([lindex $x $row] * [$block getDbUnitsPerMicron])}] \
-      [expr {round($row_y * [$block getDbUnitsPerMicron])}]
-    $inst setPlacementStatus PLACED
-    lset x $row [expr {[lindex $x $row] + [um [$master getWidth]]}]
+  set made [spare_module $name $left $lower $orients $clock_net port_enable]
+  set cells  [dict get $made roles]
+  foreach cell [dict get $made masters] {
     dict incr by_cell $cell
-    lappend cells $role
-
-    switch -glob $role {
-      flop* {
-        # The chain stitch connects SI and QN.
-        [$inst findITerm CLK] connect $clock_net
-        [$inst findITerm SE]  connect $scan_en
-        [$inst findITerm D]   connect [dict get $tie_nets $tie]
-        lappend spare_flops $inst
-      }
-      tielo {
-        [$inst findITerm [lindex $tie_low 1]] connect [dict get $tie_nets low]
-        lappend held $inst
-      }
-      tiehi {
-        [$inst findITerm [lindex $tie_high 1]] connect [dict get $tie_nets high]
-        lappend held $inst
-      }
-      default {
-        foreach iterm [signal_iterms $inst in] {
-          $iterm connect [dict get $tie_nets $tie]
-        }
-        lappend held $inst
-      }
-    }
   }
-  foreach net [dict values $tie_nets] {
-    $net setDoNotTouch 1
-  }
+  lappend spare_flops {*}[dict get $made flops]
+  lappend held {*}[dict get $made held]
   dict incr by_clock "$clock_name ($source_name)"
   set line_text [format "%s  %d  %d  %.3f  %.3f  %s  %s  %d  %d  %s" $name $column $line \
     $grid_x $grid_y $clock_name $source_name $votes [dict get $choice registers] [join $cells ,]]
