@@ -10,7 +10,7 @@
 # revb-place, make revb-final, make revb-own-checks and so on.
 REVB         := build/flow_rev_b
 REVB_SRC     := $(REVB)/src
-REVB_PATCHES := $(ECO2_PATCHES) rev_b/rtl.patch
+REVB_PATCHES := $(ECO2_PATCHES) rev_b/rtl.patch rev_b/slot_gen.patch
 REVB_DESIGN  := $(REVB_SRC)/design.json
 REVB_MAKE     = $(MAKE) --no-print-directory LEVEL=gunsan_fec_rev_b
 
