@@ -324,9 +324,12 @@ ahb\_       Every access ends with ERROR until the core is  No transfer may star
             cross.                                          core is ready.
 ==========  ==============================================  ==============================================
 
-A core reset stops the output within four core_clk edges of core_rst_n
-falling and loses the codewords in flight. A fab reset abandons the
-access in progress and leaves the core decoding.
+A core reset stops the output and loses the codewords in flight. The dfr\_
+outputs hold 0 after the fourth rising core_clk edge after core_rst_n falls,
+so that the sample at the fifth edge sees them. A fab reset abandons the
+access in progress and leaves the core decoding. The AHB outputs hold their
+reset values after the fourth rising fab_clk edge after fab_rst_n falls, so
+that the sample at the fifth edge sees them.
 
 6 Scan
 ======
@@ -403,15 +406,17 @@ b. At least 32 idle cycles between bursts.
 c. Decode spacing. For consecutive FEC codewords, with t_j the edge of
    codeword j's last beat and n_j its length, the lane wait
    w_j = max(0, w_(j−1) + 125 − (t_j − t_(j−1))) must stay within
-   W(n_j) = 241 − D(n_j). W is 102 cycles for codewords of up to 40
-   symbols and falls to 36 for full ones (the specification, section 6.3,
-   gives the table).
+   W(n_j) = 241 − D(n_j). At CHIEN_WIDTH = 8, W is 102 cycles for
+   codewords of up to 40 symbols and falls to 36 for full ones (the
+   specification, section 6.3, gives the table).
 d. Every codeword of an FEC burst except the last has 248 symbols.
 e. At most four codewords and blocks are in flight, each from its first
    input beat to its last output beat.
 
 Input beyond the contract still leaves at latency L, possibly marked not
-decoded, and only a codeword that finds no free slot is discarded. Note
+decoded, and only a codeword that finds no free slot is discarded. A
+codeword ended late by a following pcs_cw_start is the one exception to the
+latency (Interface Specification, section 4.3). Note
 that one-codeword bursts of 33 symbols at the minimum gap end 49 cycles
 apart and break rule (c) from the third burst on.
 
@@ -547,7 +552,7 @@ gunsan_fec.gds                   Layout, cells merged from the platform's GDS, w
 gunsan_fec.lef                   Abstract: outline with the notch, pins, M1 to M7
                                  obstructions
 gunsan_fec_ss.lib                Timing model at SS (0.63 V, 100 °C)
-gunsan_fec_ff.lib                Timing model at FF (0.77 V, 25 °C)
+gunsan_fec_ff.lib                Timing model at FF (0.77 V, 0 °C)
 gunsan_fec.v                     Scan-inserted netlist, without fill and taps
 gunsan_fec_power.v               The same with supply connections and all cells
 gunsan_fec_slow.spef             Parasitics for the slow corner
@@ -1068,7 +1073,7 @@ gunsan_fec.gds                   Layout, with the four SRAMs as empty cells     
 gunsan_fec.lef                   Abstract: the rectangle, pins, M1 to M7             ``views/rect/``
                                  obstructions
 gunsan_fec_ss.lib                Timing model at SS (0.63 V, 100 °C)                 ``views/rect/``
-gunsan_fec_ff.lib                Timing model at FF (0.77 V, 25 °C)                  ``views/rect/``
+gunsan_fec_ff.lib                Timing model at FF (0.77 V, 0 °C)                   ``views/rect/``
 gunsan_fec.v                     Scan-inserted netlist, without fill and taps        no
 gunsan_fec_power.v               The same with supply connections and all cells      no
 gunsan_fec_slow.spef,            Parasitics for the slow and fast corners            no

@@ -77,6 +77,9 @@ only the ahb\_ ports. In the functional mode scan_en and test_mode are 0. In
 the scan shift mode the tester drives both clocks at 200 MHz in phase and
 holds scan_en and test_mode at 1.
 
+fab_clk may stop between transfers, or start after core_clk, while the core
+decodes and counts.
+
 3 PCS Input
 ===========
 
@@ -93,8 +96,8 @@ pcs_onu and pcs_fec must be constant within a burst.
 
 The timing rules of the input (rate, burst gap, decode spacing, shortening and
 slots) form the PCS contract of the Gunsan-FEC Block Specification, section 5.
-Input that breaks them is still framed as below and leaves at latency L, but
-may leave not decoded (section 7).
+Input that breaks them is still framed as below and leaves at latency L, with
+the exception given in section 4.3, but may leave not decoded (section 7).
 
 3.2 Framing Rules
 -----------------
@@ -164,7 +167,10 @@ beat from a register updated at edge c + L − 1. A testbench counts rising
 edges and observes the input and output beats at the same edges, so the
 latency is the edge of the dfr_first beat minus the edge of the last input
 beat. The rule holds for every codeword and every block, whatever its length,
-outcome or status.
+outcome or status, with one exception beyond the PCS contract. A codeword
+ended by a later pcs_cw_start sampled at edge e leaves its first beat at edge
+max(c + L, e + 7). When e + 7 is the later edge, its end was not known in
+time, and it leaves not decoded.
 
 4.4 Output Order
 ----------------
@@ -257,8 +263,8 @@ OKAY response without wait states. Every transfer ends in one of two ways:
 The slave answers with ERROR for an unmapped address, a size other than 32
 bits, an unaligned address, a write to LATENCY, UNCORR_ONU or COUNT, any
 access while the core is not ready (in reset, or the counter sweep after a
-core reset not finished), and an access that is pending when a core reset
-starts.
+core reset not finished), and an access pending at a core reset that the
+core has not served.
 
 5.3 Counting Rules
 ------------------
@@ -350,17 +356,19 @@ in any order.
 6.2 Effect at the Ports
 -----------------------
 
-A core reset stops the output. All dfr\_ outputs are 0 from the fourth rising
-core_clk edge after core_rst_n falls at the latest, and a codeword that was
-streaming ends without its last beat. Every codeword in flight is lost
-without a counter update. Beats on the pcs\_ port are ignored while the core
-is in reset. CTRL returns to 0x1, STATUS to 0, and the counters are cleared by
-the sweep. The AHB slave keeps running and answers with ERROR as given in
-section 5.2.
+A core reset stops the output. All dfr\_ outputs hold 0 after the fourth
+rising core_clk edge after core_rst_n falls at the latest, so that the sample
+at the fifth edge sees them, and a codeword that was streaming ends without
+its last beat. Every codeword in flight is lost without a counter update.
+Beats on the pcs\_ port are ignored while the core is in reset. CTRL returns
+to 0x1, STATUS to 0, and the counters are cleared by the sweep. The AHB slave
+keeps running and answers with ERROR as given in section 5.2.
 
 A fab reset returns the AHB slave to idle. ahb_hreadyout is 1, ahb_hresp is 0
-and ahb_hrdata is 0 from the fourth rising fab_clk edge after fab_rst_n falls
-at the latest. An access in progress is abandoned. The core keeps decoding.
+and ahb_hrdata is 0 after the fourth rising fab_clk edge after fab_rst_n falls
+at the latest, so that the sample at the fifth edge sees them. The sample at
+the fourth edge can still show the second cycle of an ERROR. An access in
+progress is abandoned. The core keeps decoding.
 
 6.3 First Accepted Transfer
 ---------------------------
@@ -424,10 +432,10 @@ address or resource, and the outcome of input beyond the PCS contract.
 | Any access while the core is in  | Two-cycle ERROR. Nothing changes.                     |
 | reset or the sweep runs          |                                                       |
 +----------------------------------+-------------------------------------------------------+
-| Access pending when a core       | Ends with a two-cycle ERROR once the bridge's fab     |
-| reset starts                     | mask is active, never with OKAY. If its request had   |
-|                                  | reached the core, its effect is undone by the reset   |
-|                                  | and the sweep.                                        |
+| Access pending when a core       | If the core served it before the reset reached the    |
+| reset starts                     | core, it can end with OKAY, and the reset undoes its  |
+|                                  | effect. Otherwise it ends with a two-cycle ERROR once |
+|                                  | the bridge's fab mask is active.                      |
 +----------------------------------+-------------------------------------------------------+
 | Fab reset alone, with or         | The slave returns to idle (HREADYOUT 1, OKAY) and     |
 | without an access in progress    | the access in progress gets no response. Its          |

@@ -324,6 +324,8 @@ c. Decode spacing. For the FEC codewords in order, with t_j the edge of
    w_j = max(0, w_(j−1) + 125 − (t_j − t_(j−1))), with w = 0 for a codeword
    that finds the engine idle, stays within W(n_j) of section 6.3. W is 102
    cycles for codewords of up to 40 symbols and falls to 36 for full ones.
+   The figures are those of CHIEN_WIDTH = 8. At another width,
+   W(n) = 241 − D(n) with that width's D(n).
 d. Shortening. Every codeword of an FEC burst except the last has 248
    symbols.
 e. Slots. At most four codewords and blocks are in flight at any time. Each
@@ -333,7 +335,9 @@ e. Slots. At most four codewords and blocks are in flight at any time. Each
 Within these rules every FEC codeword is decoded and no slot or queue
 overflows. Input beyond them keeps the latency. Its codewords leave at
 latency L, possibly not decoded, and only a codeword that finds no free slot
-is discarded.
+is discarded. The one exception is a codeword ended late by a following
+pcs_cw_start, whose first beat leaves as the Interface Specification,
+section 4.3, gives.
 
 Rule (c) admits the case that sizes L, a 33-symbol last codeword ending 24
 cycles after a full codeword at line rate (w = 101). The same codeword at two
@@ -368,7 +372,7 @@ from the edge c of the short codeword's last input beat to its first output
 beat, with the cycles that the RTL takes for each stage beside the contract's.
 An RTL stage longer than its contract cycles would shrink W(n) of section 6.3
 by the excess. The RTL needs the winner in the store five edges before the
-first beat, so it keeps 4 cycles in hand on this sequence.
+first beat, so it keeps 3 cycles in hand on this sequence.
 
 =======================================================  ========  ====
 Stage                                                    Contract  RTL
@@ -378,15 +382,15 @@ Wait for the lane, rule (c)                              102       102
 Lane, five trials                                        125       125
 Chien setup of trial 4                                   9         9
 Chien scan of trial 4, ceil(33/8)                        5         5
-Selection and write to the Forney store                  4         4
+Selection and write to the Forney store                  4         5
 Output pipeline to the first beat                        9         5
-Total                                                    256       252
+Total                                                    256       253
 =======================================================  ========  ====
 
 The output pipeline covers the first-beat request to the Forney store, the
 data read, the error value and the output register. The winner is in the
-store at c + 247 and the first beat is sampled by the
-deframer at c + 256. A lone full codeword reaches the store at c + 211 (lane
+store at c + 248 and the first beat is sampled by the
+deframer at c + 256. A lone full codeword reaches the store at c + 212 (lane
 load at c + 2, last scan ending at c + 207) and has 36 cycles to spare.
 
 6.3 Lane-Wait Bound W(n)
@@ -397,8 +401,9 @@ The last scan must end by c + 243, and it ends at c + 2 + w + D(n), so::
 
     W(n) = 241 − D(n)
 
-The following table gives W for some lengths. Between them W falls by one
-or more cycles for every 8 symbols.
+The following table gives W for some lengths. The figures are those of
+CHIEN_WIDTH = 8. At another width, W(n) = 241 − D(n) with that width's D(n).
+Between them W falls by one or more cycles for every 8 symbols.
 
 =================  =======  =====
 Length n           D(n)     W(n)
@@ -558,9 +563,11 @@ any order.
 
 A core reset ends every codeword in flight, stops the output, and clears the
 slots, the decode queue, the engine, CTRL and STATUS. It then restarts the
-counter sweep. On the fab side it clears only the bridge's toggle and
-synchronizer flops. The AHB state machine keeps running and answers the
-pending access and every access with ERROR until the core is ready again.
+counter sweep. On the fab side it only masks the bridge (section 13). The
+AHB state machine keeps running and answers every access with ERROR until the
+core is ready again, except a pending access that the core served before the
+reset reached it, which can end with OKAY (Interface Specification,
+section 7).
 
 A fab reset returns the AHB slave to idle and clears the fab half of the
 bridge. The core keeps decoding and keeps its registers and counters.
