@@ -150,6 +150,8 @@ ci-levels: ci-base ci-eco1 ci-grade ci-spare ci-eco2 ci-revb ci-rect
 ci:
 	$(MAKE) ci-model
 	$(MAKE) unit
+	$(MAKE) abstract-check
+	$(MAKE) abstract-check-fault
 	$(MAKE) grade-src
 	$(MAKE) eco2-src
 	$(MAKE) revb-src

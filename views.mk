@@ -195,3 +195,35 @@ endif
 views-update: views
 	mkdir -p $(VIEWS_DIR)
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/
+
+# ----------------------------------------------------------------------
+# Committed abstracts
+# ----------------------------------------------------------------------
+
+# Each committed abstract against its level's outline: obstructions on M1
+# to M7 inside the outline only, every pin free of them and on an edge,
+# and on the L the pcs_ pins open to the notch.  The fault run checks a
+# copy whose obstructions cover the die's box on M1 to Pad, as the
+# abstracts of releases 1.1 to 1.8 did.
+ABSTRACT_CHECK := python3 signoff/scripts/abstract_check.py
+abstract_outline = $(shell echo 'source flow/settings.tcl; source flow/levels/$(1).tcl; \
+  puts [concat --die $$die_size [expr {[llength $$notch_corner] ? "--notch $$notch_corner" : ""}]]' | tclsh)
+
+.PHONY: abstract-check abstract-check-fault
+
+abstract-check:
+	@set -e; for folder in views views/eco1 views/1ghz views/spare views/eco2 views/rev_b; do \
+	  $(ABSTRACT_CHECK) $$folder/$(DESIGN).lef $(call abstract_outline,gunsan_fec); \
+	done
+	$(ABSTRACT_CHECK) views/rect/$(DESIGN).lef $(call abstract_outline,gunsan_fec_rect)
+
+abstract-check-fault:
+	@mkdir -p $(BUILD)/check/abstract
+	@if $(ABSTRACT_CHECK) views/rev_b/$(DESIGN).lef $(call abstract_outline,gunsan_fec) \
+	    --plant-box $(BUILD)/check/abstract/planted.lef > $(BUILD)/check/abstract/planted.log 2>&1; then \
+	  cat $(BUILD)/check/abstract/planted.log; echo "abstract-check-fault: the check passed the die's box on every layer"; false; \
+	elif grep -q "in the notch" $(BUILD)/check/abstract/planted.log && grep -q "obstruction on M8" $(BUILD)/check/abstract/planted.log; then \
+	  echo "abstract-check-fault: the check failed on the die's box on every layer, as it must"; \
+	else \
+	  cat $(BUILD)/check/abstract/planted.log; echo "abstract-check-fault: the check failed, but not on the notch and M8"; false; \
+	fi

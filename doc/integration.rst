@@ -37,11 +37,15 @@ Block area without notch   24,741.8 µm²
 Core margin                2.16 on all edges, the notch edges included
 =========================  ==============================================
 
-The notch is blocked inside the block on all routing and cut layers, so
-the PCS and the chip may use all of it. On M4 the block's obstruction
-starts 0.096 µm east of the notch edge, because the pcs\_ pins end on that
-edge and would otherwise break end-of-line spacing. Cell rows stop one
-core margin short of the notch.
+Nothing of the block lies in the notch, so the PCS and the chip may use
+all of it. Inside the layout the notch is blocked on all routing and cut
+layers, on M4 from 0.096 µm east of the notch edge, because the pcs\_ pins
+end on that edge and would otherwise break end-of-line spacing. Cell rows
+stop one core margin short of the notch. The abstract obstructs M1 to M7
+over the L only, and has nothing on M8, M9 and Pad. On its own layer each
+pin is left free with a margin of one track pitch around it, so that the
+pcs\_ pins are reached from the notch, the other signal pins from outside
+the box, and the M7 supply pins from the chip's M8 straps (section 3.2).
 
 1.2 Macros
 ----------
@@ -541,8 +545,12 @@ layout into ``build/eco1/final/views/``, and ``make views`` those of
 release 1.1 into ``build/flow/final/views/``. The abstract and both timing
 models are also committed, under ``views/eco1/`` for release 1.2 and
 ``views/`` for release 1.1. The abstract of release 1.2 equals that of
-release 1.1, since the ECO keeps pins and outline. The following table
-lists the views.
+release 1.1, since the ECO keeps pins and outline. ``make abstract-check``
+holds every committed abstract to its level's outline, with obstructions on
+M1 to M7 inside it only, every pin free of them and on an edge, and the
+pcs\_ pins of the L open to the notch. CI runs it with a fault run on an
+abstract whose obstructions cover the bounding box on every layer. The
+following table lists the views.
 
 ===============================  ===================================================
 File                             Content
@@ -550,7 +558,7 @@ File                             Content
 gunsan_fec.gds                   Layout, cells merged from the platform's GDS, with
                                  the four SRAMs as empty cells
 gunsan_fec.lef                   Abstract: outline with the notch, pins, M1 to M7
-                                 obstructions
+                                 obstructions over the L with the pins left free
 gunsan_fec_ss.lib                Timing model at SS (0.63 V, 100 °C)
 gunsan_fec_ff.lib                Timing model at FF (0.77 V, 0 °C)
 gunsan_fec.v                     Scan-inserted netlist, without fill and taps
@@ -1071,7 +1079,7 @@ File                             Content                                        
 ===============================  ==================================================  ===============
 gunsan_fec.gds                   Layout, with the four SRAMs as empty cells          no
 gunsan_fec.lef                   Abstract: the rectangle, pins, M1 to M7             ``views/rect/``
-                                 obstructions
+                                 obstructions with the pins left free
 gunsan_fec_ss.lib                Timing model at SS (0.63 V, 100 °C)                 ``views/rect/``
 gunsan_fec_ff.lib                Timing model at FF (0.77 V, 0 °C)                   ``views/rect/``
 gunsan_fec.v                     Scan-inserted netlist, without fill and taps        no

@@ -26,11 +26,28 @@ write_verilog -include_pwr_gnd [report_file ${design_top}_power.v]
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# A copy of the abstract is committed in views/.
+# A copy of the abstract is committed in views/.  The writer's bloat
+# option covers the bounding box on every occupied layer, the notch, M8,
+# M9 and Pad included, so its obstructions are drawn again from the
+# outline on M1 to the top signal layer, with each pin left free.
 set abstract [file join $views $design_top.lef]
 write_abstract_lef -bloat_occupied_layers $abstract.raw
+
+set tech       [[ord::get_db] getTech]
+set top_layer  [[$tech findLayer [lindex $signal_layers end]] getRoutingLevel]
+set layer_args {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_layer} {
+    lappend layer_args --layer [$layer getName] [um [$layer getPitch]]
+  }
+}
+set notch_args [expr {[llength $notch_corner] ? [concat --notch $notch_corner] : {}}]
+exec python3 [file join [file dirname [info script]] abstract_obs.py] --lef $abstract.raw --out $abstract.obs \
+  --die {*}$die_size {*}$notch_args {*}$layer_args
+file delete $abstract.raw
+
 set rule [string repeat - 70]
-replace_stamp $abstract.raw $abstract [list \
+replace_stamp $abstract.obs $abstract [list \
   "# $rule" \
   [format "# %-20s Abstract of %s for chip integration" [file tail $abstract] $design_top] \
   "# $rule" \
