@@ -92,12 +92,15 @@ ci-eco2:
 	signoff run signoff/$(DESIGN)_eco2.toml --early $(ECO2)/synth/$(DESIGN).v
 
 # Revision B: its sign-off groups with coverage and mutants on the
-# revision's RTL, its flow through placement with the spares and the flow
-# checks, the pin table, the extra spare modules, the spare report with
-# its three fault runs, the STIL view's scan_en rule with its fault run,
-# the equivalence proof and the early check
+# revision's RTL, the slot reuse test at both Chien widths with its fault
+# run on the sources of release 1.8, its flow through placement with the
+# spares and the flow checks, the pin table, the extra spare modules, the
+# spare report with its three fault runs, the STIL view's scan_en rule
+# with its fault run, the equivalence proof and the early check
 ci-revb: $(REVB_DESIGN)
 	signoff run signoff/$(DESIGN)_rev_b.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff_rev_b
+	$(MAKE) --no-print-directory revb-slot-reuse
+	$(MAKE) --no-print-directory revb-slot-reuse-fault
 	$(REVB_MAKE) ci-flow
 	$(REVB_MAKE) check-pins
 	$(REVB_MAKE) spare_extra

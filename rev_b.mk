@@ -5,12 +5,13 @@
 # Revision B is the 900 MHz block with both ECOs in its RTL and the
 # revision's power changes, a full flow from synthesis with the spare
 # grid in its own build folder.  rtl/, tb/ and the ECO patches stay as
-# locked: ECO 1's, ECO 2's and then rev_b/rtl.patch are applied to a copy.
+# locked: ECO 1's, ECO 2's and then the revision's patches of the RTL
+# and the bench are applied to a copy.
 # Its targets are the Makefile's, run at LEVEL=gunsan_fec_rev_b: make
 # revb-place, make revb-final, make revb-own-checks and so on.
 REVB         := build/flow_rev_b
 REVB_SRC     := $(REVB)/src
-REVB_PATCHES := $(ECO2_PATCHES) rev_b/rtl.patch rev_b/slot_gen.patch
+REVB_PATCHES := $(ECO2_PATCHES) rev_b/rtl.patch rev_b/slot_gen.patch rev_b/tb.patch
 REVB_DESIGN  := $(REVB_SRC)/design.json
 REVB_MAKE     = $(MAKE) --no-print-directory LEVEL=gunsan_fec_rev_b
 
@@ -19,6 +20,13 @@ REVB_MAKE     = $(MAKE) --no-print-directory LEVEL=gunsan_fec_rev_b
 # ----------------------------------------------------------------------
 
 $(eval $(call patched_copy,$(REVB_SRC),$(REVB_PATCHES)))
+
+# The sources of release 1.8 with revision B's bench, for the slot reuse
+# test's fault run
+REVB_1_8_SRC     := $(REVB)/src_1_8
+REVB_1_8_PATCHES := $(ECO2_PATCHES) rev_b/rtl.patch rev_b/tb.patch
+
+$(eval $(call patched_copy,$(REVB_1_8_SRC),$(REVB_1_8_PATCHES)))
 
 # The own checks of a level with revision B's layout choices:
 # $(call revision_own_checks,make command of the level,build folder)
@@ -54,6 +62,76 @@ revb-%: $(REVB_DESIGN) FORCE
 # revision's own targets with their fault run
 revb-own-checks: $(REVB_DESIGN)
 	$(call revision_own_checks,$(REVB_MAKE),$(REVB))
+
+# ----------------------------------------------------------------------
+# Slot reuse with a late decode
+# ----------------------------------------------------------------------
+
+# The bench's slot_reuse run at CHIEN_WIDTH 8 and 12, on revision B's
+# sources and on those of release 1.8.  The width is set in a copy of
+# the top file in the build folder, because sign-off refuses a bench that
+# overrides the design's parameters.  The bench is built at -O0:
+# Verilator inlines its tasks into one process of some 16 MB of C++,
+# which takes minutes to optimise, and a run lasts seconds.  The run is
+# not among the bench runs of design.json, which sign-off limits to 12.
+REVB_REUSE   := $(REVB)/slot_reuse
+REUSE_WIDTHS := 8 12
+REUSE_RUN    := +test=slot_reuse +seed=13
+
+# $(call reuse_bench,sources,build folder,width)
+define reuse_bench
+$(2)/obj/bench: $(1)/design.json
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	sed 's/^\(  parameter int CHIEN_WIDTH = \)8$$$$/\1$(3)/' $(1)/rtl/gunsan_fec.sv > $(2)/gunsan_fec.sv
+	@grep -qx '  parameter int CHIEN_WIDTH = $(3)' $(2)/gunsan_fec.sv \
+	  || { echo "reuse_bench: no CHIEN_WIDTH default of 8 in $(1)/rtl/gunsan_fec.sv"; false; }
+	verilator $$(VERILATOR_FLAGS) --x-initial unique --x-assign unique --top-module gunsan_fec_tb \
+	  -Mdir $(2)/obj -o bench -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" $(1)/rtl/macros/*.v \
+	  $$$$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  names = design["files"] + design["bench"]["files"]; top = [name for name in names if name.endswith("/gunsan_fec.sv")]; \
+	  sys.exit("no single top file in " + sys.argv[1]) if len(top) != 1 else None; \
+	  print(" ".join(sys.argv[2] if name in top else name for name in names))' $(1)/design.json $(2)/gunsan_fec.sv) \
+	  > $(2)/build.log 2>&1 || { tail -n 30 $(2)/build.log; false; }
+endef
+
+$(foreach width,$(REUSE_WIDTHS),$(eval $(call reuse_bench,$(REVB_SRC),$(REVB_REUSE)/rev_b_$(width),$(width))))
+$(foreach width,$(REUSE_WIDTHS),$(eval $(call reuse_bench,$(REVB_1_8_SRC),$(REVB_REUSE)/release_1_8_$(width),$(width))))
+
+# A run passes on its verdict line alone, so a crash or a time-out fails
+reuse_run = timeout 120 $(1)/obj/bench +verilator+seed+1 $(REUSE_RUN) > $(1)/run.log 2>&1 && grep -qx 'BENCH PASS' $(1)/run.log
+
+.PHONY: revb-slot-reuse revb-slot-reuse-fault
+
+revb-slot-reuse: $(foreach width,$(REUSE_WIDTHS),$(REVB_REUSE)/rev_b_$(width)/obj/bench)
+	@for width in $(REUSE_WIDTHS); do \
+	  folder=$(REVB_REUSE)/rev_b_$$width; \
+	  if $(call reuse_run,$$folder); then \
+	    grep '^slot reuse .*: Y ' $$folder/run.log; \
+	    echo "revb-slot-reuse: CHIEN_WIDTH $$width passed"; \
+	  else \
+	    grep -E '^(ERROR|BENCH|slot reuse)' $$folder/run.log | head -n 40; \
+	    echo "revb-slot-reuse: CHIEN_WIDTH $$width failed, see $$folder/run.log"; exit 1; \
+	  fi; \
+	done
+
+# Without rev_b/slot_gen.patch every one of the four runs must give Y the
+# wrong outcome, at both widths
+revb-slot-reuse-fault: $(foreach width,$(REUSE_WIDTHS),$(REVB_REUSE)/release_1_8_$(width)/obj/bench)
+	@for width in $(REUSE_WIDTHS); do \
+	  folder=$(REVB_REUSE)/release_1_8_$$width; \
+	  if $(call reuse_run,$$folder); then \
+	    echo "revb-slot-reuse-fault: the test passed on the sources of release 1.8 at CHIEN_WIDTH $$width"; exit 1; \
+	  fi; \
+	  grep '^slot reuse .*: Y ' $$folder/run.log; \
+	  for run in end/a end/b cut/a cut/b; do \
+	    if ! grep -q "\] slot reuse $$run: Y left with" $$folder/run.log; then \
+	      grep -E '^(ERROR|BENCH)' $$folder/run.log | head -n 40; \
+	      echo "revb-slot-reuse-fault: the test failed at CHIEN_WIDTH $$width, but not on Y in run $$run"; exit 1; \
+	    fi; \
+	  done; \
+	done
+	@echo "revb-slot-reuse-fault: the test failed on Y in all four runs at CHIEN_WIDTH $(firstword $(REUSE_WIDTHS)) and $(lastword $(REUSE_WIDTHS)) on the sources of release 1.8, as it must"
 
 endif
 
