@@ -104,8 +104,10 @@ dict for {gate values} $before {
 
 # An early branch takes a chain of delay cells on its gate's CLK pin,
 # one cell at a time, each the candidate that leaves the smallest gap
-# to the latest branch's FF mean.  A cell that would widen the gap is
-# left out, so a branch may stay outside the aim by less than a cell.
+# to the latest branch's FF mean.  A cell that would widen the gap, or
+# take the branch past the latest by more than the aim, is left out, so
+# a branch may stay early by less than a cell.  A late Chien branch
+# moves the hold of its FIFO's write paths onto the data.
 set changes [dict create]
 foreach gate $clock_balance_gates {
   dict set changes $gate {}
@@ -117,12 +119,15 @@ foreach gate $clock_balance_gates {
     foreach cell $clock_balance_cells {
       replace_cell [$delay_cell getName] $cell
       set residual [expr {$latest - [branch_mean $gate]}]
+      if {$residual < -$clock_balance_skew} {
+        continue
+      }
       if {$best eq "" || abs($residual) < abs([lindex $best 1])} {
         set best [list $cell $residual]
       }
     }
     lassign $best cell residual
-    if {abs($residual) >= abs($gap)} {
+    if {$best eq "" || abs($residual) >= abs($gap)} {
       remove_delay $delay_cell
       break
     }
