@@ -993,8 +993,8 @@ corner.
 =====================  ==============================================
 Item                   Value
 =====================  ==============================================
-Die                    169.128 × 136.242 (23,042.3 µm²)
-Core                   164.808 × 131.760, 488 rows from y = 2.16 to
+Die                    170.046 × 136.242 (23,167.4 µm²)
+Core                   165.726 × 131.760, 488 rows from y = 2.16 to
                        133.92
 Core margin            2.16 on all edges
 Notch                  none
@@ -1016,7 +1016,7 @@ second table of section 2.2 gives every pin of the derivative.
 ==================  =====  =====  ====  =========  =====================
 Group               Edge   Layer  Pins  Pitch      Centers (µm)
 ==================  =====  =====  ====  =========  =====================
-pcs\_               east   M4     37    0.480      x 168.888,
+pcs\_               east   M4     37    0.480      x 169.806,
                                                    y 110.796 to 93.516
 dfr\_               west   M4     41    0.144      x 0.240,
                                                    y 60.012 to 54.252
@@ -1100,11 +1100,11 @@ gunsan_fec_scan_chains.rpt       Scan chain table                               
 The following table gives what differs from revision B.
 
 ======================  =====================================  =====================================
-Item                    Revision B (1.7)                       Derivative (1.8)
+Item                    Revision B (1.9)                       Derivative (1.9)
 ======================  =====================================  =====================================
-Outline                 L, 227.070 × 136.242 µm with the       rectangle, 169.128 × 136.242 µm
-                        northeast notch (24,741.8 µm²)         (23,042.3 µm²)
-pcs\_ pins              notch's inner vertical edge,           east edge, x 168.888 µm, same y
+Outline                 L, 227.070 × 136.242 µm with the       rectangle, 170.046 × 136.242 µm
+                        northeast notch (24,741.8 µm²)         (23,167.4 µm²)
+pcs\_ pins              notch's inner vertical edge,           east edge, x 169.806 µm, same y
                         x 136.002 µm                           places and order
 Scan pins               pitch 4.512 µm, to x 221.004 µm        pitch 1.920 µm, to x 161.388 µm
 Supply straps on M7     13 pairs over the full height, 8       16 pairs over the full height, the

@@ -306,8 +306,16 @@ PCS contract.
 
 Any codeword whose winner has not reached the Forney store when the output
 reads its first beat leaves uncorrected at latency L with not_decoded set. Its
-late winner is dropped, because each slot carries a generation bit that
-changes with every allocation. Within the PCS contract neither rule applies.
+late winner is dropped, because each slot carries a generation bit. A new
+codeword takes the value opposite to its slot's, and the slot takes the
+codeword's value when the codeword closes and is not discarded, so the
+occupants of a slot that leave the block alternate, however often short
+codewords take the slot in between. The Forney unit accepts a winner only
+when its slot expects one and the generations match. This is the rule of
+revision B and the derivative from release 1.9 (section 26.1). The RTL of the
+other levels changes the bit at every allocation, a discarded codeword's
+too, and can give a late winner to a later occupant of the slot. Within the
+PCS contract neither rule applies.
 
 5 PCS Input Contract
 ====================
@@ -2529,19 +2537,19 @@ following table gives the derivation.
 =====================  ======================  ==============================================
 Quantity               Value                   Derivation
 =====================  ======================  ==============================================
-Standard cells         9,806.6 µm²             revision B's synthesized netlist, taps and
-                                               fill aside
+Standard cells         9,869.5 µm²             revision B's synthesized netlist of
+                                               release 1.9, taps and fill aside
 Macros                 1,919.5 µm²             2 × 702 + 281 + 234
-Core area needed       21,715.0 µm²            (9,806.6 + 1,919.5) / 0.54
+Core area needed       21,831.5 µm²            (9,869.5 + 1,919.5) / 0.54
 Core height            131.760 µm              488 rows of 0.27 µm
-Core width needed      164.807 µm              21,715.0 / 131.760
-Die width              3,132 sites             smallest whole number of 0.054 µm sites
-                                               that holds 164.807 + 2 × 2.16 µm
-Die                    169.128 × 136.242 µm    3,132 × 0.054 µm wide, as high as the L
-Core                   164.808 × 131.760 µm    die less the core margins
-Core area              21,715.1 µm²            164.808 × 131.760
-Starting utilization   54.00%                  11,726.1 / 21,715.1
-Die area               23,042.3 µm²            169.128 × 136.242
+Core width needed      165.691 µm              21,831.5 / 131.760
+Die width              3,149 sites             smallest whole number of 0.054 µm sites
+                                               that holds 165.691 + 2 × 2.16 µm
+Die                    170.046 × 136.242 µm    3,149 × 0.054 µm wide, as high as the L
+Core                   165.726 × 131.760 µm    die less the core margins
+Core area              21,836.1 µm²            165.726 × 131.760
+Starting utilization   53.99%                  11,789.0 / 21,836.1
+Die area               23,167.4 µm²            170.046 × 136.242
 =====================  ======================  ==============================================
 
 The floorplan derives the width from the netlist whenever it runs and
@@ -2554,8 +2562,8 @@ and a die width equal to the derived one.
 The locked limits of the derivative set a die-area goal of at most
 23,400 µm². It leaves 0.9% over the 23,197 µm² (3,153 sites, 170.26 µm
 wide) that the spare-cell base's netlist of section 21.1 would need, and
-revision B's gated netlist needs less. After routing, the cells of the
-run 66 cover 11,543.2 µm², and with the macros they fill 62.0% of
+revision B's gated netlist needs less. After routing, the cells of
+run 72 cover 11,613.7 µm², and with the macros they fill 62.0% of
 the core, against 60.9% on the L (section 16.1) and below the placement
 density of 70%.
 

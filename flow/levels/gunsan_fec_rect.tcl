@@ -17,7 +17,7 @@ source [file join [file dirname [info script]] gunsan_fec_rev_b.tcl]
 # B's synthesized cells and the four macros at the target utilization.
 # The floorplan derives that width from the netlist and fails where this
 # one differs from it.  Without a notch corner the die has no notch.
-set die_size               {169.128 136.242}
+set die_size               {170.046 136.242}
 set notch_corner           {}
 set die_width_derived      1
 set start_utilization_band {53.5 54.0}
