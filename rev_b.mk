@@ -158,10 +158,14 @@ revision_targets = python3 signoff/scripts/revision_targets.py --hold-report $(1
   --area-report $(3) --hold-max $(REVB_HOLD_MAX) --chien-hold-max $(REVB_CHIEN_HOLD_MAX) \
   --leakage-max-uw $(REVB_LEAKAGE_MAX_UW) --area-max-um2 $(REVB_AREA_MAX_UM2) --out $(4)
 
+# A miss that signoff/pending names under the level's key stays open.
+TARGETS_PENDING_KEY := $(if $(filter gunsan_fec_rect,$(LEVEL)),rect-targets,revb-targets)
+
 revb-targets: $(FINAL_IF_MISSING)
 	$(MAKE) --no-print-directory hold-classes
 	$(call layout,flow/leakage.tcl,$(FINAL_DB),$(dir $(REVB_LEAKAGE)),LEAKAGE_CORNER=typical)
-	$(call revision_targets,$(BUILD)/hold_classes/hold_classes.rpt,$(REVB_LEAKAGE),$(BUILD)/final/final.rpt,$(REVB_TARGETS))
+	$(call revision_targets,$(BUILD)/hold_classes/hold_classes.rpt,$(REVB_LEAKAGE),$(BUILD)/final/final.rpt,$(REVB_TARGETS)) \
+	  --pending signoff/pending --pending-key $(TARGETS_PENDING_KEY)
 
 # A copy of the leakage report whose cells draw 10.60 uW, and a copy of
 # the area report with no cell area line

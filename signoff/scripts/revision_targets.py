@@ -26,6 +26,20 @@ def read_figure(path, pattern, label):
     return float(found[0]), None
 
 
+def read_pending(path, key):
+    """Targets whose miss the pending list keeps open under a key."""
+    rows = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split(None, 1)
+        if len(fields) != 2:
+            sys.exit(f"revision_targets: {path} line {number} has no reason")
+        if fields[0] == key:
+            rows.append(fields[1].split("  (", 1)[0].strip())
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the revision's own targets on its final layout.")
     parser.add_argument("--hold-report", required=True)
@@ -36,7 +50,10 @@ def main():
     parser.add_argument("--leakage-max-uw", required=True, type=float)
     parser.add_argument("--area-max-um2", required=True, type=float)
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--pending", help="pending list whose rows under --pending-key stay open")
+    parser.add_argument("--pending-key")
     args = parser.parse_args()
+    pending = read_pending(args.pending, args.pending_key) if args.pending else []
 
     # Figure, report, pattern, limit, format
     targets = [
@@ -46,18 +63,26 @@ def main():
         ("standard-cell area, um2",          args.area_report,    AREA,       args.area_max_um2,   "{:.1f}"),
     ]
 
+    # A miss that the pending list names stays open, and a row that names
+    # a target that is met, or no target, is itself a failure.
     lines = [f"{'target':34s} {'value':>10s} {'limit':>10s}  verdict"]
     failed = 0
+    opened = 0
     for label, report, pattern, limit, style in targets:
         value, error = read_figure(report, pattern, label)
         if error:
             lines.append(f"revision_targets  FAIL  {error}")
             failed += 1
             continue
-        verdict = "pass" if value <= limit else "FAIL"
+        verdict = "pass" if value <= limit else "OPEN" if label in pending else "FAIL"
         failed += verdict == "FAIL"
+        opened += verdict == "OPEN"
         lines.append(f"{label:34s} {style.format(value):>10s} {style.format(limit):>10s}  {verdict}")
-    lines.append("revision_targets  FAIL" if failed else "revision_targets  pass")
+    for row in pending:
+        if not any(line.startswith(f"{row} ") and line.endswith("  OPEN") for line in lines):
+            lines.append(f"revision_targets  FAIL  {args.pending} lists '{row}', which is not a missed target")
+            failed += 1
+    lines.append("revision_targets  FAIL" if failed else "revision_targets  OPEN" if opened else "revision_targets  pass")
 
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "revision_targets.rpt").write_text("\n".join(lines) + "\n")
