@@ -42,16 +42,9 @@ set pin_groups [list \
 # Spare modules
 # ----------------------------------------------------------------------
 
-# No stage adds modules after placement.  The insertion itself adds
-# modules where a counter or AHB group has fewer than its worked case
-# needs within the reach less a 4 um margin, and near the median point of
-# the AHB slave's fab_clk registers until four modules that no counter
-# group holds stand within 10 um of it.  On revision B's grid word_0 had
-# three modules in reach and the slave six fab_clk flops.
-set spare_extra          {}
-set spare_case_top_up    1
-set spare_case_margin    4.0
-set spare_case_port_near 10.0
+# No stage adds modules after placement, since the insertion's top-up
+# (revision B's layout choices) serves word_0 and word_1 here as well.
+set spare_extra {}
 
 # ----------------------------------------------------------------------
 # Clock tree

@@ -78,6 +78,16 @@ set spare_extra {
 }
 set spare_extra_gate u_stats_gate.u_cell
 
+# The insertion itself adds modules where a counter or AHB group has
+# fewer than its worked case needs within the reach less a 4 um margin,
+# and near the median point of the AHB slave's fab_clk registers until
+# four modules that no counter group holds stand within 10 um of it.  The
+# grid of release 1.9's placement left op_onu, sweep_address and
+# uncorr_onu six flops each on the counters' gate.
+set spare_case_top_up    1
+set spare_case_margin    4.0
+set spare_case_port_near 10.0
+
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
