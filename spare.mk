@@ -96,12 +96,13 @@ ifeq ($(LEVEL),gunsan_fec_rev_b)
 .PHONY: spare-report-reach-cut spare-report-reach-fault spare-report-macro-cut spare-report-macro-fault
 
 # A copy of the placed layout (or of SPARE_FAULT_STAGE's) has the flops of
-# word_0's two extra modules moved from the counters' unit gate to
-# core_clk.  The report must fail on the four flops and on word_0 short
+# the four modules that serve word_0 alone (its two extra modules and the
+# two of the insertion's top-up) moved from the counters' unit gate to
+# core_clk.  The report must fail on the eight flops and on word_0 short
 # of its 8 flops, and on nothing that the untouched layout does not fail
 # on.
 SPARE_REACH_FAULT         := $(BUILD)/fault/spare_reach
-SPARE_REACH_FAULT_MODULES := spare_e01_r00 spare_e01_r01
+SPARE_REACH_FAULT_MODULES := spare_e01_r00 spare_e01_r01 spare_g03_r00 spare_g04_r00
 SPARE_REACH_FAULT_NET     := core_clk
 SPARE_REACH_FAULT_LINES   := $(SPARE_REACH_FAULT)/expected.txt
 
@@ -144,7 +145,9 @@ spare-report-reach-fault: spare-report-reach-cut
 # SRAM 1 moved 4.5 um west, so that its halo stands between word_0 and
 # the modules in the channel, which stay within 20 um of its body.  The
 # report must then count none of them for word_0 and fail on its gates
-# and flops, and on nothing that the untouched layout does not fail on.
+# and flops, and on queue_entry's flops, which two of those modules
+# serve as well, and on nothing that the untouched layout does not fail
+# on.
 SPARE_MACRO_FAULT       := $(BUILD)/fault/spare_macro
 SPARE_MACRO_FAULT_INST  := u_cnt_ram_1.u_macro
 SPARE_MACRO_FAULT_SHIFT := 4500
@@ -163,6 +166,7 @@ spare-report-macro-cut:
 	@printf 'spare_report  FAIL  %s\n' \
 	  'u_stats.word_0 worked case: 0 gates within 20 um, 40 wanted' \
 	  'u_stats.word_0 worked case: 0 flops on u_stats_gate.u_cell within 20 um, 8 wanted' \
+	  'u_stats.queue_entry worked case: 6 flops on u_stats_gate.u_cell within 20 um, 8 wanted' \
 	  | sort > $(SPARE_MACRO_FAULT_LINES)
 
 spare-report-macro-fault: spare-report-macro-cut
@@ -177,10 +181,10 @@ spare-report-macro-fault: spare-report-macro-cut
 	@comm -23 $(SPARE_MACRO_FAULT)/untouched.txt $(SPARE_MACRO_FAULT)/faulted.txt > $(SPARE_MACRO_FAULT)/lost.txt
 	@if cmp -s $(SPARE_MACRO_FAULT)/added.txt $(SPARE_MACRO_FAULT_LINES) && test ! -s $(SPARE_MACRO_FAULT)/lost.txt; then \
 	  cat $(SPARE_MACRO_FAULT)/added.txt; \
-	  echo "spare-report-macro-fault: the report failed on word_0's worked case alone, as it must"; \
+	  echo "spare-report-macro-fault: the report failed on word_0's and queue_entry's worked cases alone, as it must"; \
 	else \
 	  diff $(SPARE_MACRO_FAULT_LINES) $(SPARE_MACRO_FAULT)/added.txt; cat $(SPARE_MACRO_FAULT)/lost.txt; \
-	  echo "spare-report-macro-fault: the report failed, but not on word_0's worked case alone"; false; \
+	  echo "spare-report-macro-fault: the report failed, but not on word_0's and queue_entry's worked cases alone"; false; \
 	fi
 
 endif

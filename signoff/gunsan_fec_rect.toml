@@ -47,6 +47,13 @@ what   = "unread_input"
 names  = ["ahb_htrans[0]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "AHB inputs that the register map does not need: HWDATA[31:4] (no writable bit there) and HTRANS[0] (NONSEQ and SEQ are treated alike)"
 
+# A chain may end on a spare flop of fab_clk, as on a bridge flop.
+[[crossing]]
+scheme = "other"
+from   = ["spare_*"]
+to     = ["scan_out"]
+reason = "spare flops reach scan_out only along their chain; scan_out carries data only in shift mode, where one tester clock drives both clock ports in phase, and in functional mode the port is unused"
+
 # ----------------------------------------------------------------------
 # Ports of revision B
 # ----------------------------------------------------------------------
