@@ -69,38 +69,38 @@ gunsan_fec_eco2,timed_endpoints,43236
 gunsan_fec_eco2,wire_length_um,435849
 gunsan_fec_rect,bench_latency_cycles,256
 gunsan_fec_rect,bench_throughput_mbps,11521.2
-gunsan_fec_rect,block_power_mw,42.1562
-gunsan_fec_rect,cell_area_um2,11543.2
-gunsan_fec_rect,core_area_um2,21715.1
-gunsan_fec_rect,die_area_um2,23042.3
+gunsan_fec_rect,block_power_mw,41.9163
+gunsan_fec_rect,cell_area_um2,11613.7
+gunsan_fec_rect,core_area_um2,21836.1
+gunsan_fec_rect,die_area_um2,23167.4
 gunsan_fec_rect,excepted_endpoints,29626
 gunsan_fec_rect,exceptions,20
-gunsan_fec_rect,hold_slack_ns,0.013226
+gunsan_fec_rect,hold_slack_ns,0.011879
 gunsan_fec_rect,max_delays_ns,8.611
 gunsan_fec_rect,period_ns,1.111
-gunsan_fec_rect,power_mw,42.1562
-gunsan_fec_rect,setup_slack_ns,0.032215
-gunsan_fec_rect,std_cell_power_mw,16.095
-gunsan_fec_rect,synth_cells,68415
+gunsan_fec_rect,power_mw,41.9163
+gunsan_fec_rect,setup_slack_ns,0.030789
+gunsan_fec_rect,std_cell_power_mw,15.8551
+gunsan_fec_rect,synth_cells,69103
 gunsan_fec_rect,timed_endpoints,75595
-gunsan_fec_rect,wire_length_um,429049
+gunsan_fec_rect,wire_length_um,432062
 gunsan_fec_rev_b,bench_latency_cycles,256
 gunsan_fec_rev_b,bench_throughput_mbps,11521.2
-gunsan_fec_rev_b,block_power_mw,42.0278
-gunsan_fec_rev_b,cell_area_um2,11586.6
+gunsan_fec_rev_b,block_power_mw,42.133
+gunsan_fec_rev_b,cell_area_um2,11555.7
 gunsan_fec_rev_b,core_area_um2,29349.5
 gunsan_fec_rev_b,die_area_um2,30936.5
-gunsan_fec_rev_b,excepted_endpoints,29682
+gunsan_fec_rev_b,excepted_endpoints,29694
 gunsan_fec_rev_b,exceptions,20
-gunsan_fec_rev_b,hold_slack_ns,0.012616
+gunsan_fec_rev_b,hold_slack_ns,0.012453
 gunsan_fec_rev_b,max_delays_ns,8.611
 gunsan_fec_rev_b,period_ns,1.111
-gunsan_fec_rev_b,power_mw,42.0278
-gunsan_fec_rev_b,setup_slack_ns,0.018558
-gunsan_fec_rev_b,std_cell_power_mw,15.9663
-gunsan_fec_rev_b,synth_cells,68415
-gunsan_fec_rev_b,timed_endpoints,75681
-gunsan_fec_rev_b,wire_length_um,440659
+gunsan_fec_rev_b,power_mw,42.133
+gunsan_fec_rev_b,setup_slack_ns,0.026894
+gunsan_fec_rev_b,std_cell_power_mw,16.0712
+gunsan_fec_rev_b,synth_cells,69103
+gunsan_fec_rev_b,timed_endpoints,75731
+gunsan_fec_rev_b,wire_length_um,438129
 gunsan_fec_spare,bench_latency_cycles,256
 gunsan_fec_spare,bench_throughput_mbps,11521.2
 gunsan_fec_spare,block_power_mw,43.2883
