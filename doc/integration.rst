@@ -808,24 +808,33 @@ a capture mode and hands off a test protocol view (section 15). Its
 abstract, ports, timing budgets and function are release 1.6's, so the
 chip floorplan and the software do not change.
 
+Release 1.9 lays the revision out again from synthesis with the corrected
+slot generation of the specification, section 26.1, and seven more spare
+modules from the insertion's top-up. Its ports, pins, outline and timing
+budgets stay those of release 1.2, and its abstract is the corrected one
+of section 1.1, so the chip floorplan and the software do not change. The
+chip must take the release's timing models, netlist, parasitics, scan
+chain table and STIL view.
+
 14.1 What Differs for the Chip
 ------------------------------
 
 The layout inside the outline is the revision's own, so the chip must
 use its timing models, parasitics, netlist and scan chain table, never
-those of release 1.2, 1.4, 1.5 or 1.6. The following table gives what differs
-from the base.
+those of release 1.2, 1.4, 1.5, 1.6, 1.7 or 1.8. The following table gives
+what differs from the base.
 
 ======================  ===============================  =====================================
-Item                    Spare-cell base (1.4, 1.5)       Revision B (1.7)
+Item                    Spare-cell base (1.4, 1.5)       Revision B (1.9)
 ======================  ===============================  =====================================
 RTL                     release 1.2's, ECO 2 as a        release 1.5's function in the RTL,
                         metal fix                        with three scheduler clock gates
-Spare cells             1,680 in 105 modules,            1,744 in 109 modules (4 beside the
-                        48 used by ECO 2                 counter SRAMs), all unused
-Scan flops              10,540, 210 of them spares       10,552, 218 of them spares
+Spare cells             1,680 in 105 modules,            1,856 in 116 modules (4 beside the
+                        48 used by ECO 2                 counter SRAMs, 7 added for the
+                                                         groups), all unused
+Scan flops              10,540, 210 of them spares       10,566, 232 of them spares
 Clock gates             235                              238
-Standard-cell power,    17.23 mW                         15.97 mW
+Standard-cell power,    17.23 mW                         16.07 mW
 TT, workload
 Modes timed             functional, shift                functional, shift, capture
 ======================  ===============================  =====================================
@@ -1112,8 +1121,9 @@ Supply straps on M7     13 pairs over the full height, 8       16 pairs over the
                         pair
 IR feed points          122 VDD, 108 VSS                       119 VDD, 102 VSS
 Abstract                equal to release 1.2's                 its own
-Spare modules           109, 4 of them beside the counter      99, 6 of them added near the
-                        SRAMs                                  counter and AHB groups
+Spare modules           116, 4 of them beside the counter      99, 6 of them added near the
+                        SRAMs and 7 added near the counter     counter and AHB groups
+                        and AHB groups
 ======================  =====================================  =====================================
 
 The function, ports, register map, clocks, port budgets, constraints and

@@ -506,3 +506,10 @@ address or resource, and the outcome of input beyond the PCS contract.
 | Decode not finished by the due   | The codeword leaves at latency L as received with     |
 | time (beyond the PCS contract)   | not_decoded = 1 and counts as uncorrectable.          |
 +----------------------------------+-------------------------------------------------------+
+
+The last row's late winner is dropped in revision B and the derivative
+from release 1.9. The levels of the frozen RTL (releases 1.1 to 1.5), and
+revision B and the derivative before release 1.9, can give it to a later
+codeword of the same slot when a discarded short codeword took the slot in
+between. That codeword then leaves with the late winner's corrections and
+status (Gunsan-FEC Release Notes, section 11).

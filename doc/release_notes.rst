@@ -1382,3 +1382,131 @@ which this release corrects.
   the derivative's STIL view is read only by the project's own checks.
 - The project's power analysis (``power.mk``) was not run on the
   derivative. Its power is sign-off's.
+
+11 Release 1.9
+==============
+
+Release 1.9 is commit 9c08689, which release run 78 builds and signs off
+in a clean clone beside the project. The commits after it add the
+release's own notes and run records.
+
+Release 1.9 corrects two faults of the delivered blocks (the
+specification, section 26). Revision B and the derivative take a slot
+generation that changes only when a codeword that is not discarded
+closes, so that a late winner can no longer be taken by a later occupant
+of its slot. Every level's abstract obstructs M1 to M7 over its outline
+only, leaves the pins free and has nothing on M8, M9 and Pad, so that the
+PCS may use all of the notch and the chip's grid may cross the block.
+Revision B and the derivative are laid out again from synthesis, revision
+B with the spare insertion's top-up, and the derivative on 3,149 sites,
+0.918 µm wider than in release 1.8, because its width follows the larger
+netlist. The other five levels keep their layouts, and only their
+committed abstracts change. The run record Slot Generation and Abstract
+(Release 1.9) gives the runs.
+
+The following table gives the releases that keep each fault.
+
+=========================  ==================================================
+Fault                      Releases that keep it
+=========================  ==================================================
+Slot generation            1.0 to 1.5 (every level of the frozen RTL), and
+                           revision B of 1.6 to 1.8 and the derivative of 1.8
+Abstract of the L          the abstracts of every level on the L in 1.1 to
+                           1.8
+Abstract of the rectangle  the derivative's abstract of 1.8 (the box on M1 to
+                           M7 over every pin)
+=========================  ==================================================
+
+The frozen RTL keeps the old slot generation, so the 900 MHz level, the
+1 GHz grade, the spare-cell base and both ECOs of release 1.9 keep it as
+well. Their input contract makes it unreachable, since a late decode needs
+input beyond the PCS contract.
+
+11.1 Runs
+---------
+
+The following table gives the release's sign-off runs.
+
+======  ==============================  ==================================================
+Run     Command                         Result
+======  ==============================  ==================================================
+74      ``signoff run                   failed on faults alone: the spare report's clean
+        signoff/gunsan_fec_rev_b.toml   run missed the worked case of three counter
+        --record`` on the layout of     groups (mended by the top-up in 903f481)
+        run 70 (9590bb2)
+76      ``signoff run                   failed on crossings alone, figures recorded in
+        signoff/gunsan_fec_rect.toml    ``runs/signoff.csv``; with ccfe141's crossing
+        --record`` on the layout of     entry ``--only crossings`` passed
+        run 72 at 903f481
+77      ``signoff run                   ``SIGNOFF PASS`` (31 passed), figures recorded in
+        signoff/gunsan_fec_rev_b.toml   ``runs/signoff.csv``; ``make revb-own-checks``
+        --record`` on the layout of     passed on the same layout
+        run 75 at ccfe141
+78      ``make signoff                  not ended when this was written
+        SIGNOFF_FLAGS=--release`` in a
+        clean clone of 9c08689 beside
+        the project
+CI      clean clone of 3b8430a          failed: revision B's spare report missed the
+                                        worked case of three counter groups
+CI      clean clone of 903f481          failed: the spare report's reach fault run of
+                                        revision B (mended in ccfe141)
+CI      clean clone of 9c08689          not ended when this was written
+======  ==============================  ==================================================
+
+11.2 Figures
+------------
+
+The Gunsan-FEC README gives the figures of both layouts of release 1.9
+target by target, and the specification, section 26.3, their own
+targets. The following table gives the figures that changed most from
+release 1.8.
+
+========================================  ======================  ======================
+Figure                                    Revision B              Derivative
+========================================  ======================  ======================
+core_clk setup, func, SS                  +26.9 ps (1.7: +18.6)   +30.8 ps (1.8: +32.2)
+Hold, func and shift, FF                  +12.5 ps (+12.6)        +11.9 ps (+13.2)
+Standard-cell leakage, TT                 10.06 µW (10.34)        11.03 µW (10.12),
+                                                                  over the 10.5 µW bound
+Hold buffers, on the Chien FIFO           2,170, 200 (2,339, 63)  2,653, 333 (2,442, 117)
+Standard-cell power, workload, TT         16.07 mW (15.97)        15.86 mW (16.10)
+Spare modules                             116 (109)               99 (99)
+Placed cells                              77,020 (76,300)         77,753 (76,094)
+Die                                       the L, unchanged        170.046 × 136.242 µm
+                                                                  (169.128 × 136.242)
+========================================  ======================  ======================
+
+11.3 Status
+-----------
+
+Revision B passed sign-off in run 77 with every target met. The
+derivative passed every check of run 76 but crossings, which its
+configuration now lists, and misses the leakage bound, which
+``signoff/pending`` lists. Release run 78 had not ended when this was
+written.
+
+11.4 Open Points
+----------------
+
+The following points are open at release 1.9. Those of releases 1.7 and
+1.8 (sections 9.4 and 10.4) hold as well, but for the derivative's
+leakage, which this release misses, and for revision B's setup, lane
+loop and leakage figures, which section 11.2 and the README replace.
+
+- The derivative's leakage of 11.03 µW at TT misses the 10.5 µW bound.
+  The recovery leaves 771 LVT and 50 SLVT cells at its 22 ps setup floor,
+  on paths that cross the core between the Forney unit, the lane, the
+  scheduler and the counter SRAMs, and the clock-tree stage's repair left
+  1,815 SLVT cells before the recovery (revision B: 77). A repair of
+  failing paths alone at that stage (run 73) gave the same leakage. Unit
+  regions in the plan's order from east to west are the remedy not yet
+  tried. ``signoff/pending`` lists the miss, and the target script reports
+  it OPEN.
+- The derivative's outline grows with the netlist, so a later change of
+  revision B's RTL can change the second chip's floorplan again.
+- The slot_reuse run is not among sign-off's bench runs, which the design
+  file fills to sign-off's limit of twelve, so sign-off's coverage and
+  mutant groups do not see it. It runs in CI through make.
+- Global routing of both layouts ended with one overflow edge in its final
+  congestion report (M2 on revision B, M4 on the derivative), and detailed
+  routing then left no violation.

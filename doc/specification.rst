@@ -2503,7 +2503,8 @@ are read over revision B's, so the clock plan, the branch balance, the
 two-pass leakage recovery with its floors, the capture scenes and the
 spare rules carry over unless this section says otherwise. The flow
 figures of this section come from run 66 of the runs table, the
-first with the rules of sections 25.6 and 25.7.
+first with the rules of sections 25.6 and 25.7, and describe the layout
+of release 1.8. Section 26.3 gives the layout of release 1.9.
 
 25.1 Outline
 ------------
@@ -2778,8 +2779,9 @@ protocol rule and its fault runs on the derivative's view, the spare
 report on the placed and final layouts, the target and pin checks with
 fault runs for a pcs\_ pin moved off the east edge and for a starting
 utilization outside the band, and revision B's target script. The
-following table gives the targets beside revision B's signed-off figures
-(run 62).
+following table gives the targets of release 1.8's layout beside
+revision B's signed-off figures of release 1.7 (run 62). Section 26.3
+gives both layouts of release 1.9.
 
 ===================================  ==================  ======================  ==================
 Target                               Bound               Derivative              Revision B
@@ -2818,3 +2820,126 @@ one placement only. Its builds are judged by
 the target script on each routed layout, and a miss that three
 well-founded attempts do not remove goes to the pending list of the
 sign-off.
+
+26 Slot Generation and Abstract (Release 1.9)
+=============================================
+
+Release 1.9 corrects two faults of the delivered blocks. Revision B and
+the derivative take a corrected slot generation in the input stage, and
+every level's abstract leaves the notch, M8, M9 and the pins free.
+Revision B and the derivative are laid out again from synthesis. The
+900 MHz level, ECO 1, the 1 GHz grade, the spare-cell base and ECO 2 keep
+their RTL and layouts, and only their committed abstracts change. The
+flow figures of this section come from runs 75 (revision B) and 72 (the
+derivative) of the runs table.
+
+26.1 Slot Generation
+--------------------
+
+Each slot carries a generation bit so that the Forney unit can drop the
+late winner of a codeword that has left the block not decoded
+(section 4.3). The frozen RTL inverts the bit at every allocation, also
+for a codeword shorter than 33 symbols that is discarded at once. After
+such a codeword and one more allocation the bit is back at the value of
+the late codeword, whose winner the Forney unit then takes as the new
+occupant's. A new occupant refused by a full decode queue leaves with the
+other codeword's corrections and counts as corrected, and one decoded from
+an empty queue loses its own result.
+
+In revision B and the derivative a new codeword takes the value opposite
+to its slot's, and the slot takes the codeword's value when the codeword
+closes and is not discarded (rev_b/slot_gen.patch, applied after
+rev_b/rtl.patch). The occupants that leave the block therefore alternate,
+however often short codewords take the slot in between, whether a short
+codeword is ended by its burst end or cut by the next pcs_cw_start. A late
+winner arrives within one decode time of its codeword's due edge, and the
+next occupant that is kept stays L cycles after its end, so one bit tells
+them apart at every CHIEN_WIDTH.
+
+The bench's slot_reuse run (rev_b/tb.patch) sends a codeword X that
+waits 167 cycles for the lane and leaves not decoded, a short codeword in
+X's slot and a codeword Y in the same slot before X's winner is ready,
+with the short codeword ended either way and with the decode queue full
+or empty. It checks Y's first beat, status and tag, STATUS, the alarm and
+the counters of X and Y against the model's vectors. ``make
+revb-slot-reuse`` runs it at CHIEN_WIDTH 8 and 12, and ``make
+revb-slot-reuse-fault`` runs it on the sources of release 1.8, where Y
+takes X's winner in all four cases at both widths. Both run in CI. The
+design file already holds sign-off's limit of twelve bench runs, so
+sign-off's bench, coverage and mutant groups do not run it.
+
+26.2 Abstract
+-------------
+
+The final stage writes the abstract with the bloat option of
+write_abstract_lef, which covers each occupied layer with the bounding
+box, and then draws the obstruction section again from the level's
+outline (flow/abstract_obs.py). The abstract obstructs M1 to M7 over the
+outline alone, and leaves each pin free on its own layer with a margin of
+one track pitch around it. It has nothing on M8, M9 and Pad. On the L the
+notch is free on every layer and the pcs\_ pins are open to it. The
+notch blockage inside the layout is unchanged, so no layout changes.
+
+``make abstract-check`` reads every committed abstract and fails on an
+obstruction outside the outline or above M7, an obstructed pin, a signal
+pin off the edge, a pcs\_ pin of the L that the notch cannot reach, and
+outline left unobstructed more than 0.1 µm from a pin. Its fault run
+checks a copy whose obstructions cover the bounding box on every layer,
+as the abstracts of releases 1.1 to 1.8 did. Both run in CI.
+
+26.3 Layouts and Targets
+------------------------
+
+Synthesis of revision B's sources reports 69,107 cells, 688 more than
+release 1.8's. The input stage is 7 cells smaller, and the rest spreads
+over the lane, the erasure unit and the scheduler. The derivative's width
+follows the netlist (section 25.2) and grows from 3,132 to 3,149 sites,
+170.046 µm, which keeps the die within its 23,400 µm² goal.
+
+Revision B's placement of release 1.9 left three counter groups
+(op_onu, sweep_address and uncorr_onu) six spare flops on the counters'
+gate within 20 µm, where the worked case wants eight. Revision B
+therefore takes the derivative's top-up (section 25.6) beside its four
+extra modules of section 24.1. The insertion added seven modules, 116 in
+all, and the worked case holds for every counter and AHB group on the
+placed and final layouts.
+
+The clock balance of section 23.3 no longer takes a delay cell that would
+leave a unit-gate branch later than the latest branch by more than its
+3 ps aim. On the derivative's new layout the Chien branch was 7.6 ps
+early, and a BUFx3 put it 7.1 ps late, which gave the Chien FIFO's write
+paths 1,071 hold buffers. Without the cell they take 333. Revision B's
+branches take no cell either way, and its layout is unchanged by the rule.
+
+The following table gives the targets of sections 23.6 and 25.8 for both
+layouts. Revision B's flow and own figures come from run 75 and its
+sign-off figures from run 77. The derivative's flow and own figures come
+from run 72 and its sign-off figures from run 76.
+
+===================================  ==================  ======================  ======================
+Target                               Bound               Revision B              Derivative
+===================================  ==================  ======================  ======================
+core_clk setup, func, SS             met                 +26.9 ps                +30.8 ps
+Hold, func and shift, FF             met                 +12.5 ps                +11.9 ps
+scan_en to scan-enable pins, SS      2,500 ps            +1,258.6 ps slack       +1,552.8 ps slack
+Static IR drop, per rail             3%                  0.99%                   0.99%
+Standard-cell power, TT, workload    16.5 mW             16.07 mW                15.86 mW
+Hold buffers                         3,200               2,170                   2,653
+Of them on the Chien FIFO            369                 200                     333
+Standard-cell leakage, TT            10.5 µW             10.06 µW                11.03 µW, missed
+Standard-cell area                   11,711 µm²          11,555.7 µm²            11,613.7 µm²
+Die area                             30,937 µm² (L),     30,936 µm²              23,167 µm²
+                                     23,400 µm² (rect.)
+Spare worked case, every group       met                 met, placed and final   met, placed and final
+Spare modules                        (about 90)          116                     99
+===================================  ==================  ======================  ======================
+
+The derivative misses the leakage bound by 0.53 µW. Its recovery leaves
+771 LVT and 50 SLVT cells at the 22 ps setup floor, against 165 and 11 on
+revision B, on paths that cross the core between the Forney unit, the
+lane, the scheduler and the counter SRAMs. The placer wraps the lane along
+the north and east edges, and the clock-tree stage's repair left 1,815
+SLVT cells before the recovery, against 77 on revision B. A trial in which
+that repair resized failing paths alone (run 73) ended with the same
+leakage. Unit regions in the plan's order from east to west are the
+remedy left to try, and the miss stands in signoff/pending until then.

@@ -13,8 +13,9 @@ the 1 GHz grade (level gunsan_fec_1ghz, core_clk at 1,000 ps), rows 35
 to 43 runs of the spare-cell base (level gunsan_fec_spare), rows 44 to
 46 of ECO 2 (level gunsan_fec_eco2), rows 47 to 58 runs of revision B
 (level gunsan_fec_rev_b) for release 1.6, rows 59 to 63 runs of
-revision B for release 1.7 and rows from 64 on runs of the rectangular
-derivative (level gunsan_fec_rect) for release 1.8. Slacks are in ps. Setup is taken at SS in
+revision B for release 1.7, rows 64 to 69 runs of the rectangular
+derivative (level gunsan_fec_rect) for release 1.8 and rows from 70 on
+runs of revision B and the derivative for release 1.9. Slacks are in ps. Setup is taken at SS in
 functional mode and hold at FF. Flow rows give the flow's own timing on
 global-route estimates, sign-off rows the command's timing on extracted
 parasitics. The cell area counts standard cells without fill and taps.
@@ -248,4 +249,36 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
                        release)                                                  compared); own checks pass on all seven;
                                                                                  files byte-identical, revision B's STIL
                                                                                  view the corrected one; 185 minutes
+70   work tree of      flow final    +22.1  0    9.1   1         0    11,583     Revision B from synthesis with the slot
+     0ad2a4b                                                                     generation: 69,107 cells synthesized,
+                                                                                 10.10 uW, 2,201 hold buffers; released
+                                                                                 levels rebuilt, Liberty byte-identical,
+                                                                                 new L abstracts; derivative stopped at
+                                                                                 its floorplan (3,132 sites, 3,149 needed)
+71   work tree of      flow final    +22.0  0    13.3  .         0    11,708     Derivative at 3,149 sites, 53.99%: a
+     9590bb2                                                                     BUFx3 put the Chien branch 7.1 ps late,
+                                                                                 1,071 hold buffers on the Chien FIFO,
+                                                                                 11.25 uW
+72   9229e92           flow final    +22.0  0    12.7  1         0    11,614     No branch delay past the latest: Chien
+                                                                                 FIFO 333, 2,653 hold buffers; 11.03 uW
+                                                                                 over the 10.5 bound (771 LVT, 50 SLVT at
+                                                                                 the 22 ps floor); revision B unchanged
+73   work tree of      flow final    .      .    .     .         .    .          Trial: clock-tree repair of failing paths
+     8666f34                                                                     alone; 807 LVT and 61 SLVT after the
+                                                                                 recovery, cell leakage at SS 146.6 uW
+                                                                                 against 146.1; not kept
+74   9590bb2 (layout   sign-off      +26.4  0    13.7  .         0    11,583     FAIL on faults: the spare report's clean
+     of run 70)                                                                  run missed the worked case (op_onu,
+                                                                                 sweep_address, uncorr_onu 6 of 8 flops)
+75   903f481           flow final    +22.3  0    13.1  1         0    11,556     Revision B with the insertion's top-up:
+                                                                                 116 modules, worked case met, 10.06 uW,
+                                                                                 2,170 hold buffers; derivative rebuilt
+                                                                                 byte-identical
+76   903f481 (layout   sign-off      +30.8  0    11.9  .         0    11,614     Derivative --record: FAIL on crossings
+     of run 72)                                                                  alone (a chain ends on a spare fab_clk
+                                                                                 flop), figures recorded; --only
+                                                                                 crossings at ccfe141: PASS
+77   ccfe141 (layout   sign-off      +26.9  0    12.5  .         0    11,556     Revision B --record: SIGNOFF PASS (31),
+     of run 75)                                                                  IR 0.99%, 16.07 mW, own checks pass;
+                                                                                 see 2026-12-27-slot-generation.rst
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
