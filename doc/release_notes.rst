@@ -1386,7 +1386,7 @@ which this release corrects.
 11 Release 1.9
 ==============
 
-Release 1.9 is commit 9c08689, which release run 78 builds and signs off
+Release 1.9 is commit 9c08689, which release run 78 built and signed off
 in a clean clone beside the project. The commits after it add the
 release's own notes and run records.
 
@@ -1442,15 +1442,18 @@ Run     Command                         Result
         signoff/gunsan_fec_rev_b.toml   ``runs/signoff.csv``; ``make revb-own-checks``
         --record`` on the layout of     passed on the same layout
         run 75 at ccfe141
-78      ``make signoff                  not ended when this was written
-        SIGNOFF_FLAGS=--release`` in a
-        clean clone of 9c08689 beside
-        the project
+78      ``make signoff                  release 1.1 ``SIGNOFF PASS`` (31 passed), ECO 1,
+        SIGNOFF_FLAGS=--release`` in a  1 GHz grade, spare-cell base, ECO 2, revision B
+        clean clone of 9c08689 beside   and the derivative ``SIGNOFF PASS`` (32 passed
+        the project                     each, the record compared at revision B and the
+                                        derivative), lock compared at every level, own
+                                        checks pass on all seven layouts, the
+                                        derivative's leakage OPEN, 213 minutes
 CI      clean clone of 3b8430a          failed: revision B's spare report missed the
                                         worked case of three counter groups
 CI      clean clone of 903f481          failed: the spare report's reach fault run of
                                         revision B (mended in ccfe141)
-CI      clean clone of 9c08689          not ended when this was written
+CI      clean clone of 9c08689          passed in 19.8 minutes
 ======  ==============================  ==================================================
 
 11.2 Figures
@@ -1482,8 +1485,15 @@ Die                                       the L, unchanged        170.046 × 136
 Revision B passed sign-off in run 77 with every target met. The
 derivative passed every check of run 76 but crossings, which its
 configuration now lists, and misses the leakage bound, which
-``signoff/pending`` lists. Release run 78 had not ended when this was
-written.
+``signoff/pending`` lists. Release run 78 ended ``SIGNOFF PASS`` at all
+seven levels with the own checks passing on every layout, the
+derivative's target script reporting the leakage OPEN. In run 78 every
+stage database, DEF, SPEF, netlist, chain map, GDS and view of the 900 MHz
+level (90 files by SHA-256), ECO 1 (84), the 1 GHz grade (100), the
+spare-cell base (99), ECO 2 (73), revision B (104) and the derivative
+(101) equalled those of the project's own build, from which runs 76 and
+77 were made. Release 1.9 is therefore signed off, with the derivative's
+leakage open.
 
 11.4 Open Points
 ----------------

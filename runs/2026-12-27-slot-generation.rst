@@ -164,7 +164,14 @@ widths on the sources of release 1.8, as it must.
 =========
 
 Release run 78 (``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
-of 9c08689 beside the project) had not ended when this was written.
+of 9c08689 beside the project, 213 minutes) ended ``SIGNOFF PASS`` at
+all seven levels, with the lock compared at each and the record at
+revision B and the derivative, and the own checks passed on every layout,
+the derivative's target script reporting its leakage OPEN. Every stage
+and view file of the seven levels equalled the project's build by
+SHA-256 (90, 84, 100, 99, 73, 104 and 101 files). CI (``bash .ci/run``
+in a clean clone with an empty home folder) passed on 9c08689 in 19.8
+minutes; CI of 3b8430a and 903f481 had failed as section 2 gives.
 
 6 Not Run or Not Shown
 ======================

@@ -281,4 +281,9 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
 77   ccfe141 (layout   sign-off      +26.9  0    12.5  .         0    11,556     Revision B --record: SIGNOFF PASS (31),
      of run 75)                                                                  IR 0.99%, 16.07 mW, own checks pass;
                                                                                  see 2026-12-27-slot-generation.rst
+78   9c08689, clean    sign-off      +26.9  0    12.5  .         0    11,556     make signoff SIGNOFF_FLAGS=--release: 1.1
+     clone beside      (seven                                                    PASS (31), the six others PASS (32, lock
+     the project       levels,                                                   compared); own checks pass on all seven,
+                       release)                                                  the derivative's leakage OPEN; files
+                                                                                 byte-identical; 213 minutes
 ===  ================  ============  =====  ===  ====  ========  ===  =========  ==========================================
