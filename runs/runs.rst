@@ -249,7 +249,7 @@ Run  Commit or date    Stage         WNS    TNS  Hold  Overflow  DRC  Area µm²
                        release)                                                  compared); own checks pass on all seven;
                                                                                  files byte-identical, revision B's STIL
                                                                                  view the corrected one; 185 minutes
-70   work tree of      flow final    +22.1  0    9.1   1         0    11,583     Revision B from synthesis with the slot
+70   work tree of      flow final    +22.1  0    9.1   .         0    11,583     Revision B from synthesis with the slot
      0ad2a4b                                                                     generation: 69,107 cells synthesized,
                                                                                  10.10 uW, 2,201 hold buffers; released
                                                                                  levels rebuilt, Liberty byte-identical,
